@@ -1,0 +1,73 @@
+..  ------------------------------------------------------------------
+..  design_review.rst  Faults found in the plan and their cover
+..  ------------------------------------------------------------------
+
+=======================
+Vieste-VP design review
+=======================
+
+1 Result
+========
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked concrete cases through it. A second review of the plan and
+the requirements followed and gave four more cases. Every fault that held
+is listed in the table below with its fix, or the reason for none, and
+the bench run or flow run that covers it. Bench runs are named by their
+``+test=`` plusarg.
+
+======  ======================================================  ========  ======================================================  ==============================
+Item    Failing case                                            Severity  Fix                                                     Covered by
+======  ======================================================  ========  ======================================================  ==============================
+R1      A repeat three cycles later searches the window before  High      S1 searches the window as it stands after this          bench ``distance``
+        its predecessor is written and folds a history                    cycle's write and the four S4 addresses, and
+        without it. The oldest group is overwritten while it              registers data. The reach is stated per distance
+        is read                                                           and the overwritten group is not searched
+R2      A request that arrives with a squash still matches      High      The registered squash hides killed entries from the     bench ``squash``
+        killed wrong-path entries, and a killed instance in               S1 search in the cycle it acts, marks killed
+        S4 is written to the window and answered confident                instances in S2 to S4 and blocks their window writes
+                                                                          and bypasses
+R3      The core reset stopped axi_clk, so the AXI4-Lite        High      The divider's gate is held open in core reset and the   bench ``reset``,
+        domain could not be reset and its outputs stayed                  AXI4-Lite domain is reset with the core. Every clock    four-state simulation
+        unknown                                                           gate is held open in reset
+R4      Macro words stayed unknown after the sweep and reached  High      The sweep writes whole zero words into all 16 macros,   four-state simulation,
+        the context and the confident output                              an unusable source gives 0 to the shift, and the        gate-level runs
+                                                                          project writes its own macro models
+R5      A request that lost its bank could not say so, and      Medium    The context has a read bit for each level. Training     bench ``banks``
+        training re-allocated a good L2 entry                             leaves L2 alone when it was not read. L1 is read by
+                                                                          training itself (C1)
+R6      Training writes took most L2 banks at the full rate     Medium    Training writes L2 only when the entry changes. Lost    bench ``workload``,
+                                                                          banks are counted                                       FIGURE lost_bank_share
+R7      An unconfident wrong prediction inside a chain is       Medium    None in structure, because the window holds predicted   bench ``chain``
+        written into the L1 history at training                           values and the squash is the core's repair. The
+                                                                          limitation is stated in the interface document
+R8      The S2 path and the loop were budgeted too tightly      Medium    Loop budget corrected, S2 named the tightest stage,     trial placement,
+                                                                          the spare stage reserved for it                         runs record
+R9      Placement density and the macro clusters' power         Medium    Density watched from the first placement, grid and      trial placement,
+        density exceed the block average                                  bump pitch sized for the clusters, hold room at the     full pass IR drop
+                                                                          macro inputs
+C1      Four well-separated requests of one address all read    High      Training reads the current L1 set through the bank's    bench ``l1train``
+        the same L1 history, and training from their contexts             read port, shifts the result in and writes it back,
+        keeps only the last retired value                                 with forwarding. A request that loses the port is not
+                                                                          confident
+C2      A request whose predecessor was at distance 1 used the  High      A request with a predecessor at distance 0 or 1 is      bench ``distance``
+        L1 history, and its own successor at distance 2 was               incomplete, and so is every successor whose history
+        confident on a history that lacked a value                        derives from it
+C3      Delayed training of one address put it in both ways of  Medium    The training way is chosen from the current tags of     bench ``l1train``
+        a set                                                             both ways, pending writes included
+C4      A core reset alone abandoned an accepted AXI4-Lite      Medium    The AXI4-Lite domain reset is exported as               bench ``reset``
+        transfer while the master, on axi_rst_n alone, waited             axi_reset_out_n. The master must be reset by it
+        for its response
+======  ======================================================  ========  ======================================================  ==============================
+
+2 Noted
+=======
+
+The squash tag comparison works modulo 256, so the core must keep the tags
+of all instances in the predictor within a span of 128. This is stated as
+an interface rule.
+
+The fixes for C1 and C4 change the plan. Training now takes an L1 read
+port in every cycle in which it is valid, so requests lose their L1 bank
+more often at the full training rate. The workload run records the lost
+share. axi_reset_out_n adds one pin to the south edge.

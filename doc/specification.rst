@@ -1,0 +1,252 @@
+..  ------------------------------------------------------------------
+..  specification.rst  Vieste-VP block specification
+..  ------------------------------------------------------------------
+
+==============================
+Vieste-VP block specification
+==============================
+
+1 Design
+========
+
+Vieste-VP is the value predictor of one core of a 96-core server chip. It
+takes four prediction requests and two training updates in every cycle,
+without backpressure, and answers each request five cycles after it is
+presented. It is implemented flat as one level, ``vieste_vp``, in ASAP7
+at 800 MHz at the slow corner (SS, 0.63 V, 100 C). It holds 16 SRAM
+macros. The behaviour at its ports and registers is given in the
+Vieste-VP interface document, and this document gives the structure, the
+floorplan, the clocking and the budgets behind it.
+
+A prediction has two levels. The first-level (L1) table keeps, for each
+instruction address, a history of its last four values folded to 42
+bits. The second-level (L2) table is indexed by a hash of the address and
+that history, and holds the value that followed the history last time,
+with a confidence. Instances still in flight have not retired, so a
+request takes its history from the newest older instance of the same
+address in the pipeline or in the speculative window whenever one is
+close enough.
+
+2 Parameters and names
+======================
+
+The fixed names and values are listed in the table below.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Level and top module           vieste_vp
+Module prefix                  vp\_
+Clocks                         core_clk (port, 1.250 ns), axi_clk (2.500 ns)
+Modes                          func, shift (core_clk at 10.0 ns)
+Resets                         core_rst_n, axi_rst_n, active low
+WINDOW_ENTRIES                 16 (8 to 24, a multiple of 4)
+Latency                        5 cycles from request to response
+=============================  ===============================================
+
+3 Pipeline
+==========
+
+A request presented in cycle ``n`` passes the stages below. The same
+numbering is used for training, whose stages are T1 to T3.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+S0     Port registers for requests, training and squash
+S1     L1 bank select, crossbar and arbitration, L1 read. Predecessor
+       search against S2, S3, S4 and the window. Window data of a match
+       and the address folds are registered
+S2     L1 tag compare at the bank and return. Predecessor select (L1,
+       S4 bypass, newest window group, registered window data), history
+       shift, L2 bank, index and tag hash
+S3     L2 crossbar and arbitration, training first. L2 read or write
+S4     L2 data return, tag and confidence compare, response formed. The
+       group is written to the window at the end of the cycle and
+       bypassed to S2
+S5     Response port registers drive the pins
+=====  =====================================================================
+
+The loop from L2 read data, through the shift and hash, back to the L2
+address is two cycles long. S4 data reaches the S2/S3 register in the
+same cycle, and the S3 crossbar reaches the macro in the next. A
+predecessor at distance 2 is therefore served by the bypass, and a repeat
+one cycle later finds its predecessor in the newest window group. One
+stage of the six-cycle bound is spare. It is reserved for S2, between the
+L1 return and the shift, should that path not fit.
+
+3.1 Loop budget
+---------------
+
+The loop is budgeted below at the slow corner with 5% derate and 40 ps
+of setup uncertainty. The macro figures come from the kit's typical-only
+views derated by 10%, so they are estimates.
+
+================================  ====  ================================  ====
+S4 part of the loop               ps    S3 part of the loop               ps
+================================  ====  ================================  ====
+L2 clock to output (218 + 10%)    240   Address register clock to Q       110
+Bank-to-slot return, 160 um       150   Arbitration and 6:1 crossbar      140
+Usable decision and shift         200   Wire to the bank, 120 um          120
+Select and hash                   150   Macro setup (50 + 10%)            55
+Setup, uncertainty, derate        130   Uncertainty and derate            100
+Total of 1,250                    870   Total of 1,250                    525
+================================  ====  ================================  ====
+
+4 Units
+=======
+
+The units are listed in the table below. Each is one or more ``vp_``
+modules. Macros, clock gates and synchronizers are reached only through
+the wrappers ``vp_sram_l1``, ``vp_sram_l2_value``, ``vp_sram_l2_tag``,
+``vp_clock_gate`` and ``vp_reset_sync``.
+
+==========================  ==========================================================
+Unit                        Content
+==========================  ==========================================================
+L1 history table            Four banks interleaved by address bits, two ways each, one
+                            fakeregfile_128x64 (1R1W) per way, tag compare at the bank
+L2 value table              Four banks, each one fakeram_256x64 (value) and one
+                            fakeram7_256x32 (valid, confidence, tag), single port
+Speculative window          WINDOW_ENTRIES entries in flip-flops, written a group of
+                            four per cycle, searched by all four slots in S1
+History shift and hash      One per slot, folds the predecessor's value into its
+                            history and hashes it with the address
+Bank crossbars              Slot to bank and back for both levels
+Training unit               Two updates per cycle. Reads and rewrites L1, writes L2
+Response stage              Confident decision, context, response registers
+AXI4-Lite registers         CONTROL, THRESHOLD, STATUS and five counters
+Clock divider               Toggle register and clock gate that make axi_clk
+Sweep                       Writes zero words into all 16 macros after a core reset
+==========================  ==========================================================
+
+4.1 Memories
+------------
+
+The macros are listed in the table below. There are 24 macro clock pins.
+
+===================  =====  ==============  =============  ==========================
+Macro                Count  Size (um)       Clock pins     Use
+===================  =====  ==============  =============  ==========================
+fakeregfile_128x64   8      8.36 x 33.60    rclk, wclk     L1 way, one per bank and way
+fakeram_256x64       4      16.72 x 42.00   clk            L2 value, one per bank
+fakeram7_256x32      4      8.36 x 42.00    clk            L2 tag word, one per bank
+===================  =====  ==============  =============  ==========================
+
+Macro contents are not reset. The sweep writes whole zero words into all
+of them after each core reset, so that no unknown word is ever used. The
+kit's simulation models merge a write into the old word and give the
+register file a single port, so the project has its own models in which
+a write replaces the word and read data holds until the next read.
+
+4.2 Training and the L1 read
+----------------------------
+
+Training reads the current L1 set through the bank's read port, shifts
+the actual result into the matching way's history, and writes it back.
+It takes the read port ahead of the requests. A request that loses the
+port is answered not confident. Writes made at the edge on which a read
+is sampled are forwarded to the update, and training slot 1 follows slot
+0 when both touch one set. The way is chosen from the current tags, so
+one address never occupies both ways of a set.
+
+The L2 write is decided from the context alone, so the L2 read port is
+never used by training. A write that confirms a saturated entry is
+skipped, so that it takes no bank from a request.
+
+5 Clocks, resets and modes
+==========================
+
+core_clk enters at the south edge. axi_clk is made inside the block by a
+toggle register on core_clk that drives the enable of a clock gate, so
+both domains share one root and every path between them is timed as
+synchronous in both directions. The SDC defines axi_clk as a generated
+clock on the gate's output, with edges 1, 2 and 5 of core_clk. The toggle
+is the ``axi_phase`` output, which tells the master which core_clk edges
+are axi_clk edges.
+
+Each reset input enters a two-flip-flop synchronizer in its own domain,
+and the logic behind it uses synchronous reset, since no ASAP7 scan
+flip-flop has an asynchronous reset. Every clock gate is held open while
+the logic behind it is in reset, so that the synchronous reset reaches
+it. While the core reset is asserted, the divider's gate is held open as
+well, so axi_clk runs at the core rate and the AXI4-Lite domain is reset
+with the core.
+
+Full scan is inserted after synthesis in eight balanced chains. Flops are
+mapped to DFFHQN types, swapped to SDFH by script and stitched in
+placement order. Every clock gate's test enable is driven by ``scan_en``,
+so in shift mode every register, the AXI4-Lite domain included, is
+clocked by core_clk. The ``shift`` mode sets scan_en to 1 by case
+analysis, and ``func`` sets it to 0.
+
+5.1 Clock targets
+-----------------
+
+The clock targets are given in the table below.
+
+===========================================  ==========
+Target                                       Limit
+===========================================  ==========
+core_clk insertion delay                     350 ps
+core_clk skew, flops and 24 macro clock pins 80 ps
+axi_clk insertion delay through the divider  420 ps
+Hold buffers                                 10% of cell area
+SLVT cells                                   35% of cells
+===========================================  ==========
+
+The macro clock pins are taken off the clock net before the tree is
+built, and each is hung on the register tree afterwards with its own
+driver, at an arrival chosen from the setup and hold of its paths. A
+macro clock pin does not load the tree like a flop, so moving its arrival
+moves setup and hold of the macro paths together.
+
+6 I/O budgets
+=============
+
+The port budgets count from the mean clock arrival at the registers.
+
+=====================  ===========  =========  ============================
+Interface              Clock        Delay      Remaining for the block
+=====================  ===========  =========  ============================
+Request inputs         core_clk     500 ps     750 ps to the port register
+Training inputs        core_clk     560 ps     690 ps
+Squash inputs          core_clk     500 ps     750 ps
+Response outputs       core_clk     625 ps     625 ps from the register
+AXI4-Lite in and out   axi_clk      1,000 ps   1,500 ps
+=====================  ===========  =========  ============================
+
+7 Floorplan
+===========
+
+The block is a rectangle about 1.7 times as wide as it is tall, sized
+for 52% starting utilization. Utilization is counted as standard-cell
+area plus macro area over core area. The outline is fixed at RTL freeze
+from the first synthesis of the full design.
+
+The north edge carries every wide interface, 1,167 pins, in the order of
+the neighbour's pins. From the west corner they run slot 0 (request,
+response, training), slot 1 (request, response, training), slot 2
+(request, response), slot 3 (request, response) and the squash at the
+east end. Within an interface the fields follow the port table, each bus
+LSB first. Pins alternate between M5 and M7 and are spread evenly. The
+south edge carries the clock, resets, scan, AXI4-Lite, axi_phase and
+axi_reset_out_n.
+
+A north band under the pins holds each slot's port registers, with the
+window and the shift logic in the middle and the training unit under the
+training pins. The macros sit south of that band in four bank clusters,
+bank 0 in the west. Each cluster places its four macros around one pin
+channel, mirrored so that the pins face the channel, with the L2 macros
+on the north side because the two-cycle loop runs through them. Macros
+are placed in R0 or MY, on the manufacturing grid, with halos.
+
+8 Power
+=======
+
+Signals route on M1 to M7, and M8 and M9 carry power. The static IR drop
+is at most 2% per rail with the estimated macro powers (2.0 mW per
+fakeram_256x64, 1.2 mW per fakeram7_256x32 and 1.5 mW per
+fakeregfile_128x64, 24.8 mW in all) added to the workload's power. The
+macro clusters draw more than the block average, so the grid and the bump
+pitch are sized for them.

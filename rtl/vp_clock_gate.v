@@ -1,0 +1,18 @@
+//------------------------------------------------------------------
+// vp_clock_gate.v  Clock gate around the kit's ICG cell
+//------------------------------------------------------------------
+module vp_clock_gate (
+    input  wire clock,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clock
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clock),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clock)
+    );
+
+endmodule

@@ -1,0 +1,22 @@
+//------------------------------------------------------------------
+// vp_sram_l2_tag.v  L2 tag array of one bank, 256x32
+//------------------------------------------------------------------
+module vp_sram_l2_tag (
+    input  wire        clock,
+    input  wire        enable,
+    input  wire        write_enable,
+    input  wire [7:0]  address,
+    input  wire [31:0] write_data,
+    output wire [31:0] read_data
+);
+
+    fakeram7_256x32 u_macro (
+        .clk     (clock),
+        .ce_in   (enable),
+        .we_in   (write_enable),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule
