@@ -47,7 +47,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vieste_vp_tb",
+    "files": [
+      "model/vieste_vp_model.sv",
+      "tb/vieste_vp_bench.sv",
+      "tb/vieste_vp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=distance",
+      "+test=squash",
+      "+test=resets +order=0",
+      "+test=resets +order=1",
+      "+test=banks",
+      "+test=chain",
+      "+test=axi",
+      "+test=l1train",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/vieste_vp_model.sv",
   "macros": [

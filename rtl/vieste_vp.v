@@ -183,8 +183,7 @@ module vieste_vp #(
     wire [1:0]   t2_write;
     wire [3:0]   t2_bank;
     wire [13:0]  t2_set;
-    wire [1:0]   t2_way;
-    wire [127:0] t2_entry;
+    wire [255:0] t2_set_data;
     wire [1:0]   t3_write;
     wire [3:0]   t3_bank;
     wire [15:0]  t3_index;
@@ -208,8 +207,7 @@ module vieste_vp #(
         .t2_write     (t2_write),
         .t2_bank_out  (t2_bank),
         .t2_set_out   (t2_set),
-        .t2_way       (t2_way),
-        .t2_entry     (t2_entry),
+        .t2_set_data  (t2_set_data),
         .t3_write     (t3_write),
         .t3_bank      (t3_bank),
         .t3_index     (t3_index),
@@ -252,8 +250,7 @@ module vieste_vp #(
         .t2_write     (t2_write),
         .t2_bank      (t2_bank),
         .t2_set       (t2_set),
-        .t2_way       (t2_way),
-        .t2_entry     (t2_entry)
+        .t2_set_data  (t2_set_data)
     );
 
     //------------------------------------------------------------------

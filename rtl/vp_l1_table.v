@@ -28,8 +28,7 @@ module vp_l1_table (
     input  wire [1:0]   t2_write,
     input  wire [3:0]   t2_bank,
     input  wire [13:0]  t2_set,
-    input  wire [1:0]   t2_way,
-    input  wire [127:0] t2_entry
+    input  wire [255:0] t2_set_data
 );
 
     genvar slot;
@@ -100,18 +99,16 @@ module vp_l1_table (
                                              | ({19{grant[2]}} & request_tag[56:38])
                                              | ({19{grant[3]}} & request_tag[75:57]);
 
-            // Writes of training, slot 0 already dropped where slot 1 takes its way
-            wire write00 = t2_write[0] & (t2_bank[1:0] == bank) & ~t2_way[0];
-            wire write01 = t2_write[0] & (t2_bank[1:0] == bank) & t2_way[0];
-            wire write10 = t2_write[1] & (t2_bank[3:2] == bank) & ~t2_way[1];
-            wire write11 = t2_write[1] & (t2_bank[3:2] == bank) & t2_way[1];
+            // Writes of training, at most one slot per bank
+            wire write0 = t2_write[0] & (t2_bank[1:0] == bank);
+            wire write1 = t2_write[1] & (t2_bank[3:2] == bank);
 
-            assign way0_write[bank]          = write00 | write10 | sweep_active;
-            assign way0_address[bank*7 +: 7] = ({7{write00}} & t2_set[6:0]) | ({7{write10}} & t2_set[13:7]) | ({7{sweep_active}} & sweep_count[6:0]);
-            assign way0_data[bank*64 +: 64]  = ({64{write00}} & t2_entry[63:0]) | ({64{write10}} & t2_entry[127:64]);
-            assign way1_write[bank]          = write01 | write11 | sweep_active;
-            assign way1_address[bank*7 +: 7] = ({7{write01}} & t2_set[6:0]) | ({7{write11}} & t2_set[13:7]) | ({7{sweep_active}} & sweep_count[6:0]);
-            assign way1_data[bank*64 +: 64]  = ({64{write01}} & t2_entry[63:0]) | ({64{write11}} & t2_entry[127:64]);
+            assign way0_write[bank]          = write0 | write1 | sweep_active;
+            assign way0_address[bank*7 +: 7] = ({7{write0}} & t2_set[6:0]) | ({7{write1}} & t2_set[13:7]) | ({7{sweep_active}} & sweep_count[6:0]);
+            assign way0_data[bank*64 +: 64]  = ({64{write0}} & t2_set_data[63:0]) | ({64{write1}} & t2_set_data[191:128]);
+            assign way1_write[bank]          = write0 | write1 | sweep_active;
+            assign way1_address[bank*7 +: 7] = ({7{write0}} & t2_set[6:0]) | ({7{write1}} & t2_set[13:7]) | ({7{sweep_active}} & sweep_count[6:0]);
+            assign way1_data[bank*64 +: 64]  = ({64{write0}} & t2_set_data[127:64]) | ({64{write1}} & t2_set_data[255:192]);
         end
     endgenerate
 

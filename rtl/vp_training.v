@@ -21,8 +21,7 @@ module vp_training (
     output wire [1:0]   t2_write,
     output wire [3:0]   t2_bank_out,
     output wire [13:0]  t2_set_out,
-    output wire [1:0]   t2_way,
-    output wire [127:0] t2_entry,
+    output wire [255:0] t2_set_data,
     // T3 L2 writes
     output reg  [1:0]   t3_write,
     output wire [3:0]   t3_bank,
@@ -173,8 +172,7 @@ module vp_training (
     reg  [1:0]   record_valid;
     reg  [3:0]   record_bank;
     reg  [13:0]  record_set;
-    reg  [1:0]   record_way;
-    reg  [127:0] record_entry;
+    reg  [255:0] record_data;
     wire [255:0] set_entries;
 
     // Read data of each slot's bank, then the newer word of a matching record
@@ -194,14 +192,14 @@ module vp_training (
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : forward
             // Index is training slot * 2 + way
-            wire       owner_way  = (slot % 2) == 1;
+            localparam WAY        = slot % 2;
             wire [1:0] owner_bank = t2_bank[(slot/2)*2 +: 2];
             wire [6:0] owner_set  = t2_set[(slot/2)*7 +: 7];
-            wire       from0 = record_valid[0] & (record_bank[1:0] == owner_bank) & (record_set[6:0] == owner_set) & (record_way[0] == owner_way);
-            wire       from1 = record_valid[1] & (record_bank[3:2] == owner_bank) & (record_set[13:7] == owner_set) & (record_way[1] == owner_way);
+            wire       from0 = record_valid[0] & (record_bank[1:0] == owner_bank) & (record_set[6:0] == owner_set);
+            wire       from1 = record_valid[1] & (record_bank[3:2] == owner_bank) & (record_set[13:7] == owner_set);
 
-            assign forwarded[slot*64 +: 64] = ({64{from0}} & record_entry[63:0])
-                                            | ({64{from1}} & record_entry[127:64])
+            assign forwarded[slot*64 +: 64] = ({64{from0}} & record_data[WAY*64 +: 64])
+                                            | ({64{from1}} & record_data[128 + WAY*64 +: 64])
                                             | ({64{~from0 & ~from1}} & set_entries[slot*64 +: 64]);
         end
     endgenerate
@@ -224,12 +222,16 @@ module vp_training (
         .entry      (entry0)
     );
 
-    wire chain0 = t2_share & ~way0;
-    wire chain1 = t2_share & way0;
+    // Set of slot 0 after its update
+    wire [63:0] after0_way0 = way0 ? forwarded[63:0] : entry0;
+    wire [63:0] after0_way1 = way0 ? entry0 : forwarded[127:64];
+
+    wire [63:0] before1_way0 = t2_share ? after0_way0 : forwarded[191:128];
+    wire [63:0] before1_way1 = t2_share ? after0_way1 : forwarded[255:192];
 
     vp_l1_update u_update1 (
-        .way0_entry (chain0 ? entry0 : forwarded[191:128]),
-        .way1_entry (chain1 ? entry0 : forwarded[255:192]),
+        .way0_entry (before1_way0),
+        .way1_entry (before1_way1),
         .tag        (t2_tag[37:19]),
         .correct    (t2_correct[1]),
         .value_fold (t2_fold[31:16]),
@@ -237,12 +239,16 @@ module vp_training (
         .entry      (entry1)
     );
 
-    // Slot 1 already holds slot 0's update when both take one way
-    assign t2_write    = {t2_read, t2_active[0] & ~(t2_share & (way1 == way0))};
+    wire [63:0] after1_way0 = way1 ? before1_way0 : entry1;
+    wire [63:0] after1_way1 = way1 ? entry1 : before1_way1;
+
+    // Both ways of the set are written, the untouched one with its current
+    // word, so the write enables and addresses do not wait for the tag
+    // compare. Slot 1 already holds slot 0's update when they share a set.
+    assign t2_write    = {t2_read, t2_active[0] & ~t2_share};
     assign t2_bank_out = t2_bank;
     assign t2_set_out  = t2_set;
-    assign t2_way      = {way1, way0};
-    assign t2_entry    = {entry1, entry0};
+    assign t2_set_data = {after1_way1, after1_way0, after0_way1, after0_way0};
 
     //------------------------------------------------------------------
     // Forwarding records
@@ -266,8 +272,7 @@ module vp_training (
     always @(posedge record_clock) begin
         record_bank  <= t2_bank;
         record_set   <= t2_set;
-        record_way   <= t2_way;
-        record_entry <= t2_entry;
+        record_data  <= t2_set_data;
     end
 
     //------------------------------------------------------------------

@@ -1,0 +1,627 @@
+//------------------------------------------------------------------
+// vieste_vp_bench.sv  Stimulus, bookkeeping and checks of the bench
+//------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package vieste_vp_bench_pkg;
+  import vieste_vp_model_pkg::*;
+
+  //------------------------------------------------------------------
+  // Constants and types
+  //------------------------------------------------------------------
+
+  localparam int LOG        = 64;
+  localparam int MAX_CYCLES = 40000;
+
+  localparam int TRAFFIC_NONE   = 0;
+  localparam int TRAFFIC_FILL   = 1;
+  localparam int TRAFFIC_RANDOM = 2;
+
+  localparam int KIND_CONSTANT = 0;
+  localparam int KIND_PERIOD2  = 1;
+  localparam int KIND_PERIOD4  = 2;
+  localparam int KIND_STRIDE   = 3;
+
+  localparam logic [11:0] REGISTER_MAP [9] = '{ADDR_CONTROL, ADDR_THRESHOLD, ADDR_STATUS,
+                                               ADDR_REQUESTS, ADDR_L1_HITS, ADDR_L2_HITS,
+                                               ADDR_CONFIDENT, ADDR_LOST_BANKS, 12'h00C};
+
+  typedef struct packed {
+    logic        used;
+    logic [47:0] pc;
+    logic        train;
+    logic [63:0] result;
+  } issue_t;
+
+  localparam int M_IDLE    = 0;
+  localparam int M_LEAD    = 1;
+  localparam int M_ADDRESS = 2;
+  localparam int M_MOVED   = 3;
+  localparam int M_RESPOND = 4;
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          delay;
+    int          skew;
+    int          hold;
+    logic        abandon;
+    logic [11:0] moved_addr;
+    logic [31:0] moved_data;
+  } axi_op_t;
+
+  //------------------------------------------------------------------
+  // Bench state and procedures
+  //------------------------------------------------------------------
+
+  class vieste_vp_bench;
+
+    vieste_vp_model model;
+    inputs_t        drive;
+    outputs_t       seen;
+    outputs_t       expected;
+    string          test_name;
+    int unsigned    now;
+    logic           checking;
+    logic [63:0]    rng_state;
+    logic [7:0]     next_seq;
+    int             traffic;
+    logic           auto_train;
+    int             train_lag;
+    int             train_delay_spread;
+    int             request_percent;
+    int             squash_percent;
+    int             junk_percent;
+    logic [47:0]    pool [$];
+    int             instances [logic [47:0]];
+    issue_t         issued    [LOG][4];
+    response_t      rsp_log   [LOG][4];
+    int unsigned    rsp_stamp [LOG];
+    logic [47:0]    pc_log     [LOG][4];
+    logic [7:0]     issued_seq [LOG][4];
+    training_t      train_queue [$];
+    int unsigned    train_due   [$];
+    logic           failed;
+    logic           trace;
+    int unsigned    checks;
+
+    // window counts of the workload
+    logic           measuring;
+    int unsigned    window_cycles;
+    int unsigned    window_responses;
+    int unsigned    window_lost;
+    int unsigned    window_confident;
+    int unsigned    confident_total;
+
+    function new(string name, int seed);
+      test_name          = name;
+      rng_state          = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+      model              = new();
+      expected           = model.outputs();
+      drive              = '0;
+      seen               = '0;
+      now                = 0;
+      checking           = 1'b0;
+      next_seq           = 8'h0;
+      traffic            = TRAFFIC_NONE;
+      auto_train         = 1'b1;
+      train_lag          = 0;
+      train_delay_spread = 0;
+      request_percent    = 60;
+      squash_percent     = 0;
+      junk_percent       = 0;
+      failed             = 1'b0;
+      trace              = $test$plusargs("trace");
+      checks             = 0;
+      measuring          = 1'b0;
+      window_cycles      = 0;
+      window_responses   = 0;
+      window_lost        = 0;
+      window_confident   = 0;
+      confident_total    = 0;
+      write_state        = M_IDLE;
+      read_state         = M_IDLE;
+      writes_done        = 0;
+      reads_done         = 0;
+      axi_aborted        = 0;
+      foreach (issued[p, s]) begin
+        issued[p][s]     = '0;
+        rsp_log[p][s]    = '0;
+        pc_log[p][s]     = '0;
+        issued_seq[p][s] = '0;
+      end
+      foreach (rsp_stamp[p]) rsp_stamp[p] = '1;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Reporting
+    //------------------------------------------------------------------
+
+    function void fail(string what);
+      $display("BENCH FAIL cycle %0d: %s", now, what);
+      failed = 1'b1;
+      $finish;
+    endfunction
+
+    function void require(logic condition, string what);
+      checks++;
+      if (condition !== 1'b1) fail(what);
+    endfunction
+
+    //------------------------------------------------------------------
+    // Random numbers
+    //------------------------------------------------------------------
+
+    function logic [63:0] random64();
+      rng_state = rng_state ^ (rng_state << 13);
+      rng_state = rng_state ^ (rng_state >> 7);
+      rng_state = rng_state ^ (rng_state << 17);
+      return rng_state;
+    endfunction
+
+    function int below(int n);
+      logic [63:0] r;
+      r = random64();
+      return int'(r[31:0] % 32'(n));
+    endfunction
+
+    function logic chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Instruction addresses and value patterns
+    //------------------------------------------------------------------
+
+    // pc[15:14] selects the value pattern, pc[3:0] the L1 bank
+    function logic [47:0] make_pc(int kind, int bank);
+      logic [63:0] r;
+      logic [47:0] pc;
+      r         = random64();
+      pc        = r[47:0];
+      pc[15:14] = 2'(kind);
+      pc[1:0]   = 2'(bank) ^ pc[3:2];
+      return pc;
+    endfunction
+
+    function logic [47:0] same_set_pc(logic [47:0] pc);
+      logic [63:0] r;
+      logic [47:0] other;
+      r            = random64();
+      other        = r[47:0];
+      other[10:0]  = pc[10:0];
+      other[15:14] = pc[15:14];
+      return other;
+    endfunction
+
+    function logic [63:0] pattern(logic [47:0] pc, int k);
+      logic [63:0] base;
+      logic [63:0] stride;
+      base   = {pc[31:0], pc[47:16]} ^ 64'h9E37_79B9_7F4A_7C15;
+      stride = {44'b0, pc[11:0], 8'h18};
+      case (pc[15:14])
+        2'd0:    return base;
+        2'd1:    return (k % 2 == 1) ? base + stride : base;
+        2'd2:    return base + 64'(k % 4) * stride;
+        default: return base + 64'(k) * stride;
+      endcase
+    endfunction
+
+    //------------------------------------------------------------------
+    // Stimulus procedures
+    //------------------------------------------------------------------
+
+    // A train value of -1 takes the current default. A given result replaces the pattern.
+    function void request(int slot, logic [47:0] pc, int train = -1,
+                                    logic [63:0] result = 64'b0, logic given = 1'b0);
+      int   k;
+      logic learn;
+      learn = (train < 0) ? auto_train : (train != 0);
+      drive.req[slot].valid = 1'b1;
+      drive.req[slot].pc    = pc;
+      drive.req[slot].seq   = next_seq;
+      issued_seq[now % LOG][slot] = next_seq;
+      next_seq++;
+      k = instances.exists(pc) ? instances[pc] : 0;
+      instances[pc] = k + 1;
+      issued[now % LOG][slot] = {1'b1, pc, learn, given ? result : pattern(pc, k)};
+    endfunction
+
+    function void train(int slot, logic [47:0] pc, logic [63:0] result,
+                                  logic [51:0] context_word, logic [63:0] predicted);
+      drive.trn[slot].valid        = 1'b1;
+      drive.trn[slot].pc           = pc;
+      drive.trn[slot].result       = result;
+      drive.trn[slot].context_word = context_word;
+      drive.trn[slot].predicted    = predicted;
+    endfunction
+
+    function void train_response(int slot, int unsigned presented, int request_slot,
+                                           logic [63:0] result);
+      response_t r;
+      r = response_of(presented, request_slot);
+      train(slot, issued_pc(presented, request_slot), result, r.context_word, r.value);
+    endfunction
+
+    function void squash(logic [7:0] tag, logic reuse = 1'b1);
+      drive.squash_valid = 1'b1;
+      drive.squash_seq   = tag;
+      if (reuse) next_seq = tag;
+    endfunction
+
+    function response_t response_of(int unsigned presented, int slot);
+      if (rsp_stamp[presented % LOG] != presented || now < presented + 5)
+        fail($sformatf("no response logged for cycle %0d", presented));
+      return rsp_log[presented % LOG][slot];
+    endfunction
+
+    function logic [47:0] issued_pc(int unsigned presented, int slot);
+      return pc_log[presented % LOG][slot];
+    endfunction
+
+    function void fill_empty_slots();
+      for (int s = 0; s < 4; s++)
+        if (!drive.req[s].valid) request(s, make_pc(KIND_STRIDE, s), 0);
+    endfunction
+
+    function void random_traffic();
+      logic [47:0] pc;
+      logic [63:0] junk_context;
+      logic [63:0] junk_value;
+      for (int s = 0; s < 4; s++) begin
+        if (!drive.req[s].valid && chance(request_percent)) begin
+          pc = pool[below(pool.size())];
+          request(s, pc, chance(50) ? 1 : 0);
+        end
+      end
+      if (!drive.squash_valid && chance(squash_percent))
+        squash(next_seq - 8'(below(24)), chance(60));
+      for (int i = 0; i < 2; i++) begin
+        if (!drive.trn[i].valid && chance(junk_percent)) begin
+          junk_context = random64();
+          junk_value   = random64();
+          pc           = pool[below(pool.size())];
+          train(i, pc, chance(50) ? pattern(pc, 0) : junk_value, junk_context[51:0],
+                chance(50) ? pattern(pc, 0) : junk_value);
+        end
+      end
+    endfunction
+
+    //------------------------------------------------------------------
+    // AXI4-Lite master
+    //------------------------------------------------------------------
+
+    axi_op_t     write_ops [$];
+    axi_op_t     read_ops  [$];
+    axi_op_t     write_op;
+    axi_op_t     read_op;
+    int          write_state;
+    int          read_state;
+    int          write_wait;
+    int          read_wait;
+    int          write_skew;
+    int unsigned writes_done;
+    int unsigned reads_done;
+    int unsigned axi_aborted;
+    logic [31:0] read_data [$];
+
+    function axi_op_t axi_op(logic [11:0] addr, logic [31:0] data = 0, logic [3:0] strb = 4'hF,
+                             int delay = 0, int skew = 0, int hold = 0);
+      axi_op_t op;
+      op.addr       = addr;
+      op.data       = data;
+      op.strb       = strb;
+      op.delay      = delay;
+      op.skew       = skew;
+      op.hold       = hold;
+      op.abandon    = 1'b0;
+      op.moved_addr = addr;
+      op.moved_data = data;
+      return op;
+    endfunction
+
+    function void axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF,
+                            int delay = 0, int skew = 0, int hold = 0);
+      write_ops.push_back(axi_op(addr, data, strb, delay, skew, hold));
+    endfunction
+
+    function void axi_read(logic [11:0] addr, int delay = 0, int hold = 0);
+      read_ops.push_back(axi_op(addr, 0, 4'h0, delay, 0, hold));
+    endfunction
+
+    function logic axi_busy();
+      return write_ops.size() != 0 || read_ops.size() != 0 ||
+             write_state != M_IDLE || read_state != M_IDLE;
+    endfunction
+
+    function void master_reset();
+      if (write_state != M_IDLE || read_state != M_IDLE) axi_aborted++;
+      write_state        = M_IDLE;
+      read_state         = M_IDLE;
+      drive.axi          = '0;
+    endfunction
+
+    // one axi_clk edge as the master sees it
+    function void master_edge(outputs_t ending);
+      case (write_state)
+        M_IDLE: begin
+          if (write_ops.size() != 0) begin
+            write_op    = write_ops.pop_front();
+            write_wait  = write_op.delay;
+            write_state = M_LEAD;
+          end
+        end
+        M_ADDRESS: begin
+          if (ending.axi.awready && drive.axi.awvalid && drive.axi.wvalid) begin
+            drive.axi.awvalid = 1'b0;
+            drive.axi.wvalid  = 1'b0;
+            write_wait        = write_op.hold;
+            write_state       = M_RESPOND;
+          end else if (!drive.axi.wvalid) begin
+            if (write_skew > 0) write_skew--;
+            if (write_skew == 0) drive.axi.wvalid = 1'b1;
+          end else if (write_op.abandon) begin
+            drive.axi.awvalid = 1'b0;
+            drive.axi.wvalid  = 1'b0;
+            drive.axi.awaddr  = write_op.moved_addr;
+            drive.axi.wdata   = write_op.moved_data;
+            write_state       = M_MOVED;
+          end
+        end
+        M_MOVED: begin
+          write_wait  = write_op.hold;
+          write_state = M_RESPOND;
+        end
+        M_RESPOND: begin
+          if (drive.axi.bready && ending.axi.bvalid) begin
+            drive.axi.bready = 1'b0;
+            writes_done++;
+            write_state = M_IDLE;
+          end else if (!drive.axi.bready) begin
+            if (write_wait > 0) write_wait--;
+            else drive.axi.bready = 1'b1;
+          end
+        end
+        default: ;
+      endcase
+      if (write_state == M_LEAD) begin
+        if (write_wait > 0) write_wait--;
+        else begin
+          drive.axi.awvalid = 1'b1;
+          drive.axi.awaddr  = write_op.addr;
+          drive.axi.wdata   = write_op.data;
+          drive.axi.wstrb   = write_op.strb;
+          drive.axi.wvalid  = write_op.skew == 0;
+          write_skew        = write_op.skew;
+          write_state       = M_ADDRESS;
+        end
+      end
+
+      case (read_state)
+        M_IDLE: begin
+          if (read_ops.size() != 0) begin
+            read_op    = read_ops.pop_front();
+            read_wait  = read_op.delay;
+            read_state = M_LEAD;
+          end
+        end
+        M_ADDRESS: begin
+          if (ending.axi.arready && drive.axi.arvalid) begin
+            drive.axi.arvalid = 1'b0;
+            read_wait         = read_op.hold;
+            read_state        = M_RESPOND;
+          end else if (read_op.abandon) begin
+            drive.axi.arvalid = 1'b0;
+            drive.axi.araddr  = read_op.moved_addr;
+            read_state        = M_MOVED;
+          end
+        end
+        M_MOVED: begin
+          read_wait  = read_op.hold;
+          read_state = M_RESPOND;
+        end
+        M_RESPOND: begin
+          if (drive.axi.rready && ending.axi.rvalid) begin
+            drive.axi.rready = 1'b0;
+            read_data.push_back(ending.axi.rdata);
+            reads_done++;
+            read_state = M_IDLE;
+          end else if (!drive.axi.rready) begin
+            if (read_wait > 0) read_wait--;
+            else drive.axi.rready = 1'b1;
+          end
+        end
+        default: ;
+      endcase
+      if (read_state == M_LEAD) begin
+        if (read_wait > 0) read_wait--;
+        else begin
+          drive.axi.arvalid = 1'b1;
+          drive.axi.araddr  = read_op.addr;
+          read_state        = M_ADDRESS;
+        end
+      end
+    endfunction
+
+    //------------------------------------------------------------------
+    // Comparison with the model
+    //------------------------------------------------------------------
+
+    function void mismatch(string field, logic [63:0] got, logic [63:0] want, int slot = -1);
+      $display("BENCH MISMATCH test=%s cycle %0d %s: dut %h model %h", test_name, now, field, got, want);
+      if (slot >= 0) begin
+        $display("  request cycle %0d slot %0d: %s", now - 5, slot, model.describe(now - 5, slot));
+        $display("  dut    valid=%0d confident=%0d value=%h context=%h", seen.rsp[slot].valid,
+                 seen.rsp[slot].confident, seen.rsp[slot].value, seen.rsp[slot].context_word);
+        $display("  model  valid=%0d confident=%0d value=%h context=%h", expected.rsp[slot].valid,
+                 expected.rsp[slot].confident, expected.rsp[slot].value, expected.rsp[slot].context_word);
+      end
+      fail("output differs from the reference model");
+    endfunction
+
+    function void compare_outputs();
+      if ($isunknown(seen)) fail($sformatf("unknown output %h", seen));
+      for (int s = 0; s < 4; s++)
+        if (seen.rsp[s] !== expected.rsp[s])
+          mismatch($sformatf("rsp%0d valid", s), 64'(seen.rsp[s].valid), 64'(expected.rsp[s].valid), s);
+      if (!model.phase_open && seen.axi_phase !== expected.axi_phase)
+        mismatch("axi_phase", 64'(seen.axi_phase), 64'(expected.axi_phase));
+      if (seen.axi.bresp !== 2'b00) mismatch("s_axi_bresp", 64'(seen.axi.bresp), 0);
+      if (seen.axi.rresp !== 2'b00) mismatch("s_axi_rresp", 64'(seen.axi.rresp), 0);
+      if (!model.slave_open) begin
+        if (seen.axi_reset_out_n !== expected.axi_reset_out_n)
+          mismatch("axi_reset_out_n", 64'(seen.axi_reset_out_n), 64'(expected.axi_reset_out_n));
+        if (seen.axi.awready !== expected.axi.awready)
+          mismatch("s_axi_awready", 64'(seen.axi.awready), 64'(expected.axi.awready));
+        if (seen.axi.wready !== expected.axi.wready)
+          mismatch("s_axi_wready", 64'(seen.axi.wready), 64'(expected.axi.wready));
+        if (seen.axi.bvalid !== expected.axi.bvalid)
+          mismatch("s_axi_bvalid", 64'(seen.axi.bvalid), 64'(expected.axi.bvalid));
+        if (seen.axi.arready !== expected.axi.arready)
+          mismatch("s_axi_arready", 64'(seen.axi.arready), 64'(expected.axi.arready));
+        if (seen.axi.rvalid !== expected.axi.rvalid)
+          mismatch("s_axi_rvalid", 64'(seen.axi.rvalid), 64'(expected.axi.rvalid));
+        if ((expected.axi.rvalid || model.rdata_loaded) && seen.axi.rdata !== expected.axi.rdata)
+          mismatch("s_axi_rdata", 64'(seen.axi.rdata), 64'(expected.axi.rdata));
+      end
+    endfunction
+
+    //------------------------------------------------------------------
+    // Scenario procedures
+    //------------------------------------------------------------------
+
+    // killed instances whose S4 comes after the squash acts are not confident
+    function void expect_killed(int unsigned squash_cycle, logic [7:0] tag, int unsigned from);
+      logic [7:0] distance;
+      for (int unsigned p = from; p < squash_cycle; p++) begin
+        if (p + 4 >= squash_cycle + 1) begin
+          for (int s = 0; s < 4; s++) begin
+            distance = issued_seq[p % LOG][s] - tag;
+            if (distance < 8'd128 && response_of(p, s).valid)
+              require(!response_of(p, s).confident,
+                      $sformatf("killed instance of cycle %0d slot %0d confident", p, s));
+          end
+        end
+      end
+    endfunction
+
+    // a history that puts an update of pc on the given L2 bank
+    function logic [41:0] history_for_bank(logic [47:0] pc, logic [1:0] bank);
+      logic [63:0] r;
+      logic [41:0] h;
+      logic [9:0]  hash;
+      r    = random64();
+      h    = r[41:0];
+      hash = l2_hash(pc, h);
+      h[1:0] = h[1:0] ^ hash[1:0] ^ bank;
+      return h;
+    endfunction
+
+    function logic [47:0] pc_on_l2_bank(int l1, logic [1:0] l2);
+      logic [47:0] pc;
+      logic [9:0]  hash;
+      do begin
+        pc   = make_pc(KIND_STRIDE, l1);
+        hash = l2_hash(pc, 42'b0);
+      end while (hash[1:0] != l2);
+      return pc;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Trace
+    //------------------------------------------------------------------
+
+    function void show_inputs();
+      for (int s = 0; s < 4; s++)
+        if (drive.req[s].valid)
+          $display("%0d req%0d pc=%h seq=%02h", now, s, drive.req[s].pc, drive.req[s].seq);
+      for (int i = 0; i < 2; i++)
+        if (drive.trn[i].valid)
+          $display("%0d trn%0d pc=%h result=%h context=%h predicted=%h", now, i, drive.trn[i].pc,
+                   drive.trn[i].result, drive.trn[i].context_word, drive.trn[i].predicted);
+      if (drive.squash_valid) $display("%0d squash seq=%02h", now, drive.squash_seq);
+    endfunction
+
+    function void show_responses();
+      for (int s = 0; s < 4; s++)
+        if (expected.rsp[s].valid)
+          $display("%0d rsp%0d confident=%0d value=%h context=%h | %s", now, s, expected.rsp[s].confident,
+                   expected.rsp[s].value, expected.rsp[s].context_word, model.describe(now - 5, s));
+    endfunction
+
+    //------------------------------------------------------------------
+    // Cycle engine
+    //------------------------------------------------------------------
+
+    // inputs of the current cycle, completed before its closing edge
+    function void prepare();
+      case (traffic)
+        TRAFFIC_FILL:   fill_empty_slots();
+        TRAFFIC_RANDOM: random_traffic();
+        default: ;
+      endcase
+      for (int i = 0; i < 2; i++) begin
+        if (!drive.trn[i].valid && train_queue.size() != 0 && train_due[0] <= now) begin
+          drive.trn[i] = train_queue.pop_front();
+          void'(train_due.pop_front());
+        end
+      end
+      for (int s = 0; s < 4; s++) pc_log[now % LOG][s] = drive.req[s].pc;
+    endfunction
+
+    // model step, comparison, master and responses after an edge
+    function void after_edge(outputs_t observed);
+      outputs_t    ending;
+      int unsigned presented;
+
+      seen = observed;
+      if (trace) show_inputs();
+      ending   = expected;
+      model.step(drive);
+      expected = model.outputs();
+      now      = model.cycle;
+      if (now >= 6) checking = 1'b1;
+      if (now > MAX_CYCLES) fail("cycle limit");
+      if (trace) show_responses();
+    if (checking) compare_outputs();
+
+      // master, reset by axi_reset_out_n and acting on axi_clk edges
+      if (!ending.axi_reset_out_n) master_reset();
+      else if (ending.axi_phase) master_edge(ending);
+
+      // responses of the requests presented five cycles ago
+      presented = now - 5;
+      rsp_stamp[presented % LOG] = presented;
+      for (int s = 0; s < 4; s++) begin
+        rsp_log[presented % LOG][s] = expected.rsp[s];
+        if (expected.rsp[s].confident) confident_total++;
+        if (expected.rsp[s].valid && issued[presented % LOG][s].used && issued[presented % LOG][s].train) begin
+          train_queue.push_back({1'b1, issued[presented % LOG][s].pc, issued[presented % LOG][s].result,
+                                 expected.rsp[s].context_word, expected.rsp[s].value});
+          train_due.push_back(now + train_lag + (train_delay_spread > 0 ? below(train_delay_spread) : 0));
+        end
+        issued[presented % LOG][s] = '0;
+      end
+      if (measuring) begin
+        window_cycles++;
+        for (int s = 0; s < 4; s++) begin
+          if (seen.rsp[s].valid) begin
+            window_responses++;
+            if (!seen.rsp[s].context_word[42] || !seen.rsp[s].context_word[47]) window_lost++;
+            if (seen.rsp[s].confident) window_confident++;
+          end
+        end
+      end
+
+      for (int s = 0; s < 4; s++) issued[now % LOG][s] = '0;
+      drive.req          = '0;
+      drive.trn          = '0;
+      drive.squash_valid = 1'b0;
+      drive.squash_seq   = 8'b0;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1219 @@
+//------------------------------------------------------------------
+// vieste_vp_tb.sv  Top-level self-checking testbench
+//------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module vieste_vp_tb;
+  import vieste_vp_model_pkg::*;
+  import vieste_vp_bench_pkg::*;
+
+  //------------------------------------------------------------------
+  // Clock, ports and design under test
+  //------------------------------------------------------------------
+
+  real         period_ns = 1.25;
+  realtime     half_period;
+  logic        core_clk  = 1'b0;
+  inputs_t     pins      = '0;
+  outputs_t    seen;
+  logic        scan_en   = 1'b0;
+  logic [7:0]  scan_in   = 8'b0;
+  wire  [7:0]  scan_out;
+
+  wire         axi_phase;
+  wire         axi_reset_out_n;
+  wire         rsp0_valid, rsp1_valid, rsp2_valid, rsp3_valid;
+  wire         rsp0_confident, rsp1_confident, rsp2_confident, rsp3_confident;
+  wire  [63:0] rsp0_value, rsp1_value, rsp2_value, rsp3_value;
+  wire  [51:0] rsp0_context, rsp1_context, rsp2_context, rsp3_context;
+  wire         s_axi_awready;
+  wire         s_axi_wready;
+  wire         s_axi_bvalid;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_arready;
+  wire         s_axi_rvalid;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+
+  vieste_vp dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (pins.core_rst_n),
+    .axi_rst_n       (pins.axi_rst_n),
+    .axi_phase       (axi_phase),
+    .axi_reset_out_n (axi_reset_out_n),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .req0_valid      (pins.req[0].valid),
+    .req0_pc         (pins.req[0].pc),
+    .req0_seq        (pins.req[0].seq),
+    .req1_valid      (pins.req[1].valid),
+    .req1_pc         (pins.req[1].pc),
+    .req1_seq        (pins.req[1].seq),
+    .req2_valid      (pins.req[2].valid),
+    .req2_pc         (pins.req[2].pc),
+    .req2_seq        (pins.req[2].seq),
+    .req3_valid      (pins.req[3].valid),
+    .req3_pc         (pins.req[3].pc),
+    .req3_seq        (pins.req[3].seq),
+    .rsp0_valid      (rsp0_valid),
+    .rsp0_confident  (rsp0_confident),
+    .rsp0_value      (rsp0_value),
+    .rsp0_context    (rsp0_context),
+    .rsp1_valid      (rsp1_valid),
+    .rsp1_confident  (rsp1_confident),
+    .rsp1_value      (rsp1_value),
+    .rsp1_context    (rsp1_context),
+    .rsp2_valid      (rsp2_valid),
+    .rsp2_confident  (rsp2_confident),
+    .rsp2_value      (rsp2_value),
+    .rsp2_context    (rsp2_context),
+    .rsp3_valid      (rsp3_valid),
+    .rsp3_confident  (rsp3_confident),
+    .rsp3_value      (rsp3_value),
+    .rsp3_context    (rsp3_context),
+    .trn0_valid      (pins.trn[0].valid),
+    .trn0_pc         (pins.trn[0].pc),
+    .trn0_result     (pins.trn[0].result),
+    .trn0_context    (pins.trn[0].context_word),
+    .trn0_predicted  (pins.trn[0].predicted),
+    .trn1_valid      (pins.trn[1].valid),
+    .trn1_pc         (pins.trn[1].pc),
+    .trn1_result     (pins.trn[1].result),
+    .trn1_context    (pins.trn[1].context_word),
+    .trn1_predicted  (pins.trn[1].predicted),
+    .squash_valid    (pins.squash_valid),
+    .squash_seq      (pins.squash_seq),
+    .s_axi_awvalid   (pins.axi.awvalid),
+    .s_axi_awready   (s_axi_awready),
+    .s_axi_awaddr    (pins.axi.awaddr),
+    .s_axi_awprot    (3'b010),
+    .s_axi_wvalid    (pins.axi.wvalid),
+    .s_axi_wready    (s_axi_wready),
+    .s_axi_wdata     (pins.axi.wdata),
+    .s_axi_wstrb     (pins.axi.wstrb),
+    .s_axi_bvalid    (s_axi_bvalid),
+    .s_axi_bready    (pins.axi.bready),
+    .s_axi_bresp     (s_axi_bresp),
+    .s_axi_arvalid   (pins.axi.arvalid),
+    .s_axi_arready   (s_axi_arready),
+    .s_axi_araddr    (pins.axi.araddr),
+    .s_axi_arprot    (3'b101),
+    .s_axi_rvalid    (s_axi_rvalid),
+    .s_axi_rready    (pins.axi.rready),
+    .s_axi_rdata     (s_axi_rdata),
+    .s_axi_rresp     (s_axi_rresp)
+  );
+
+  assign seen = {rsp3_valid, rsp3_confident, rsp3_value, rsp3_context,
+                 rsp2_valid, rsp2_confident, rsp2_value, rsp2_context,
+                 rsp1_valid, rsp1_confident, rsp1_value, rsp1_context,
+                 rsp0_valid, rsp0_confident, rsp0_value, rsp0_context,
+                 axi_phase, axi_reset_out_n,
+                 s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
+                 s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+
+  //------------------------------------------------------------------
+  // Cycle engine
+  //------------------------------------------------------------------
+
+  vieste_vp_bench bench;
+
+  task automatic next_cycle();
+    bench.prepare();
+    pins = bench.drive;
+    @(posedge core_clk);
+    #(half_period / 2.0);
+    bench.after_edge(seen);
+    pins = bench.drive;
+  endtask
+
+  task automatic run(int cycles);
+    repeat (cycles) next_cycle();
+  endtask
+
+  task automatic axi_wait();
+    while (bench.axi_busy()) next_cycle();
+  endtask
+
+  task automatic drain_training();
+    while (bench.train_queue.size() != 0) next_cycle();
+    run(6);
+  endtask
+
+  //------------------------------------------------------------------
+  // Common sequences
+  //------------------------------------------------------------------
+
+  // hold both resets, release them in the given order and wait out the sweep
+  task automatic power_up(int axi_first, int squash_in_sweep = 0, int wait_sweep = 1);
+    bench.drive.core_rst_n = 1'b0;
+    bench.drive.axi_rst_n  = 1'b0;
+    run(4);
+    if (axi_first) bench.drive.axi_rst_n = 1'b1;
+    run(6);
+    bench.drive.core_rst_n = 1'b1;
+    run(2);
+    bench.require(bench.now == bench.model.reset_exit_cycle, "reset exit cycle");
+
+    // first cycle out of reset
+    bench.request(1, bench.make_pc(KIND_CONSTANT, 1));
+    bench.train(1, bench.make_pc(KIND_CONSTANT, 2), 64'h9, 52'h0_8000_0000_0000, 64'h9);
+    bench.axi_read(ADDR_STATUS);
+    if (!axi_first) begin
+      run(24);
+      bench.drive.axi_rst_n = 1'b1;
+    end
+    while (wait_sweep && bench.model.sweep_active()) begin
+      if (squash_in_sweep && bench.now % 7 == 0) begin
+        bench.request(bench.now % 4, bench.make_pc(KIND_CONSTANT, bench.now % 4));
+        bench.squash(bench.next_seq - 8'd3);
+      end
+      next_cycle();
+    end
+  endtask
+
+  task automatic configure(logic enable, logic [2:0] threshold);
+    bench.axi_write(ADDR_CONTROL, {31'b0, enable});
+    bench.axi_write(ADDR_THRESHOLD, {29'b0, threshold});
+    axi_wait();
+  endtask
+
+  // request each address once per round, four a cycle in their own L1 bank
+  task automatic warm(logic [47:0] pcs [$], int rounds);
+    int saved;
+    saved   = bench.traffic;
+    bench.traffic = TRAFFIC_NONE;
+    repeat (rounds) begin
+      for (int i = 0; i < pcs.size(); i++) begin
+        bench.request(i % 4, pcs[i], 1);
+        if (i % 4 == 3 || i == pcs.size() - 1) next_cycle();
+      end
+      run(10);
+      drain_training();
+    end
+    bench.traffic = saved;
+  endtask
+
+  task automatic read_all_registers();
+    foreach (REGISTER_MAP[i]) bench.axi_read(REGISTER_MAP[i]);
+    axi_wait();
+  endtask
+
+  //------------------------------------------------------------------
+  // Workload
+  //------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [47:0] trained [$];
+    logic [47:0] others  [$];
+    int          first;
+    int          cycles;
+
+    power_up(0);
+    configure(1'b1, 3'd3);
+
+    for (int i = 0; i < 64; i++) trained.push_back(bench.make_pc(bench.below(3), bench.below(4)));
+    for (int i = 0; i < 192; i++) others.push_back(bench.make_pc(bench.below(4), bench.below(4)));
+    bench.train_lag = 4;
+    cycles    = 2000;
+
+    for (int t = 0; t < cycles + 5 + bench.train_lag + 1; t++) begin
+      if (t == 5 + bench.train_lag + 1) bench.measuring = 1'b1;
+      first = bench.below(4);
+      for (int s = 0; s < 4; s++) begin
+        if (s == first || s == (first + 2) % 4) bench.request(s, trained[bench.below(trained.size())], 1);
+        else bench.request(s, others[bench.below(others.size())], 0);
+      end
+      if (t == cycles / 2) bench.axi_read(ADDR_REQUESTS);
+      next_cycle();
+    end
+    bench.measuring = 1'b0;
+
+    read_all_registers();
+    bench.require(bench.window_responses == 4 * bench.window_cycles, "responses per cycle");
+    $display("FIGURE responses_per_cycle %0.3f", real'(bench.window_responses) / real'(bench.window_cycles));
+    $display("FIGURE lost_bank_share %0.4f", real'(bench.window_lost) / real'(bench.window_responses));
+    $display("FIGURE confident_share %0.4f", real'(bench.window_confident) / real'(bench.window_responses));
+    $display("FIGURE cycles %0d", bench.window_cycles);
+  endtask
+
+  //------------------------------------------------------------------
+  // Same address at every distance
+  //------------------------------------------------------------------
+
+  task automatic test_distance();
+    logic [47:0] pcs [$];
+    logic [47:0] pc;
+    int unsigned first;
+    int unsigned second;
+    int          slot_a;
+    int          slot_b;
+    response_t   older;
+    response_t   younger;
+
+    power_up(1);
+    configure(1'b1, 3'd0);
+    for (int i = 0; i < 16; i++) pcs.push_back(bench.make_pc(KIND_PERIOD2, i % 4));
+    warm(pcs, 12);
+
+    bench.traffic    = TRAFFIC_FILL;
+    bench.auto_train = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int d = 0; d <= REACH + 4; d++) begin
+        pc     = pcs[(d + pass * 5) % 16];
+        slot_a = (d + pass * 5) % 4;
+        slot_b = (d == 0) ? 3 : slot_a;
+        if (d == 0 && slot_a == 3) slot_a = 1;
+        first = bench.now;
+        bench.request(slot_a, pc);
+        if (d == 0) bench.request(slot_b, pc);
+        else begin
+          next_cycle();
+          run(d - 1);
+          bench.request(slot_b, pc);
+        end
+        second = bench.now;
+        next_cycle();
+        run(12);
+        older   = bench.response_of(first, slot_a);
+        younger = bench.response_of(second, slot_b);
+        if (d <= 1) bench.require(!younger.confident, $sformatf("distance %0d repeat confident", d));
+        if (d >= 2 && d <= REACH && older.confident)
+          bench.require(younger.context_word[41:0] == shift_history(older.context_word[41:0], older.value),
+                  $sformatf("distance %0d history not built from the predecessor", d));
+        if (d > REACH && older.context_word[43] && younger.context_word[43])
+          bench.require(younger.context_word[41:0] == older.context_word[41:0],
+                  $sformatf("distance %0d history not from L1", d));
+      end
+    end
+
+    // youngest of two candidates at one distance, then a nearer one
+    pc    = pcs[3];
+    first = bench.now;
+    bench.request(0, pc);
+    bench.request(3, pc);
+    next_cycle();
+    next_cycle();
+    second = bench.now;
+    bench.request(3, pc);
+    next_cycle();
+    bench.request(2, pc);
+    next_cycle();
+    run(10);
+    bench.require(!bench.response_of(second, 3).confident, "repeat of an incomplete predecessor confident");
+
+    // cycles 0, 1 and 3
+    for (int i = 0; i < 4; i++) begin
+      pc    = pcs[4 + i];
+      first = bench.now;
+      bench.request(i, pc);
+      next_cycle();
+      bench.request(i, pc);
+      next_cycle();
+      next_cycle();
+      second = bench.now;
+      bench.request(i, pc);
+      next_cycle();
+      run(8);
+      bench.require(!bench.response_of(second, i).confident, "repeat after a distance-1 pair confident");
+    end
+
+    // one address in every slot of every cycle
+    pc = pcs[9];
+    for (int t = 0; t < 12; t++) begin
+      for (int s = 0; s < 4; s++) if (t % 3 != 1 || s != 2) bench.request(s, pc);
+      next_cycle();
+    end
+    for (int t = 0; t < 40; t++) begin
+      if (t % 2 == 0) bench.request(t % 4, pcs[10]);
+      if (t % 3 == 0) bench.request((t + 1) % 4, pcs[11]);
+      if (t % 5 == 0) bench.request(3, pcs[12]);
+      if (t % 7 == 0) bench.request(2, pcs[13]);
+      next_cycle();
+    end
+    run(12);
+  endtask
+
+  //------------------------------------------------------------------
+  // Squash
+  //------------------------------------------------------------------
+
+  task automatic test_squash();
+    logic [47:0] pcs [$];
+    logic [47:0] pc;
+    int unsigned base;
+    int unsigned s_cycle;
+    int unsigned pred;
+    int unsigned succ;
+    logic [7:0]  tag;
+    int          pred_slot;
+    int          succ_slot;
+    int          delta;
+    response_t   older;
+    response_t   younger;
+
+    power_up(0, 1, 1);
+    configure(1'b1, 3'd0);
+    for (int i = 0; i < 12; i++) pcs.push_back(bench.make_pc(KIND_PERIOD2, i % 4));
+    warm(pcs, 12);
+
+    bench.traffic    = TRAFFIC_FILL;
+    bench.auto_train = 1'b0;
+    bench.next_seq   = 8'hE0;
+
+    // One address is requested every cycle. The squash kills its newest one to
+    // four instances (S2, S3, S4, window), and a repeat follows 0 to 3 cycles later.
+    for (int k = 0; k < 4; k++) begin
+      for (int victims = 1; victims <= 4; victims++) begin
+        pc   = pcs[(k * 4 + victims) % 12];
+        base = bench.now;
+        for (int t = 0; t < 7; t++) begin
+          bench.request((t + victims + 2) % 4, pc);
+          next_cycle();
+        end
+        // the oldest instance to kill sits in slot 1 of its cycle
+        s_cycle = bench.now;
+        tag     = bench.issued_seq[(s_cycle - victims) % LOG][1];
+        bench.squash(tag);
+        if (k == 0) bench.request(victims % 4, pc);
+        next_cycle();
+        for (int t = 1; t <= 3; t++) begin
+          if (t == k) bench.request((victims + 1) % 4, pc);
+          next_cycle();
+        end
+        run(8);
+        bench.expect_killed(s_cycle, tag, base);
+      end
+    end
+
+    // Predecessor at distances 2 to 6 killed in the successor's S1, S2 or S3.
+    // Later rounds move the squash tag just past the predecessor's, and
+    // shift the tags by one so that both parities meet the boundary.
+    for (int round = 0; round < 4; round++) begin
+      for (int stage = 1; stage <= 3; stage++) begin
+        for (int d = 2; d <= REACH; d++) begin
+          pred_slot = (d + stage + round) % 4;
+          succ_slot = (d + 2 * stage + round) % 4;
+          delta     = (round % 2 == 0) ? 0 : (round == 1) ? 1 + (d + stage) % 4 : 1;
+          pc        = pcs[(stage * 5 + d + round) % 12];
+          if (round >= 2 && d % 2 == 0) bench.next_seq++;
+          pred      = bench.now;
+          bench.request(pred_slot, pc);
+          tag = bench.next_seq - 8'd1 + 8'(delta);
+          next_cycle();
+          run(d - 1);
+          succ = bench.now;
+          bench.request(succ_slot, pc);
+          if (stage == 1) bench.squash(tag, 1'b0);
+          next_cycle();
+          if (stage > 1) begin
+            run(stage - 2);
+            bench.squash(tag, 1'b0);
+            next_cycle();
+          end
+          run(10);
+          older   = bench.response_of(pred, pred_slot);
+          younger = bench.response_of(succ, succ_slot);
+          if (delta == 0 && older.context_word[42] && older.context_word[48:47] == 2'b11) begin
+            if (stage == 1 && younger.context_word[43])
+              bench.require(younger.context_word[41:0] == older.context_word[41:0],
+                            "killed predecessor found by the search");
+            if (stage == 2)
+              bench.require(younger.context_word[41:0] == shift_history(older.context_word[41:0], 64'b0),
+                            "predecessor killed in S2 still usable");
+            if (stage == 3)
+              bench.require(younger.context_word[41:0] == shift_history(older.context_word[41:0], older.value),
+                            "predecessor killed after S2 not used");
+            if (stage > 1) bench.require(!younger.confident, "killed successor confident");
+          end
+        end
+      end
+    end
+
+    // window entry killed, repeat presented with the squash, from every slot
+    for (int d = 4; d <= REACH + 1; d++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        pc   = pcs[(d + slot) % 12];
+        pred = bench.now;
+        bench.request((slot + 2) % 4, pc);
+        tag = bench.next_seq - 8'd1;
+        next_cycle();
+        run(d - 1);
+        succ = bench.now;
+        bench.squash(tag);
+        bench.request(slot, pc);
+        next_cycle();
+        run(10);
+        older   = bench.response_of(pred, (slot + 2) % 4);
+        younger = bench.response_of(succ, slot);
+        if (older.context_word[43] && younger.context_word[43])
+          bench.require(younger.context_word[41:0] == older.context_word[41:0], "killed window entry found");
+      end
+    end
+
+    // instance killed in its S4 cycle, repeats at distances 4 and 5, every window phase
+    for (int phase = 0; phase < 8; phase++) begin
+      pc   = pcs[phase % 12];
+      pred = bench.now;
+      bench.request(phase % 4, pc);
+      tag = bench.next_seq - 8'd1;
+      next_cycle();
+      run(2);
+      bench.squash(tag);
+      next_cycle();
+      succ = bench.now;
+      bench.request((phase + 1) % 4, pc);
+      next_cycle();
+      bench.request((phase + 3) % 4, pc);
+      next_cycle();
+      run(10 + phase % 4);
+      older   = bench.response_of(pred, phase % 4);
+      younger = bench.response_of(succ, (phase + 1) % 4);
+      bench.require(!older.confident, "instance killed in S4 confident");
+      if (older.context_word[43] && younger.context_word[43])
+        bench.require(younger.context_word[41:0] == older.context_word[41:0], "instance killed in S4 found");
+    end
+
+    // consecutive squashes and tags wrapping through 255
+    bench.next_seq = 8'hF6;
+    for (int t = 0; t < 60; t++) begin
+      for (int s = 0; s < 4; s++) if (bench.chance(50)) bench.request(s, pcs[bench.below(12)]);
+      if (t % 5 == 3) bench.squash(bench.next_seq - 8'(bench.below(10)));
+      if (t % 5 == 4) bench.squash(bench.next_seq - 8'(bench.below(10)), 1'b0);
+      next_cycle();
+    end
+    run(10);
+
+    // mixed traffic with frequent squashes
+    bench.traffic         = TRAFFIC_RANDOM;
+    bench.pool            = pcs;
+    bench.request_percent = 70;
+    bench.squash_percent  = 20;
+    run(600);
+    bench.traffic = TRAFFIC_NONE;
+    run(12);
+  endtask
+
+  //------------------------------------------------------------------
+  // Resets
+  //------------------------------------------------------------------
+
+  task automatic start_transfers();
+    bench.axi_write(ADDR_THRESHOLD, 32'h2, 4'hF, 0, 1, 2);
+    bench.axi_read(ADDR_REQUESTS, 0, 3);
+    bench.axi_write(ADDR_CONTROL, 32'h1);
+    bench.axi_read(ADDR_CONTROL);
+  endtask
+
+  // Every other cycle before the reset is idle, so that stale state in a
+  // stage whose predecessor stage was empty would show after the reset.
+  task automatic staggered_entry(int shape, logic axi_too);
+    for (int t = 0; t < 4; t++) begin
+      if ((t + shape) % 2 == 0)
+        for (int slot = 0; slot < 4; slot++) bench.request(slot, bench.pool[(t + slot) % bench.pool.size()]);
+      if (t == 3) begin
+        bench.drive.core_rst_n = 1'b0;
+        if (axi_too) bench.drive.axi_rst_n = 1'b0;
+      end
+      next_cycle();
+    end
+  endtask
+
+  task automatic core_reset(int hold, int delay, int shape);
+    int unsigned exit_cycle;
+    int          saved;
+    start_transfers();
+    run(delay);
+    saved         = bench.traffic;
+    bench.traffic = TRAFFIC_NONE;
+    staggered_entry(shape, 1'b0);
+    run(hold - 1);
+    bench.drive.core_rst_n = 1'b1;
+    run(2);
+    exit_cycle = bench.model.reset_exit_cycle;
+    bench.require(bench.now == exit_cycle, "core reset exit");
+
+    // first cycle out of reset
+    bench.request(0, bench.pool[0]);
+    bench.request(3, bench.pool[1]);
+    bench.train(0, bench.pool[0], 64'h1, 52'h0_8000_0000_0000, 64'h1);
+    bench.squash(bench.next_seq);
+    bench.axi_write(ADDR_CONTROL, 32'h1);
+    bench.axi_read(ADDR_STATUS);
+    next_cycle();
+    axi_wait();
+    run(20);
+    bench.traffic = saved;
+    while (bench.now < exit_cycle + 252) next_cycle();
+
+    // end of the sweep
+    for (int t = 0; t < 6; t++) begin
+      bench.request(t % 4, bench.pool[t % 3]);
+      bench.request((t + 1) % 4, bench.pool[t % 3]);
+      bench.train(t % 2, bench.pool[t % 3], bench.pattern(bench.pool[t % 3], t), {5'b00011, 47'(t)}, 64'h0);
+      if (t == 1) bench.axi_read(ADDR_STATUS);
+      next_cycle();
+    end
+    run(8);
+    read_all_registers();
+  endtask
+
+  task automatic axi_reset(int hold, int delay);
+    start_transfers();
+    run(delay);
+    bench.drive.axi_rst_n = 1'b0;
+    run(hold);
+    bench.drive.axi_rst_n = 1'b1;
+    bench.axi_write(ADDR_CONTROL, 32'h1);
+    bench.axi_read(ADDR_CONTROL);
+    bench.axi_read(ADDR_THRESHOLD);
+    axi_wait();
+    bench.axi_write(ADDR_THRESHOLD, 32'h0);
+    axi_wait();
+  endtask
+
+  task automatic test_resets(int axi_first);
+    logic [47:0] pcs [$];
+
+    power_up(axi_first);
+    configure(1'b1, 3'd0);
+    for (int i = 0; i < 8; i++) pcs.push_back(bench.make_pc(KIND_CONSTANT, i % 4));
+    warm(pcs, 8);
+    bench.pool            = pcs;
+    bench.traffic         = TRAFFIC_RANDOM;
+    bench.request_percent = 80;
+    bench.squash_percent  = 5;
+    bench.junk_percent    = 10;
+    bench.train_lag       = 1;
+    run(30);
+
+    // AXI reset alone with transfers in flight, on both phases
+    axi_reset(6, 1 + axi_first);
+    run(20);
+    axi_reset(9, 4 + axi_first);
+    run(20);
+
+    // core reset alone with transfers in flight
+    core_reset(5 + axi_first, 2, axi_first);
+    configure(1'b1, 3'd0);
+    warm(pcs, 6);
+    bench.traffic = TRAFFIC_RANDOM;
+    run(20);
+
+    // both resets, released in the other order than at power-up
+    start_transfers();
+    run(1);
+    bench.traffic = TRAFFIC_NONE;
+    staggered_entry(1 - axi_first, 1'b1);
+    run(5);
+    if (!axi_first) bench.drive.axi_rst_n = 1'b1;
+    run(3);
+    bench.drive.core_rst_n = 1'b1;
+    run(10);
+    bench.drive.axi_rst_n = 1'b1;
+    while (bench.model.sweep_active()) next_cycle();
+    configure(1'b1, 3'd0);
+    run(40);
+    bench.traffic = TRAFFIC_NONE;
+    run(12);
+    read_all_registers();
+  endtask
+
+  //------------------------------------------------------------------
+  // Bank losses and conflicts
+  //------------------------------------------------------------------
+
+  task automatic test_banks();
+    logic [47:0] steady [$];
+    logic [47:0] pc;
+    logic [47:0] other;
+    logic [47:0] junk [4];
+    logic [9:0]  hash;
+    logic [1:0]  bank;
+    logic [2:0]  conf;
+    int unsigned t;
+    int unsigned lost;
+    response_t   r;
+    response_t   before_loss;
+
+    power_up(0);
+    configure(1'b1, 3'd5);
+    for (int i = 0; i < 8; i++) steady.push_back(bench.make_pc(KIND_CONSTANT, i % 4));
+    warm(steady, 13);
+
+    // L2 bank taken by two training writes in the request's S3, then trained
+    for (int i = 0; i < 4; i++) begin
+      pc = steady[i];
+      t  = bench.now;
+      bench.request(i, pc, 1);
+      next_cycle();
+      run(8);
+      drain_training();
+      before_loss = bench.response_of(t, i);
+      hash = l2_hash(pc, before_loss.context_word[41:0]);
+      bank = hash[1:0];
+      lost = bench.now;
+      bench.request(0, pc, 1);
+      for (int j = 0; j < 2; j++) begin
+        other = bench.make_pc(KIND_STRIDE, (l1_bank(pc) + 1 + j) % 4);
+        bench.train(j, other, 64'(j), {5'b00001, 5'b0, bench.history_for_bank(other, bank)}, 64'h0);
+      end
+      next_cycle();
+      run(8);
+      drain_training();
+      r = bench.response_of(lost, 0);
+      bench.require(!r.context_word[47] && r.value == 0 && !r.confident, "L2 bank not lost to training");
+      t = bench.now;
+      bench.request(0, pc, 0);
+      next_cycle();
+      run(8);
+      r    = bench.response_of(t, 0);
+      conf = before_loss.context_word[51:49];
+      if (before_loss.context_word[48:47] == 2'b11 && before_loss.value == bench.pattern(pc, 0))
+        bench.require(r.context_word[51:49] == ((conf == 3'd7) ? conf : conf + 3'd1),
+                "training of a lost L2 read changed L2");
+    end
+
+    // L1 bank lost to an older slot and to training, then trained
+    for (int i = 0; i < 4; i++) begin
+      pc    = steady[4 + i];
+      other = bench.make_pc(KIND_STRIDE, l1_bank(pc));
+      t     = bench.now;
+      bench.request(0, other, 0);
+      bench.request(1 + i % 3, pc, 1);
+      if (i >= 2) bench.train(0, bench.make_pc(KIND_STRIDE, l1_bank(pc)), 64'h5, 52'b0, 64'h5);
+      next_cycle();
+      run(8);
+      r = bench.response_of(t, 1 + i % 3);
+      bench.require(r.context_word[46:42] == 5'b0, "L1 bank not lost");
+      drain_training();
+      bench.request(0, pc, 0);
+      next_cycle();
+      run(8);
+    end
+
+    // every request and both trainings on one L1 bank
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 4; s++) junk[s] = bench.make_pc(KIND_STRIDE, i);
+      t = bench.now;
+      for (int s = 0; s < 4; s++) bench.request(s, junk[s], 1);
+      next_cycle();
+      bench.train(0, bench.make_pc(KIND_STRIDE, i), 64'h11, 52'b0, 64'h0);
+      bench.train(1, bench.make_pc(KIND_STRIDE, i), 64'h12, 52'b0, 64'h0);
+      for (int s = 0; s < 4; s++) bench.request(s, junk[s], 1);
+      next_cycle();
+      run(8);
+      for (int s = 1; s < 4; s++) bench.require(!bench.response_of(t, s).context_word[42], "second read of one L1 bank");
+      for (int s = 0; s < 4; s++) bench.require(!bench.response_of(t + 1, s).context_word[42], "L1 bank not lost to training");
+    end
+    drain_training();
+
+    // every request on one L2 bank, then with both training writes there
+    for (int i = 0; i < 4; i++) begin
+      for (int s = 0; s < 4; s++) junk[s] = bench.pc_on_l2_bank(s, 2'(i));
+      t = bench.now;
+      for (int s = 0; s < 4; s++) bench.request(s, junk[s], 0);
+      if (i % 2 == 1) begin
+        for (int j = 0; j < 2; j++) begin
+          other = bench.make_pc(KIND_STRIDE, j);
+          bench.train(j, other, 64'h7, {5'b00001, 5'b0, bench.history_for_bank(other, 2'(i))}, 64'h7);
+        end
+      end
+      next_cycle();
+      run(8);
+      for (int s = (i % 2 == 1) ? 0 : 1; s < 4; s++)
+        bench.require(!bench.response_of(t, s).context_word[47], "second read of one L2 bank");
+    end
+
+    // two trainings on one L1 bank, in one set, two sets and one way
+    for (int i = 0; i < 3; i++) begin
+      pc    = bench.make_pc(KIND_CONSTANT, i);
+      other = (i == 0) ? bench.same_set_pc(pc) : (i == 1) ? bench.make_pc(KIND_CONSTANT, i) : pc;
+      if (i == 1) other[10:4] = pc[10:4] + 7'd1;
+      bench.train(0, pc, 64'h100 + 64'(i), 52'b0, 64'h0);
+      bench.train(1, other, 64'h200 + 64'(i), 52'b0, 64'h0);
+      next_cycle();
+      run(4);
+      t = bench.now;
+      bench.request(0, pc, 0);
+      next_cycle();
+      bench.request(1, other, 0);
+      next_cycle();
+      run(8);
+      r = bench.response_of(t, 0);
+      if (i == 2)
+        bench.require(r.context_word[41:0] == shift_history(shift_history(42'b0, 64'h102), 64'h202),
+                "two trainings of one way");
+      else bench.require(r.context_word[43], "slot 0 training lost");
+      if (i == 0) bench.require(bench.response_of(t + 1, 1).context_word[43], "same-set slot 1 training lost");
+      if (i == 1) bench.require(!bench.response_of(t + 1, 1).context_word[43], "other-set slot 1 training written");
+    end
+
+    // two training writes on one L2 bank
+    for (int i = 0; i < 4; i++) begin
+      bank  = 2'(i);
+      pc    = bench.pc_on_l2_bank(0, bank);
+      other = bench.pc_on_l2_bank(1, bank);
+      t     = bench.now;
+      bench.request(0, pc, 0);
+      next_cycle();
+      bench.request(1, other, 0);
+      next_cycle();
+      run(4);
+      bench.train_response(0, t, 0, 64'h31);
+      bench.train_response(1, t + 1, 1, 64'h32);
+      next_cycle();
+      run(5);
+
+      // lose the L1 bank so that the history is 0 again
+      t = bench.now;
+      bench.request(0, bench.pc_on_l2_bank(0, bank + 2'd1), 0);
+      bench.request(1, pc, 0);
+      next_cycle();
+      bench.request(0, bench.pc_on_l2_bank(1, bank + 2'd1), 0);
+      bench.request(1, other, 0);
+      next_cycle();
+      run(8);
+      r = bench.response_of(t, 1);
+      bench.require(r.context_word[48:47] == 2'b11, "slot 0 L2 write lost");
+      r = bench.response_of(t + 1, 1);
+      bench.require(r.context_word[48:47] == 2'b01, "slot 1 L2 write on a taken bank");
+    end
+
+    // training write and request read of one L1 entry in one cycle
+    pc = steady[0];
+    for (int i = 0; i < 3; i++) begin
+      t = bench.now;
+      bench.train(0, pc, 64'h44 + 64'(i), 52'b0, 64'h0);
+      next_cycle();
+      bench.request(i, pc, 0);
+      next_cycle();
+      bench.request(i, pc, 0);
+      next_cycle();
+      run(8);
+      bench.require(bench.response_of(t + 1, i).context_word[41:0] != bench.response_of(t + 2, i).context_word[41:0],
+              "read saw the entry written at its own edge");
+    end
+
+    // the steady addresses once more, through a busy mix
+    bench.pool            = steady;
+    bench.traffic         = TRAFFIC_RANDOM;
+    bench.request_percent = 90;
+    bench.junk_percent    = 30;
+    bench.squash_percent  = 0;
+    bench.train_lag       = 0;
+    run(300);
+    bench.traffic = TRAFFIC_NONE;
+    run(12);
+    read_all_registers();
+  endtask
+
+  //------------------------------------------------------------------
+  // Unconfident misprediction in a chain
+  //------------------------------------------------------------------
+
+  task automatic test_chain();
+    logic [47:0] pcs [$];
+    logic [47:0] pc;
+    int unsigned times [$];
+    response_t   first;
+    response_t   second;
+
+    power_up(1);
+    configure(1'b1, 3'd6);
+    for (int i = 0; i < 4; i++) pcs.push_back(bench.make_pc(KIND_CONSTANT, i));
+    warm(pcs, 8);
+
+    // chains at distances 2 and 3 whose results are off the predictions
+    bench.train_lag = 0;
+    for (int i = 0; i < 4; i++) begin
+      pc = pcs[i];
+      times.delete();
+      for (int n = 0; n < 10; n++) begin
+        times.push_back(bench.now);
+        bench.request(i, pc, 1, bench.pattern(pc, 0) + 64'(n % 3), 1'b1);
+        next_cycle();
+        run((n + i) % 2 == 0 ? 1 : 2);
+      end
+      run(8);
+      first  = bench.response_of(times[0], i);
+      second = bench.response_of(times[1], i);
+      bench.require(!first.confident, "prediction above the threshold");
+      if (first.context_word[48:47] == 2'b11 && first.context_word[42])
+        bench.require(second.context_word[41:0] == shift_history(first.context_word[41:0], first.value),
+                "chain history without the unconfident prediction");
+      drain_training();
+      for (int n = 0; n < 3; n++) begin
+        bench.request(i, pc, 1, bench.pattern(pc, 0), 1'b1);
+        next_cycle();
+        run(9);
+      end
+    end
+
+    // longer chains with a lower threshold
+    configure(1'b1, 3'd1);
+    bench.pool            = pcs;
+    bench.traffic         = TRAFFIC_RANDOM;
+    bench.request_percent = 35;
+    bench.junk_percent    = 0;
+    bench.squash_percent  = 0;
+    run(300);
+    bench.traffic = TRAFFIC_NONE;
+    run(12);
+  endtask
+
+  //------------------------------------------------------------------
+  // Registers
+  //------------------------------------------------------------------
+
+  task automatic test_axi();
+    logic [47:0] pcs [$];
+    axi_op_t     op;
+
+    power_up(0, 0, 0);
+    axi_wait();
+    bench.read_data.delete();
+
+    // reset values and STATUS during the sweep
+    read_all_registers();
+    bench.require(bench.read_data[2] == 32'h1001, "STATUS during the sweep");
+    bench.require(bench.read_data[0] == 32'h0 && bench.read_data[1] == 32'h3, "CONTROL and THRESHOLD reset values");
+    bench.read_data.delete();
+
+    // every register, strobes, unmapped and read-only addresses
+    bench.axi_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    bench.axi_write(ADDR_THRESHOLD, 32'hFFFF_FFF5);
+    bench.axi_write(ADDR_THRESHOLD, 32'h0000_0002, 4'hE);
+    bench.axi_write(ADDR_THRESHOLD + 12'h3, 32'h0000_0006, 4'h1);
+    bench.axi_write(ADDR_STATUS, 32'h0);
+    bench.axi_write(ADDR_REQUESTS, 32'hFFFF_FFFF);
+    bench.axi_write(12'h400, 32'h0);
+    bench.axi_write(12'h804, 32'h1);
+    bench.axi_write(12'hFFC, 32'h0);
+    bench.axi_write(12'h00C, 32'h0);
+    axi_wait();
+    read_all_registers();
+    bench.require(bench.read_data[0] == 32'h1 && bench.read_data[1] == 32'h6,
+                  $sformatf("register writes read back %h %h", bench.read_data[0], bench.read_data[1]));
+    bench.require(bench.read_data[8] == 32'h0, "unmapped address read");
+    bench.read_data.delete();
+    foreach (REGISTER_MAP[i]) bench.axi_read(REGISTER_MAP[i] | 12'h3);
+    bench.axi_read(12'h024);
+    bench.axi_read(12'h100);
+    bench.axi_read(12'h404);
+    bench.axi_read(12'hFFF);
+    axi_wait();
+
+    // skewed address and data, late ready, reads beside writes
+    bench.axi_write(ADDR_THRESHOLD, 32'h1, 4'hF, 2, 3, 0);
+    bench.axi_write(ADDR_THRESHOLD, 32'h2, 4'hF, 0, 0, 4);
+    bench.axi_read(ADDR_THRESHOLD, 0, 5);
+    bench.axi_read(ADDR_THRESHOLD, 3, 0);
+    bench.axi_write(ADDR_CONTROL, 32'h0, 4'h1, 1, 0, 1);
+    bench.axi_read(ADDR_CONTROL, 1, 1);
+    axi_wait();
+
+    // master that drops its valids once the slave is accepting
+    op            = bench.axi_op(ADDR_STATUS, 32'h1);
+    op.abandon    = 1'b1;
+    op.moved_addr = ADDR_CONTROL;
+    op.moved_data = 32'h1;
+    bench.write_ops.push_back(op);
+    op            = bench.axi_op(ADDR_CONTROL);
+    op.abandon    = 1'b1;
+    op.moved_addr = ADDR_THRESHOLD;
+    bench.read_ops.push_back(op);
+    axi_wait();
+    bench.read_data.delete();
+    bench.axi_read(ADDR_CONTROL);
+    axi_wait();
+    bench.require(bench.read_data[0] == 32'h1, "write completed with the moved address");
+    while (bench.model.sweep_active()) next_cycle();
+
+    // enable and threshold changed under confident traffic
+    bench.axi_write(ADDR_THRESHOLD, 32'h0);
+    axi_wait();
+    for (int i = 0; i < 8; i++) pcs.push_back(bench.make_pc(i % 2 ? KIND_CONSTANT : KIND_PERIOD2, i % 4));
+    warm(pcs, 10);
+    bench.pool            = pcs;
+    bench.traffic         = TRAFFIC_RANDOM;
+    bench.request_percent = 70;
+    bench.squash_percent  = 0;
+    bench.junk_percent    = 0;
+    for (int i = 0; i < 40; i++) begin
+      case (i % 5)
+        0: bench.axi_write(ADDR_THRESHOLD, 32'(i % 8), 4'hF, i % 3);
+        1: bench.axi_write(ADDR_CONTROL, 32'(i % 2), 4'hF, i % 2);
+        2: bench.axi_read(ADDR_CONFIDENT, i % 4);
+        3: bench.axi_read(ADDR_REQUESTS, 0, i % 3);
+        default: begin
+          bench.axi_write(ADDR_CONTROL, 32'h1);
+          bench.axi_read(ADDR_L1_HITS);
+          bench.axi_read(ADDR_L2_HITS);
+          bench.axi_read(ADDR_LOST_BANKS);
+        end
+      endcase
+      run(3 + i % 4);
+    end
+    axi_wait();
+    bench.traffic = TRAFFIC_NONE;
+    run(12);
+    read_all_registers();
+  endtask
+
+  //------------------------------------------------------------------
+  // First-level training
+  //------------------------------------------------------------------
+
+  task automatic test_l1train();
+    logic [47:0] pc;
+    logic [47:0] a;
+    logic [47:0] b;
+    logic [47:0] c;
+    int unsigned times [$];
+    int unsigned t;
+    int unsigned a1;
+    int unsigned a2;
+    int unsigned tb;
+    response_t   r;
+
+    power_up(0);
+    configure(1'b1, 3'd3);
+    bench.traffic = TRAFFIC_FILL;
+
+    // four far-apart requests, then results 1 to 4 in three arrangements
+    for (int arrangement = 0; arrangement < 3; arrangement++) begin
+      pc = bench.make_pc(KIND_STRIDE, arrangement);
+      times.delete();
+      for (int n = 0; n < 4; n++) begin
+        times.push_back(bench.now);
+        bench.request(arrangement, pc, 0);
+        next_cycle();
+        run(9);
+      end
+      for (int n = 0; n < 4; n++) begin
+        case (arrangement)
+          0: begin
+            bench.train_response(n % 2, times[n], arrangement, 64'(n + 1));
+            if (n % 2 == 1) next_cycle();
+          end
+          1: begin
+            bench.train_response(0, times[n], arrangement, 64'(n + 1));
+            next_cycle();
+          end
+          default: begin
+            bench.train_response(1, times[n], arrangement, 64'(n + 1));
+            next_cycle();
+            next_cycle();
+          end
+        endcase
+      end
+      run(4);
+      t = bench.now;
+      bench.request(arrangement, pc, 0);
+      next_cycle();
+      run(8);
+      r = bench.response_of(t, arrangement);
+      bench.require(r.context_word[43] && r.context_word[41:0] == 42'h1000_C101,
+              $sformatf("L1 history after results 1 to 4 is %h", r.context_word[41:0]));
+    end
+
+    // two addresses of one set trained in one cycle
+    a = bench.make_pc(KIND_STRIDE, 1);
+    b = bench.same_set_pc(a);
+    bench.train(0, a, 64'h21, 52'b0, 64'h0);
+    bench.train(1, b, 64'h22, 52'b0, 64'h0);
+    next_cycle();
+    run(4);
+    t = bench.now;
+    bench.request(1, a, 0);
+    next_cycle();
+    bench.request(1, b, 0);
+    next_cycle();
+    run(8);
+    bench.require(bench.response_of(t, 1).context_word[44:43] == 2'b01, "slot 0 of a set trained twice");
+    bench.require(bench.response_of(t + 1, 1).context_word[44:43] == 2'b11, "slot 1 of a set trained twice");
+
+    // delayed training in both ways of a set, trained apart and together
+    for (int together = 0; together < 2; together++) begin
+      a = bench.make_pc(KIND_CONSTANT, 2 + together);
+      b = bench.same_set_pc(a);
+      c = bench.same_set_pc(a);
+      bench.train(0, a, 64'h31, 52'b0, 64'h0);
+      next_cycle();
+      bench.train(0, c, 64'h33, 52'b0, 64'h0);
+      next_cycle();
+      run(4);
+      tb = bench.now;
+      bench.request(2 + together, b, 0);
+      next_cycle();
+      a1 = bench.now;
+      bench.request(2 + together, a, 0);
+      next_cycle();
+      run(4);
+      bench.train_response(0, tb, 2 + together, 64'h32);
+      next_cycle();
+      run(3);
+      a2 = bench.now;
+      bench.request(2 + together, a, 0);
+      next_cycle();
+      run(6);
+      bench.require(bench.response_of(a1, 2 + together).context_word[44:43] == 2'b01, "first instance hits way 0");
+      bench.require(!bench.response_of(a2, 2 + together).context_word[43], "second instance misses after eviction");
+      bench.train_response(0, a1, 2 + together, 64'h31);
+      if (!together) next_cycle();
+      bench.train_response(1, a2, 2 + together, 64'h31);
+      next_cycle();
+      run(4);
+      t = bench.now;
+      bench.request(2 + together, a, 0);
+      next_cycle();
+      bench.request(2 + together, c, 0);
+      next_cycle();
+      run(8);
+      r = bench.response_of(t, 2 + together);
+      bench.require(r.context_word[43] && r.context_word[41:0] == shift_history(shift_history(42'b0, 64'h31), 64'h31),
+              "address trained in both ways");
+      bench.require(bench.response_of(t + 1, 2 + together).context_word[44:43] == 2'b11, "other way lost to a duplicate");
+    end
+
+    // miss in a full set with unequal confidences, trained from either slot
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int stronger = 0; stronger < 2; stronger++) begin
+        a = bench.make_pc(KIND_CONSTANT, slot * 2 + stronger);
+        b = bench.same_set_pc(a);
+        c = bench.same_set_pc(a);
+        bench.train(0, a, 64'h41, 52'b0, 64'h0);
+        next_cycle();
+        bench.train(0, c, 64'h43, 52'b0, 64'h0);
+        next_cycle();
+        repeat (2) begin
+          bench.train(0, stronger ? c : a, stronger ? 64'h43 : 64'h41, 52'b0, stronger ? 64'h43 : 64'h41);
+          next_cycle();
+        end
+        run(3);
+        if (slot == 1) bench.train(0, bench.make_pc(KIND_STRIDE, (l1_bank(a) + 2'd1)), 64'h1, 52'b0, 64'h0);
+        bench.train(slot, b, 64'h42, 52'b0, 64'h0);
+        next_cycle();
+        run(4);
+        t = bench.now;
+        bench.request(0, a, 0);
+        next_cycle();
+        bench.request(0, c, 0);
+        next_cycle();
+        bench.request(0, b, 0);
+        next_cycle();
+        run(8);
+        bench.require(bench.response_of(t, 0).context_word[43] == (stronger == 0),
+                      "way of higher confidence evicted");
+        bench.require(bench.response_of(t + 1, 0).context_word[43] == (stronger == 1),
+                      "way of lower confidence kept");
+        bench.require(bench.response_of(t + 2, 0).context_word[43], "allocated entry missing");
+      end
+    end
+
+    // confidence rises to 3 and falls on a wrong prediction
+    pc = bench.make_pc(KIND_CONSTANT, 0);
+    for (int n = 0; n < 6; n++) begin
+      t = bench.now;
+      bench.request(0, pc, 0);
+      next_cycle();
+      run(4);
+      bench.train_response(0, t, 0, 64'h55);
+      bench.drive.trn[0].predicted = (n == 4) ? 64'h0 : 64'h55;
+      next_cycle();
+      run(4);
+    end
+    run(8);
+  endtask
+
+  //------------------------------------------------------------------
+  // Random mixed traffic
+  //------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [47:0] pcs [$];
+
+    power_up(bench.below(2), 1);
+    configure(1'b1, 3'(bench.below(3)));
+    for (int i = 0; i < 24; i++) pcs.push_back(bench.make_pc(bench.below(4), bench.below(4)));
+    warm(pcs, 4);
+    bench.pool               = pcs;
+    bench.traffic            = TRAFFIC_RANDOM;
+    bench.request_percent    = 75;
+    bench.squash_percent     = 4;
+    bench.junk_percent       = 8;
+    bench.train_lag          = 0;
+    bench.train_delay_spread = 12;
+    for (int t = 0; t < 2400; t++) begin
+      if (t % 97 == 0) bench.axi_write(ADDR_THRESHOLD, 32'(bench.below(4)), bench.chance(80) ? 4'hF : 4'hE, bench.below(3));
+      if (t % 389 == 200) bench.axi_write(ADDR_CONTROL, 32'(bench.below(2)));
+      if (t % 389 == 300) bench.axi_write(ADDR_CONTROL, 32'h1);
+      if (t % 53 == 0) bench.axi_read(REGISTER_MAP[bench.below(9)], bench.below(3), bench.below(3));
+      if (t == 1500) begin
+        bench.drive.axi_rst_n = 1'b0;
+        next_cycle();
+        run(4);
+        bench.drive.axi_rst_n = 1'b1;
+        bench.axi_write(ADDR_CONTROL, 32'h1);
+      end
+      if (t % 400 == 0) bench.request_percent = 40 + bench.below(60);
+      next_cycle();
+    end
+    bench.traffic = TRAFFIC_NONE;
+    run(12);
+    read_all_registers();
+  endtask
+
+  //------------------------------------------------------------------
+  // Run selection
+  //------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_period = period_ns / 2.0;
+    forever #(half_period) core_clk = ~core_clk;
+  end
+
+  initial begin
+    string name;
+    int    seed;
+    int    order;
+
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("order=%d", order)) order = 0;
+    bench = new(name, seed);
+    pins  = bench.drive;
+
+    case (name)
+      "workload": test_workload();
+      "distance": test_distance();
+      "squash":   test_squash();
+      "resets":   test_resets(order);
+      "banks":    test_banks();
+      "chain":    test_chain();
+      "axi":      test_axi();
+      "l1train":  test_l1train();
+      "random":   test_random();
+      default:    bench.fail({"unknown test ", name});
+    endcase
+
+    $display("test=%s cycles %0d confident %0d checks %0d axi writes %0d reads %0d aborted %0d",
+             name, bench.now, bench.confident_total, bench.checks, bench.writes_done,
+             bench.reads_done, bench.axi_aborted);
+    if (!bench.failed) $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    #(period_ns * real'(MAX_CYCLES + 1000));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule

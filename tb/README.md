@@ -1,0 +1,42 @@
+# Vieste-VP testbench
+
+## Structure
+
+The top module `vieste_vp_tb` (vieste_vp_tb.sv) generates core_clk from `+period_ns`, holds the design under test and runs one test, chosen with `+test=NAME`. The class `vieste_vp_bench` (vieste_vp_bench.sv) keeps the stimulus state, the AXI4-Lite master and the comparison. The reference model `vieste_vp_model` (model/vieste_vp_model.sv) is stepped once per core_clk edge with the inputs of the ending cycle and predicts every output of the next cycle.
+
+Inputs change a quarter period after each rising edge, and outputs are sampled at the same moment. Every response output, axi_phase, axi_reset_out_n and every AXI4-Lite output is compared with the model in every cycle from cycle 6 on, and an unknown output fails the run. The interface leaves two things open at the entry of a core reset. axi_phase is not compared in the first cycle of the reset, and the AXI4-Lite outputs are not compared in the cycle after it. s_axi_rdata is compared whenever the model knows it, which is from the first read after a reset.
+
+Besides the comparison, each test checks some outcomes directly against the interface specification, so that a fault common to the model and the design is still caught. The stimulus comes from a seeded generator inside the bench, and the runs read and write no files.
+
+## Runs
+
+| Plusargs | Content |
+| --- | --- |
+| `+test=workload` | Four requests and two training updates in every cycle over 2,000 measured cycles, with the FIGURE lines |
+| `+test=distance` | One address repeated at every distance from 0 to 10 under full traffic, and requests in cycles 0, 1 and 3 |
+| `+test=squash` | Killed instances in every stage and in the window, repeats 0 to 3 cycles after a squash, tags wrapping through 255 |
+| `+test=resets +order=0` | Core released first at power-up, each reset alone with transfers in flight, both resets together |
+| `+test=resets +order=1` | The same with the AXI reset released first at power-up |
+| `+test=banks` | Bank losses later trained, all requests and both trainings on one bank, training conflicts |
+| `+test=chain` | Unconfident mispredictions inside chains at distances 2 and 3 |
+| `+test=axi` | Every register, write strobes, unmapped addresses, protocol variants, CONTROL and THRESHOLD changed under traffic |
+| `+test=l1train` | Results 1 to 4 trained after four far-apart requests, two updates of one set, training in both ways of a set |
+| `+test=random +seed=1` | Mixed random traffic with squashes, odd contexts, register traffic and an AXI reset |
+| `+test=random +seed=2` | The same with another seed |
+
+`+trace` prints every request, training update, squash and response with the model's view of it.
+
+## Running
+
+From the project's root:
+
+    verilator --binary --timing -j 4 -Wno-fatal --top-module vieste_vp_tb -Mdir build/tb/obj \
+        model/vieste_vp_model.sv tb/vieste_vp_bench.sv tb/vieste_vp_tb.sv rtl/*.v macros/*.v \
+        $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+    build/tb/obj/Vvieste_vp_tb +test=distance +period_ns=1.25
+
+The model has its own check of hand-computed values, `vieste_vp_model_check` in model/vieste_vp_model_check.sv, which builds with the model file alone and prints MODEL CHECK PASS.
+
+## Limits
+
+The counters are not run to their wrap at 2^32. Only the default of 16 window entries is checked, since the bench does not override parameters.
