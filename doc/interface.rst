@@ -295,7 +295,7 @@ Distance   Candidates                                       Use
 4 to R     the window groups written in earlier cycles      window entry
 =========  ==============================================  ======================
 
-``R = WINDOW_ENTRIES/4 + 2``, which is 6 for the default of 16 entries.
+``R = WINDOW_ENTRIES/4 + 2``, which is 8 for the default of 24 entries.
 A candidate must be valid, have the same 48-bit address, not have been
 formed during the sweep, and not be killed by a squash that has acted in
 this or an earlier cycle (section 7). Of all candidates the youngest is

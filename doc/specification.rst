@@ -40,7 +40,7 @@ Module prefix                  vp\_
 Clocks                         core_clk (port, 1.250 ns), axi_clk (2.500 ns)
 Modes                          func, shift (core_clk at 10.0 ns)
 Resets                         core_rst_n, axi_rst_n, active low
-WINDOW_ENTRIES                 16 (8 to 24, a multiple of 4)
+WINDOW_ENTRIES                 24 (8 to 24, a multiple of 4)
 Latency                        5 cycles from request to response
 =============================  ===============================================
 

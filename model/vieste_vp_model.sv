@@ -10,7 +10,7 @@ package vieste_vp_model_pkg;
   // Geometry
   //------------------------------------------------------------------
 
-  localparam int WINDOW_ENTRIES = 16;
+  localparam int WINDOW_ENTRIES = 24;
   localparam int WINDOW_GROUPS  = WINDOW_ENTRIES / 4;
   localparam int REACH          = WINDOW_GROUPS + 2;
   localparam int RING           = 16;

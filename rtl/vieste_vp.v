@@ -2,7 +2,7 @@
 // vieste_vp.v  Vieste-VP value predictor, top level
 //------------------------------------------------------------------
 module vieste_vp #(
-    parameter WINDOW_ENTRIES = 16
+    parameter WINDOW_ENTRIES = 24
 ) (
     // Clock, reset and scan
     input  wire        core_clk,

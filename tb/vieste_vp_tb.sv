@@ -340,6 +340,116 @@ module vieste_vp_tb;
   // Squash
   //------------------------------------------------------------------
 
+  typedef struct {
+    int unsigned pred;
+    int unsigned succ;
+    int          pred_slot;
+    int          succ_slot;
+    int          kind;
+  } s2_case_t;
+
+  // Even kinds kill the predecessor and odd kinds keep it. Kinds 0 and 1 put
+  // the kill boundary just below the predecessor's tag and kinds 2 and 3 just
+  // above it, so that any one tag bit read wrongly flips the outcome.
+  localparam logic [7:0] S2_PREDECESSOR_TAG [4] = '{8'hFF, 8'h00, 8'h00, 8'hFF};
+  localparam logic [7:0] S2_SQUASH_TAG      [4] = '{8'hFF, 8'h01, 8'h81, 8'h7F};
+
+  task automatic check_s2_case(s2_case_t scenario, inout int usable);
+    response_t older;
+    response_t younger;
+    older   = bench.response_of(scenario.pred, scenario.pred_slot);
+    younger = bench.response_of(scenario.succ, scenario.succ_slot);
+    if (older.context_word[42] && older.context_word[48:47] == 2'b11) begin
+      usable++;
+      if (scenario.kind % 2 == 0) begin
+        bench.require(younger.context_word[41:0] == shift_history(older.context_word[41:0], 64'b0),
+                      $sformatf("predecessor of cycle %0d killed in the successor's S2 still usable", scenario.pred));
+        bench.require(!younger.confident,
+                      $sformatf("successor of cycle %0d confident after its predecessor was killed", scenario.succ));
+      end else begin
+        bench.require(younger.context_word[41:0] == shift_history(older.context_word[41:0], older.value),
+                      $sformatf("predecessor of cycle %0d spared by the squash not used", scenario.pred));
+      end
+    end
+  endtask
+
+  // Bypass at distance 2, newest group at distance 3 and window entries at 4 to 6,
+  // for every slot pair and window phase
+  task automatic squash_in_successor_s2(logic [47:0] pcs [$]);
+    s2_case_t    pending [$];
+    s2_case_t    scenario;
+    logic [47:0] hitting [$];
+    logic [47:0] pc;
+    response_t   lone;
+    int unsigned probe;
+    int          saved;
+    int          distance;
+    int          usable;
+    int          total;
+
+    saved         = bench.traffic;
+    bench.traffic = TRAFFIC_NONE;
+    usable        = 0;
+    total         = 0;
+
+    // addresses whose lone request reads both levels and hits in L2
+    foreach (pcs[i]) begin
+      probe = bench.now;
+      bench.request(0, pcs[i], 0);
+      next_cycle();
+      run(5);
+      lone = bench.response_of(probe, 0);
+      if (lone.context_word[42] && lone.context_word[48:47] == 2'b11) hitting.push_back(pcs[i]);
+    end
+    bench.require(hitting.size() >= 8, $sformatf("only %0d warmed addresses hit in L2", hitting.size()));
+
+    for (int reach = 2; reach <= 4; reach++) begin
+      for (int pred_slot = 0; pred_slot < 4; pred_slot++) begin
+        for (int succ_slot = 0; succ_slot < 4; succ_slot++) begin
+          for (int phase = 0; phase < 4; phase++) begin
+            for (int kind = 0; kind < 4; kind++) begin
+              distance           = (reach < 4) ? reach : 4 + (pred_slot + succ_slot + phase + kind) % 3;
+              pc                 = hitting[total % hitting.size()];
+              scenario.pred_slot = pred_slot;
+              scenario.succ_slot = succ_slot;
+              scenario.kind      = kind;
+              while ((bench.now + 3) % 4 != phase) next_cycle();
+
+              // The entries of the older groups in this slot hold tags that the
+              // squash kills, so a group other than the newest must not count.
+              for (int i = 1; i <= 3; i++) begin
+                bench.next_seq = S2_SQUASH_TAG[kind] + 8'(i);
+                bench.request(pred_slot, bench.make_pc(KIND_STRIDE, pred_slot), 0);
+                next_cycle();
+              end
+
+              scenario.pred  = bench.now;
+              bench.next_seq = S2_PREDECESSOR_TAG[kind];
+              bench.request(pred_slot, pc, 0);
+              next_cycle();
+              run(distance - 1);
+              scenario.succ = bench.now;
+              bench.request(succ_slot, pc, 0);
+              next_cycle();
+              bench.squash(S2_SQUASH_TAG[kind], 1'b0);
+              next_cycle();
+              pending.push_back(scenario);
+              total++;
+
+              while (pending.size() != 0 && bench.now >= pending[0].succ + 6)
+                check_s2_case(pending.pop_front(), usable);
+            end
+          end
+        end
+      end
+    end
+    run(8);
+    while (pending.size() != 0) check_s2_case(pending.pop_front(), usable);
+    bench.require(usable == total,
+                  $sformatf("only %0d of %0d predecessors usable before the squash", usable, total));
+    bench.traffic = saved;
+  endtask
+
   task automatic test_squash();
     logic [47:0] pcs [$];
     logic [47:0] pc;
@@ -475,6 +585,8 @@ module vieste_vp_tb;
       if (older.context_word[43] && younger.context_word[43])
         bench.require(younger.context_word[41:0] == older.context_word[41:0], "instance killed in S4 found");
     end
+
+    squash_in_successor_s2(pcs);
 
     // consecutive squashes and tags wrapping through 255
     bench.next_seq = 8'hF6;
@@ -878,7 +990,7 @@ module vieste_vp_tb;
 
     // reset values and STATUS during the sweep
     read_all_registers();
-    bench.require(bench.read_data[2] == 32'h1001, "STATUS during the sweep");
+    bench.require(bench.read_data[2] == {19'b0, 5'(WINDOW_ENTRIES), 7'b0, 1'b1}, "STATUS during the sweep");
     bench.require(bench.read_data[0] == 32'h0 && bench.read_data[1] == 32'h3, "CONTROL and THRESHOLD reset values");
     bench.read_data.delete();
 

@@ -14,7 +14,7 @@ Besides the comparison, each test checks some outcomes directly against the inte
 | --- | --- |
 | `+test=workload` | Four requests and two training updates in every cycle over 2,000 measured cycles, with the FIGURE lines |
 | `+test=distance` | One address repeated at every distance from 0 to 10 under full traffic, and requests in cycles 0, 1 and 3 |
-| `+test=squash` | Killed instances in every stage and in the window, repeats 0 to 3 cycles after a squash, tags wrapping through 255 |
+| `+test=squash` | Killed instances in every stage and in the window, repeats 0 to 3 cycles after a squash, tags wrapping through 255, and squashes acting in the successor's S2 at distances 2 to 6 for every slot pair and window phase, with tags next to the kill boundary on both sides |
 | `+test=resets +order=0` | Core released first at power-up, each reset alone with transfers in flight, both resets together |
 | `+test=resets +order=1` | The same with the AXI reset released first at power-up |
 | `+test=banks` | Bank losses later trained, all requests and both trainings on one bank, training conflicts |
@@ -40,3 +40,5 @@ The model has its own check of hand-computed values, `vieste_vp_model_check` in 
 ## Limits
 
 The counters are not run to their wrap at 2^32. Only the default of 16 window entries is checked, since the bench does not override parameters.
+
+A change that only adds work whose result no output uses cannot be seen at the ports, so no run can detect it. Examples are a memory read enable or a register clock enable held on, or the reset term of such an enable inverted. Each extra read or load is overwritten or ignored before any response depends on it, so only power differs.
