@@ -1,0 +1,273 @@
+#------------------------------------------------------------------
+# cts.tcl  Clock tree, macro clock pins and timing repair
+#------------------------------------------------------------------
+source flow/setup.tcl
+read_db $build/place.odb
+read_flow_constraints
+set_routing_model
+set_cell_choice
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+#------------------------------------------------------------------
+# Macro clock pins off the tree
+#------------------------------------------------------------------
+# A macro clock pin loads like about fifty flops, and the tree builder
+# would give the 24 of them a tree of their own, far from the registers'
+# arrival. They leave the clock net here and join the built register tree
+# below, each through a buffer of its own.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+        set iterm [$block findITerm [get_full_name $pin]]
+        lappend macro_clock_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+#------------------------------------------------------------------
+# Register tree
+#------------------------------------------------------------------
+# With LVT buffers the first tree came to a mean insertion of 389 ps over
+# the 350 ps target; SLVT buffers, a few hundred cells, take it under.
+set_cell_choice 1
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_enable
+repair_clock_nets
+detailed_placement
+
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc rise_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latest 0.0
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    sta::time_sta_ui $latest
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [rise_arrival $pin]}]
+    }
+    expr {$total / [llength $pins]}
+}
+
+#------------------------------------------------------------------
+# Divider gate off its delay chain
+#------------------------------------------------------------------
+# The builder counts clock gates as macros and padded the divider's gate
+# with fifteen delay buffers, which put the AXI registers at 740 ps
+# against 380 for the rest. Without its insertion delay model the
+# ungated registers came 150 ps ahead of the gated ones instead. So the
+# tree is kept, and the divider's gate is moved to the trunk point that
+# brings the AXI registers to the registers' mean.
+set divider_clock [get_pins u_clock_divider.u_gate.u_icg/CLK]
+set axi_registers [get_pins -of_objects [all_registers -clock axi_clk -edge_triggered] -filter "is_clock == 1"]
+set register_mean [mean_clock_arrival core_clk slow]
+set axi_depth [expr {[mean_arrival $axi_registers] - [rise_arrival $divider_clock]}]
+puts [format "cts: registers' mean %.1f ps, divider gate to AXI registers %.1f ps" $register_mean $axi_depth]
+
+proc has_loads {net} {
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            return 1
+        }
+    }
+    expr {[llength [$net getBTerms]] > 0}
+}
+
+set gate_iterm [$block findITerm [get_full_name $divider_clock]]
+set net [$gate_iterm getNet]
+$gate_iterm disconnect
+while {$net ne "NULL" && ![has_loads $net]} {
+    set driver {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+}
+
+#------------------------------------------------------------------
+# Trunk taps
+#------------------------------------------------------------------
+# Candidates are the buffers of the ungated trunk, found by walking from
+# the core_clk pin through buffers only; a clock gate's branch would stop
+# a tapped pin's clock with its enable.
+sta::worst_slack_cmd max
+set tree_drivers {}
+set queue [list [[$block findBTerm core_clk] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+                set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+                lassign [$inst getLocation] x y
+                lappend tree_drivers [list $output [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [rise_arrival $pin]]
+            }
+        }
+    }
+}
+
+# Each tapped pin gets a buffer of its own on the trunk net whose arrival
+# lies nearest its target within reach; a farther net pays its distance.
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set tap_reach  40
+set tap_count  0
+set tap_report [open $build/reports/clock_taps.txt w]
+proc tap_trunk {iterm target} {
+    global block tree_drivers tap_master tap_reach tap_count tap_report
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set pin_x [ord::dbu_to_microns $pin_x]
+    set pin_y [ord::dbu_to_microns $pin_y]
+    set best_cost 1e9
+    foreach driver $tree_drivers {
+        lassign $driver output x y arrival
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set cost [expr {abs($arrival - $target) + ($distance > $tap_reach ? $distance : 0)}]
+        if {$cost < $best_cost} {
+            set best $driver
+            set best_cost $cost
+        }
+    }
+    lassign $best output x y arrival
+
+    set name clock_tap_$tap_count
+    set buffer [odb::dbInst_create $block $tap_master ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
+    $buffer setPlacementStatus PLACED
+    puts $tap_report [format "%-50s from %-36s %7.1f ps, target %7.1f ps" \
+        [$iterm getName] [[$output getInst] getName] $arrival $target]
+    incr tap_count
+}
+
+# A tap adds about 60 ps of buffer and wire at the slow corner.
+set tap_delay 60
+tap_trunk $gate_iterm [expr {$register_mean - $axi_depth - $tap_delay}]
+
+#------------------------------------------------------------------
+# Macro clock pins on the tree
+#------------------------------------------------------------------
+# Clocking the macros 30 ps early cost the L1 write address paths as much
+# in setup, so the macros aim at the registers' mean.
+foreach iterm $macro_clock_pins {
+    tap_trunk $iterm [expr {$register_mean - $tap_delay}]
+}
+close $tap_report
+detailed_placement
+
+#------------------------------------------------------------------
+# Arrival at every sink
+#------------------------------------------------------------------
+# Insertion delay and skew count the flops and the 24 macro clock pins
+# together, at the slow corner.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set macro_pin_names [lmap iterm $macro_clock_pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    lappend arrivals [list [get_full_name $pin] [rise_arrival $pin]]
+}
+set arrivals [lsort -real -index 1 $arrivals]
+set sink_report [open $build/reports/clock_arrivals.txt w]
+set values [lmap entry $arrivals {lindex $entry 1}]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+puts $sink_report [format "sinks %d  earliest %.1f ps  latest %.1f ps  mean %.1f ps  skew %.1f ps" \
+    [llength $values] [lindex $values 0] [lindex $values end] $mean [expr {[lindex $values end] - [lindex $values 0]}]]
+foreach entry $arrivals {
+    lassign $entry name arrival
+    set kind [expr {$name in $macro_pin_names ? "macro" : "flop"}]
+    puts $sink_report [format "%-6s %8.1f  %s" $kind $arrival $name]
+}
+close $sink_report
+puts [exec head -1 $build/reports/clock_arrivals.txt]
+write_db $build/clock_tree.odb
+
+#------------------------------------------------------------------
+# Timing repair at both corners
+#------------------------------------------------------------------
+# Port budgets follow the tree, so the SDC is read again with the tree in
+# place before repair.
+read_flow_constraints
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 0 -repair_tns 50
+
+# Hold repair uses the HB delay cells, which the xp bar keeps from every
+# other step. With buffers alone the scan chains took 4,385 of them and
+# still missed by 16 ps; with the delay cells 211 cells closed hold. The
+# buffer cap stops the stage with RSZ-0060, so a miss is only reported.
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
+    puts "cts: hold repair stopped: $message"
+}
+set_cell_choice 1
+detailed_placement
+check_placement -verbose
+
+#------------------------------------------------------------------
+# Results
+#------------------------------------------------------------------
+# Hold cells are the resizer's hold* instances; SLVT counts the _SL
+# masters among all standard cells.
+set cell_area 0.0
+set hold_area 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCore]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+
+estimate_parasitics -placement
+set summary $build/reports/cts_timing.txt
+report_worst_slack -max > $summary
+report_worst_slack -min >> $summary
+report_tns >> $summary
+report_clock_skew -setup >> $summary
+set shares [open $summary a]
+puts $shares [format "hold cells %.1f um2 of %.1f um2 (%.1f%%)" $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
+puts $shares [format "SLVT cells %d of %d (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+close $shares
+puts [exec cat $summary]
+
+write_db $build/cts.odb

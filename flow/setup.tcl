@@ -1,0 +1,94 @@
+#------------------------------------------------------------------
+# setup.tcl  Platform views, corners and session settings
+#------------------------------------------------------------------
+set top      vieste_vp
+set build    $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+set macros   {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+
+set_thread_count $::env(THREADS)
+file mkdir $build/reports
+
+#------------------------------------------------------------------
+# Physical views
+#------------------------------------------------------------------
+# Read once, at floorplan; later stages find them in the database.
+proc read_lefs {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $::platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $::macros {
+        read_lef $::platform/lef/$macro.lef
+    }
+}
+
+#------------------------------------------------------------------
+# Timing corners
+#------------------------------------------------------------------
+# The SRAMs have only a typical view, which serves both corners and is
+# derated in the SDC. OpenSTA keeps one library of a name, so the fast
+# corner reads a renamed copy from the build folder.
+file mkdir $build/lib
+foreach macro $macros {
+    set fast_copy $build/lib/${macro}_fast.lib
+    if {![file exists $fast_copy]} {
+        exec sed "1s/library($macro)/library(${macro}_fast)/" $lib_dir/$macro.lib > $fast_copy
+    }
+}
+
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+}
+foreach macro $macros {
+    read_liberty -corner slow $lib_dir/$macro.lib
+    read_liberty -corner fast $build/lib/${macro}_fast.lib
+}
+
+#------------------------------------------------------------------
+# Cell choice
+#------------------------------------------------------------------
+# The x1p and xp cells crowd the pins, DFFHQx4 has no scan twin, and SLVT
+# is held back until the clock tree and the repair after it.
+proc set_cell_choice {{slvt 0}} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* SDFL* DHL* DLL* ICG*}
+    if {$slvt} {
+        unset_dont_use {*_ASAP7_75t_SL}
+    } else {
+        set_dont_use {*_ASAP7_75t_SL}
+    }
+}
+
+#------------------------------------------------------------------
+# Routing layers and parasitics estimate
+#------------------------------------------------------------------
+# Signals stay on M2 to M7 and the clock on M4 to M7; M8 and M9 carry
+# power. They have no resistance in the platform, which stops the grid
+# analysis (PSM-0021), so they get the extraction rules' values.
+proc set_routing_model {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    source $::platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+}
+
+#------------------------------------------------------------------
+# Flow constraints
+#------------------------------------------------------------------
+# The flow times the functional SDC with scan_en left free, so that its
+# net of several thousand SE pins gets a buffer tree and the shift paths
+# get hold repair. The sign-off modes hold it by case analysis.
+proc read_flow_constraints {} {
+    read_sdc constraints/func.sdc
+    unset_case_analysis [get_ports scan_en]
+}
