@@ -37,8 +37,9 @@ export RTL_FILES RTL_INC
 
 SETUP_TCL := flow/setup.tcl
 FUNC_SDC  := constraints/func.sdc
-SHIFT_SDC := constraints/shift.sdc
 OUTLINE   := $(wildcard flow/outline.tcl)
+
+$(shell mkdir -p $(B)/logs $(B)/reports)
 
 #------------------------------------------------------------------
 # Synthesis
@@ -49,7 +50,6 @@ $(B)/synth.hash: FORCE
 	@$(STAMP) $@ "$(SETTINGS)" $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
 
 $(B)/1_synth.v: $(B)/synth.hash
-	@mkdir -p $(B)/logs $(B)/reports
 	$(YOSYS) -q -c flow/synth.tcl 2>&1 | tee $(call LOG,synth)
 
 #------------------------------------------------------------------
@@ -178,3 +178,44 @@ FORCE:
 #------------------------------------------------------------------
 # Verification and sign-off
 #------------------------------------------------------------------
+SIGNOFF     ?= signoff
+SIGNOFF_CFG := signoff/vieste_vp.toml
+CORES       ?= 8
+FOURSTATE   := build/fourstate
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS = $(wildcard macros/*.v)
+
+.PHONY: ci function early fourstate fourstate-bad signoff signoff-run
+
+# Test command of the repository, as CI runs it
+ci: function place check check-bad early fourstate fourstate-bad
+
+# Bench, coverage and mutants on the RTL
+function:
+	$(SIGNOFF) run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants -j $(CORES) \
+	    --out build/signoff/function
+
+# Constraints and taps of the placed database
+early: $(B)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CFG) --early $(B)/place.odb -j $(CORES)
+
+# No control output unknown after reset, in both release orders
+$(FOURSTATE)/sim: tests/fourstate/vp_fourstate_tb.v $(RTL_FILES) $(MACRO_MODELS)
+	@mkdir -p $(FOURSTATE)
+	iverilog -g2012 -o $@ -s vp_fourstate_tb $^ $(CELL_MODELS) 2> $(FOURSTATE)/build.log
+
+fourstate: $(FOURSTATE)/sim
+	vvp -n $< +order=0 | tee $(FOURSTATE)/order0.log | grep -q "^FOURSTATE PASS"
+	vvp -n $< +order=1 | tee $(FOURSTATE)/order1.log | grep -q "^FOURSTATE PASS"
+	@echo "fourstate: no unknown control output in either release order"
+
+# The same check without a reset must fail
+fourstate-bad: $(FOURSTATE)/sim
+	vvp -n $< +skip_reset | tee $(FOURSTATE)/skip_reset.log | grep -q "^FOURSTATE FAIL"
+	@echo "fourstate: failed without a reset, as it must"
+
+# Every level from a clean checkout to GDS, then the sign-off command
+signoff: gds signoff-run
+
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CORES)

@@ -81,10 +81,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/setup.tcl",
+    "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -8,11 +8,14 @@ read_db $build/macros.odb
 # Tap cells
 #------------------------------------------------------------------
 # The halo takes the rows next to each macro, which keeps cells off the
-# macro pins.
-set halo 1.08
+# macro pins. The row segments left in the channels between facing macros
+# are too short for their end taps and a cell, so they are dropped and the
+# channels stay free for the pin wiring.
+set halo      1.08
+set row_least 5.0
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x $halo -halo_width_y $halo
+    -halo_width_x $halo -halo_width_y $halo -row_min_width $row_least
 
 #------------------------------------------------------------------
 # Supply nets

@@ -48,7 +48,7 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Heat Maps/Placement Density" visible true
 save_image -area $area -width 1200 $build/placed_density.png
 gui::set_display_controls "Heat Maps/Placement Density" visible false
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
 save_image -area $area -width 1200 $build/placed_congestion.png
 
 exit

@@ -11,8 +11,10 @@ set_cell_choice 1
 #------------------------------------------------------------------
 # Global route
 #------------------------------------------------------------------
+# Each extra congestion iteration took a minute at 52,000 cells and the
+# overflow left after five is for the detailed router to clear.
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -guide_file $build/route.guide -congestion_iterations 30 -allow_congestion \
+global_route -guide_file $build/route.guide -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $build/reports/route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

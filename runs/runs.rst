@@ -1,0 +1,24 @@
+..  ------------------------------------------------------------------
+..  runs.rst  Table of implementation runs
+..  ------------------------------------------------------------------
+
+==============
+Vieste-VP runs
+==============
+
+Every run that decided something is listed below, failed ones too, with
+a record of its own in this folder. Slacks are at the slow corner with 5%
+derate and 40 ps setup uncertainty. Figures before the clock tree use
+ideal clocks and placement parasitics, so they are estimates. Overflow is
+the global router's total after placement or at global route. Cell counts
+leave out the 6,000 or so tap cells.
+
+======  ===========  =======  ===========  ========  ==========  ========  ===  ==========  ========  ===========
+Run     Commit       Stage    WNS (ps)     TNS (ns)  Hold (ps)   Overflow  DRC  Cells       Area um2  Record
+======  ===========  =======  ===========  ========  ==========  ========  ===  ==========  ========  ===========
+r01     955eca8      place    \-352.7      \-147.7   \-3.6       \-        \-   36,362      5,692     r01_trial_place.rst
+r02     ad37f89      cts      \-209.2      \-63.9    \-          \-        \-   37,764      5,934     r02_trial_cts.rst
+r03     7c943d4      place    \-232        \-87.9    0.7         13,362    \-   42,311      6,628     r03_window24_place.rst
+r04     7c943d4      cts      \-11.4       \-0.04    13.7        \-        \-   46,239      7,145     r04_window24_cts.rst
+r05     7c943d4      groute   \-           \-        \-          no end    \-   46,239      7,145     r05_window24_route.rst
+======  ===========  =======  ===========  ========  ==========  ========  ===  ==========  ========  ===========

@@ -1,0 +1,77 @@
+# Vieste-VP
+
+Vieste-VP is the value predictor of one core of a 96-core server chip. It
+answers four prediction requests and takes two training updates in every
+cycle, without backpressure, and returns each response five cycles after
+its request. A first-level table of 1,024 folded value histories in eight
+register-file macros and a second-level table of 1,024 values in eight
+SRAM macros are indexed per slot, and a 24-entry speculative window in
+flip-flops supplies the history of instances still in flight. The block
+is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
+
+![Placed block](doc/images/vieste_vp_placed.png)
+
+The block is **not signed off**. The table below gives each target of the
+specification against the latest measured figure, with the run that gave
+it (see runs/) and the commit it was built from.
+
+| Target | Specification | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle | bench workload, 7c943d4 |
+| Latency | at most 6 cycles | 5 cycles | bench, 7c943d4 |
+| Clock at SS | 1.250 ns | WNS -11.4 ps after the clock tree (estimate, placement parasitics) | r04, 7c943d4 |
+| Placed cells | about 48,000 | 46,239 after the clock tree, 42,311 after placement | r04, r03, 7c943d4 |
+| Macros | 16 | 16 | r03, 7c943d4 |
+| Starting utilization | 52% | 52.0% (core 200.0 x 118.8 um) | r03, 7c943d4 |
+| Aspect ratio | about 1.7 | 1.68 | r03, 7c943d4 |
+| core_clk insertion | at most 350 ps | 396.4 ps (miss) | r04, 7c943d4 |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 94.6 ps (miss) | r04, 7c943d4 |
+| axi_clk insertion | at most 420 ps | not measured yet | |
+| Hold buffers | under 10% of cell area | 3.1% | r04, 7c943d4 |
+| SLVT cells | at most 35% | 6.9% | r04, 7c943d4 |
+| Routing | signals on M1 to M7 | global route did not converge (miss) | r05, 7c943d4 |
+| Static IR drop | at most 2% per rail | not measured yet | |
+| Sign-off at both corners | SIGNOFF PASS | not run, no routed database | |
+| Bench, coverage, mutants | pass | pass: 100% lines and branches, 29 of 30 and 20 of 20 mutants | signoff lead_func24, 7c943d4 |
+
+## Documents
+
+| Document | Content |
+| --- | --- |
+| doc/specification.rst | The plan as the block's specification: pipeline, memories, floorplan, clocking, budgets |
+| doc/interface.rst | Ports, registers and the behaviour seen at them, cycle by cycle |
+| doc/design_review.rst | Faults found in the plan, their fixes and the runs that cover them |
+| doc/integration.rst | Notes for chip integration |
+| runs/ | Table of runs and a record of each run that decided something |
+| tb/README.md | Testbench runs |
+
+## Tools
+
+The project needs these installed tools: `signoff` (the project's sign-off
+command), Yosys, OpenROAD, Verilator, Icarus Verilog and KLayout, with the
+ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`. Nothing is
+fetched at build time.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutants
+checks on the RTL, builds the flow through global and detailed placement,
+holds the placed design to the floorplan and scan targets
+(`scripts/check_floorplan.tcl`, which is also shown failing on a rotated
+macro), runs `signoff run --early` on the placed database, and runs the
+four-state simulation in both reset release orders (also shown failing
+without a reset).
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and runs
+the full sign-off. Single stages are `make synth`, `floorplan`, `place`,
+`cts`, `route`, `finish` and `gds`. A stage is redone when the content of
+its inputs changes. build/ must be a link to a folder outside the
+checkout, for example under /var/cache.
+
+## Open items
+
+Each miss stands in signoff/pending with its figure and cause.
