@@ -11,30 +11,52 @@ module vp_l1_update (
     output wire [63:0] entry
 );
 
-    wire        hit0 = way0_entry[63] & (way0_entry[62:44] == tag);
-    wire        hit1 = way1_entry[63] & (way1_entry[62:44] == tag);
-    wire        hit  = hit0 | hit1;
-
-    // Victim
+    //------------------------------------------------------------------
+    // Hit and victim
+    //------------------------------------------------------------------
+    wire        hit0   = way0_entry[63] & (way0_entry[62:44] == tag);
+    wire        hit1   = way1_entry[63] & (way1_entry[62:44] == tag);
+    wire        take1  = ~hit0 & hit1;
     wire        victim = way0_entry[63] & (~way1_entry[63] | (way1_entry[43:42] < way0_entry[43:42]));
 
-    assign way = hit ? ~hit0 : victim;
+    assign way = ~hit0 & (hit1 | victim);
 
-    // Confidence
-    wire [1:0]  old_confidence = hit0 ? way0_entry[43:42] : way1_entry[43:42];
-    wire        raise          = hit & correct;
-    wire [1:0]  new_confidence = (old_confidence == 2'd3) ? 2'd3 : old_confidence + 2'd1;
+    //------------------------------------------------------------------
+    // Candidates of both ways, chosen by the hit
+    //------------------------------------------------------------------
+    // The raised confidences and shifted histories do not wait for the
+    // tag compare, so the hit only drives the last select.
+    wire [1:0]  old_confidence0 = way0_entry[43:42];
+    wire [1:0]  old_confidence1 = way1_entry[43:42];
+    wire [1:0]  raised0         = (old_confidence0 == 2'd3) ? 2'd3 : old_confidence0 + 2'd1;
+    wire [1:0]  raised1         = (old_confidence1 == 2'd3) ? 2'd3 : old_confidence1 + 2'd1;
+    wire [41:0] shifted0;
+    wire [41:0] shifted1;
+    wire [41:0] shifted_empty;
 
-    // History of the hit way, zero on a miss
-    wire [41:0] old_history = ({42{hit0}} & way0_entry[41:0]) | ({42{~hit0 & hit1}} & way1_entry[41:0]);
-    wire [41:0] new_history;
-
-    vp_history_shift u_shift (
-        .history    (old_history),
+    vp_history_shift u_shift0 (
+        .history    (way0_entry[41:0]),
         .value_fold (value_fold),
-        .shifted    (new_history)
+        .shifted    (shifted0)
     );
 
-    assign entry = {1'b1, tag, {2{raise}} & new_confidence, new_history};
+    vp_history_shift u_shift1 (
+        .history    (way1_entry[41:0]),
+        .value_fold (value_fold),
+        .shifted    (shifted1)
+    );
+
+    vp_history_shift u_shift_empty (
+        .history    (42'b0),
+        .value_fold (value_fold),
+        .shifted    (shifted_empty)
+    );
+
+    wire [1:0]  new_confidence = {2{correct}} & (({2{hit0}} & raised0) | ({2{take1}} & raised1));
+    wire [41:0] new_history    = ({42{hit0}} & shifted0)
+                               | ({42{take1}} & shifted1)
+                               | ({42{~hit0 & ~hit1}} & shifted_empty);
+
+    assign entry = {1'b1, tag, new_confidence, new_history};
 
 endmodule

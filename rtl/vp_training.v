@@ -110,6 +110,7 @@ module vp_training (
     wire [19:0]  t2_l2_hash;
     wire [63:0]  t2_l2_tag;
     wire [127:0] t2_value;
+    wire [11:0]  t2_source;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -125,6 +126,34 @@ module vp_training (
         end
     end
 
+    // Both ways of the set are written, the untouched one with its current
+    // word, so the write enables and addresses do not wait for the tag
+    // compare. Slot 1 already holds slot 0's update when they share a set.
+    assign t2_write    = {t2_read, t2_active[0] & ~t2_share};
+    assign t2_bank_out = t2_bank;
+    assign t2_set_out  = t2_set;
+
+    //------------------------------------------------------------------
+    // T1 source of each slot's set
+    //------------------------------------------------------------------
+    // The updates now in T2 write at the end of this cycle, the edge on
+    // which this read is sampled, so a match takes their words in T2
+    // instead of the bank's. Bits 3:0 select a bank, 4 and 5 the words of
+    // training slot 0 and 1.
+    wire [11:0] t1_source;
+
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : source_match
+            wire [1:0] bank  = t1_bank[slot*2 +: 2];
+            wire [6:0] set   = t1_set[slot*7 +: 7];
+            wire       from0 = t2_write[0] & (t2_bank[1:0] == bank) & (t2_set[6:0] == set);
+            wire       from1 = t2_write[1] & (t2_bank[3:2] == bank) & (t2_set[13:7] == set);
+            wire [3:0] banks = {bank == 2'd3, bank == 2'd2, bank == 2'd1, bank == 2'd0};
+
+            assign t1_source[slot*6 +: 6] = {from1, from0, banks & {4{~from0 & ~from1}}};
+        end
+    endgenerate
+
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : t2_stage
             wire        t2_clock;
@@ -136,6 +165,7 @@ module vp_training (
             reg  [9:0]  l2_hash;
             reg  [31:0] l2_tag;
             reg  [63:0] value;
+            reg  [5:0]  source;
 
             vp_clock_gate u_gate (
                 .clock       (clock),
@@ -153,114 +183,153 @@ module vp_training (
                 l2_hash <= t1_l2_hash[slot*10 +: 10];
                 l2_tag  <= t1_l2_tag[slot*32 +: 32];
                 value   <= t1_result[slot*64 +: 64];
+                source  <= t1_source[slot*6 +: 6];
             end
 
-            assign t2_bank[slot*2 +: 2]     = bank;
-            assign t2_set[slot*7 +: 7]      = set;
-            assign t2_tag[slot*19 +: 19]    = tag;
-            assign t2_correct[slot]         = correct;
-            assign t2_fold[slot*16 +: 16]   = fold;
+            assign t2_bank[slot*2 +: 2]      = bank;
+            assign t2_set[slot*7 +: 7]       = set;
+            assign t2_tag[slot*19 +: 19]     = tag;
+            assign t2_correct[slot]          = correct;
+            assign t2_fold[slot*16 +: 16]    = fold;
             assign t2_l2_hash[slot*10 +: 10] = l2_hash;
             assign t2_l2_tag[slot*32 +: 32]  = l2_tag;
             assign t2_value[slot*64 +: 64]   = value;
+            assign t2_source[slot*6 +: 6]    = source;
         end
     endgenerate
 
     //------------------------------------------------------------------
-    // T2 forwarding of the writes made at the last edge
+    // T2 set of each slot
     //------------------------------------------------------------------
-    reg  [1:0]   record_valid;
-    reg  [3:0]   record_bank;
-    reg  [13:0]  record_set;
     reg  [255:0] record_data;
-    wire [255:0] set_entries;
-
-    // Read data of each slot's bank, then the newer word of a matching record
-    generate
-        for (slot = 0; slot < 2; slot = slot + 1) begin : bank_select
-            wire [1:0] select = t2_bank[slot*2 +: 2];
-
-            assign set_entries[slot*128 +: 128] = ({128{select == 2'd0}} & t2_entries[127:0])
-                                                | ({128{select == 2'd1}} & t2_entries[255:128])
-                                                | ({128{select == 2'd2}} & t2_entries[383:256])
-                                                | ({128{select == 2'd3}} & t2_entries[511:384]);
-        end
-    endgenerate
-
     wire [255:0] forwarded;
 
+    // Index is training slot * 2 + way
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : forward
-            // Index is training slot * 2 + way
-            localparam WAY        = slot % 2;
-            wire [1:0] owner_bank = t2_bank[(slot/2)*2 +: 2];
-            wire [6:0] owner_set  = t2_set[(slot/2)*7 +: 7];
-            wire       from0 = record_valid[0] & (record_bank[1:0] == owner_bank) & (record_set[6:0] == owner_set);
-            wire       from1 = record_valid[1] & (record_bank[3:2] == owner_bank) & (record_set[13:7] == owner_set);
+            localparam WAY  = slot % 2;
+            localparam BASE = (slot / 2) * 6;
 
-            assign forwarded[slot*64 +: 64] = ({64{from0}} & record_data[WAY*64 +: 64])
-                                            | ({64{from1}} & record_data[128 + WAY*64 +: 64])
-                                            | ({64{~from0 & ~from1}} & set_entries[slot*64 +: 64]);
+            assign forwarded[slot*64 +: 64] = ({64{t2_source[BASE]}} & t2_entries[WAY*64 +: 64])
+                                            | ({64{t2_source[BASE + 1]}} & t2_entries[128 + WAY*64 +: 64])
+                                            | ({64{t2_source[BASE + 2]}} & t2_entries[256 + WAY*64 +: 64])
+                                            | ({64{t2_source[BASE + 3]}} & t2_entries[384 + WAY*64 +: 64])
+                                            | ({64{t2_source[BASE + 4]}} & record_data[WAY*64 +: 64])
+                                            | ({64{t2_source[BASE + 5]}} & record_data[128 + WAY*64 +: 64]);
         end
     endgenerate
 
     //------------------------------------------------------------------
-    // T2 update of slot 0, then slot 1 on the result
+    // T2 update of slot 0
     //------------------------------------------------------------------
+    wire [63:0] slot0_way0 = forwarded[63:0];
+    wire [63:0] slot0_way1 = forwarded[127:64];
+    wire [63:0] slot1_way0 = forwarded[191:128];
+    wire [63:0] slot1_way1 = forwarded[255:192];
     wire        way0;
-    wire [63:0] entry0;
-    wire        way1;
-    wire [63:0] entry1;
+    wire [63:0] entry0_in_way0;
+    wire [63:0] entry0_in_way1;
 
     vp_l1_update u_update0 (
-        .way0_entry (forwarded[63:0]),
-        .way1_entry (forwarded[127:64]),
+        .way0_entry (slot0_way0),
+        .way1_entry (slot0_way1),
         .tag        (t2_tag[18:0]),
         .correct    (t2_correct[0]),
         .value_fold (t2_fold[15:0]),
         .way        (way0),
-        .entry      (entry0)
+        .entry      ()
     );
 
-    // Set of slot 0 after its update
-    wire [63:0] after0_way0 = way0 ? forwarded[63:0] : entry0;
-    wire [63:0] after0_way1 = way0 ? entry0 : forwarded[127:64];
+    // Slot 0's entry in a given way is its update with the other way
+    // empty, since it takes that way only when the other way missed.
+    vp_l1_update u_update0_way0 (
+        .way0_entry (slot0_way0),
+        .way1_entry (64'b0),
+        .tag        (t2_tag[18:0]),
+        .correct    (t2_correct[0]),
+        .value_fold (t2_fold[15:0]),
+        .way        (),
+        .entry      (entry0_in_way0)
+    );
 
-    wire [63:0] before1_way0 = t2_share ? after0_way0 : forwarded[191:128];
-    wire [63:0] before1_way1 = t2_share ? after0_way1 : forwarded[255:192];
+    vp_l1_update u_update0_way1 (
+        .way0_entry (64'b0),
+        .way1_entry (slot0_way1),
+        .tag        (t2_tag[18:0]),
+        .correct    (t2_correct[0]),
+        .value_fold (t2_fold[15:0]),
+        .way        (),
+        .entry      (entry0_in_way1)
+    );
 
-    vp_l1_update u_update1 (
+    wire [63:0] after0_way0 = way0 ? slot0_way0 : entry0_in_way0;
+    wire [63:0] after0_way1 = way0 ? entry0_in_way1 : slot0_way1;
+
+    //------------------------------------------------------------------
+    // T2 update of slot 1
+    //------------------------------------------------------------------
+    // Slot 1 is updated once for each way that slot 0 may take, in
+    // parallel with slot 0, and slot 0's way picks the result at the end
+    // instead of feeding a second tag compare. A shared set reads the same
+    // words for both slots, so only the way slot 0 writes is replaced. On
+    // a set of its own both updates see slot 1's words and agree.
+    wire [63:0] before1_way0 = t2_share ? entry0_in_way0 : slot1_way0;
+    wire [63:0] before1_way1 = t2_share ? entry0_in_way1 : slot1_way1;
+    wire        way1_after_way0;
+    wire [63:0] entry1_after_way0;
+    wire        way1_after_way1;
+    wire [63:0] entry1_after_way1;
+
+    vp_l1_update u_update1_way0 (
         .way0_entry (before1_way0),
+        .way1_entry (slot1_way1),
+        .tag        (t2_tag[37:19]),
+        .correct    (t2_correct[1]),
+        .value_fold (t2_fold[31:16]),
+        .way        (way1_after_way0),
+        .entry      (entry1_after_way0)
+    );
+
+    vp_l1_update u_update1_way1 (
+        .way0_entry (slot1_way0),
         .way1_entry (before1_way1),
         .tag        (t2_tag[37:19]),
         .correct    (t2_correct[1]),
         .value_fold (t2_fold[31:16]),
-        .way        (way1),
-        .entry      (entry1)
+        .way        (way1_after_way1),
+        .entry      (entry1_after_way1)
     );
 
-    wire [63:0] after1_way0 = way1 ? before1_way0 : entry1;
-    wire [63:0] after1_way1 = way1 ? entry1 : before1_way1;
+    //------------------------------------------------------------------
+    // T2 write data of slot 1
+    //------------------------------------------------------------------
+    // The ways taken by both slots decode into one select per word, so a
+    // single level of wide muxes follows the decisions. Bit 2*w0 + w1 of
+    // taken is set when slot 0 takes way w0 and slot 1 way w1, and slot 0
+    // counts as way 0 when the sets differ.
+    wire       shared_way1 = t2_share & way0;
+    wire [3:0] taken;
 
-    // Both ways of the set are written, the untouched one with its current
-    // word, so the write enables and addresses do not wait for the tag
-    // compare. Slot 1 already holds slot 0's update when they share a set.
-    assign t2_write    = {t2_read, t2_active[0] & ~t2_share};
-    assign t2_bank_out = t2_bank;
-    assign t2_set_out  = t2_set;
+    assign taken[0] = ~shared_way1 & ~way1_after_way0;
+    assign taken[1] = ~shared_way1 & way1_after_way0;
+    assign taken[2] = shared_way1 & ~way1_after_way1;
+    assign taken[3] = shared_way1 & way1_after_way1;
+
+    wire [63:0] after1_way0 = ({64{taken[0]}} & entry1_after_way0)
+                            | ({64{taken[1]}} & before1_way0)
+                            | ({64{taken[2]}} & entry1_after_way1)
+                            | ({64{taken[3]}} & slot1_way0);
+    wire [63:0] after1_way1 = ({64{taken[0]}} & slot1_way1)
+                            | ({64{taken[1]}} & entry1_after_way0)
+                            | ({64{taken[2]}} & before1_way1)
+                            | ({64{taken[3]}} & entry1_after_way1);
+
     assign t2_set_data = {after1_way1, after1_way0, after0_way1, after0_way0};
 
     //------------------------------------------------------------------
     // Forwarding records
     //------------------------------------------------------------------
     wire record_clock;
-
-    always @(posedge clock) begin
-        if (reset)
-            record_valid <= 2'b0;
-        else
-            record_valid <= t2_write;
-    end
 
     vp_clock_gate u_record_gate (
         .clock       (clock),
@@ -270,9 +339,7 @@ module vp_training (
     );
 
     always @(posedge record_clock) begin
-        record_bank  <= t2_bank;
-        record_set   <= t2_set;
-        record_data  <= t2_set_data;
+        record_data <= t2_set_data;
     end
 
     //------------------------------------------------------------------
