@@ -224,22 +224,57 @@ for 52% starting utilization. Utilization is counted as standard-cell
 area plus macro area over core area. The outline is fixed at RTL freeze
 from the first synthesis of the full design.
 
+7.1 Outline
+-----------
+
+The outline is derived from the synthesis of the full design at 24
+window entries (run r03) in the table below.
+
+==============================  ================
+Item                            Value
+==============================  ================
+Standard cells after synthesis  5,898 um2
+Macros                          6,461 um2
+Core at 52.0%                   23,762 um2
+Core width x height             200.0 x 118.8 um
+Aspect ratio                    1.68
+==============================  ================
+
+7.2 Pins
+--------
+
 The north edge carries every wide interface, 1,167 pins, in the order of
 the neighbour's pins. From the west corner they run slot 0 (request,
 response, training), slot 1 (request, response, training), slot 2
 (request, response), slot 3 (request, response) and the squash at the
 east end. Within an interface the fields follow the port table, each bus
-LSB first. Pins alternate between M5 and M7 and are spread evenly. The
-south edge carries the clock, resets, scan, AXI4-Lite, axi_phase and
-axi_reset_out_n.
+LSB first. Pins alternate between M5 and M7 and are spread evenly, 0.171
+um apart on average, so each layer carries a pin every 0.34 um against
+track pitches of 0.048 and 0.064 um. The south edge carries the clock,
+resets, scan, AXI4-Lite, axi_phase and axi_reset_out_n.
 
-A north band under the pins holds each slot's port registers, with the
-window and the shift logic in the middle and the training unit under the
-training pins. The macros sit south of that band in four bank clusters,
-bank 0 in the west. Each cluster places its four macros around one pin
-channel, mirrored so that the pins face the channel, with the L2 macros
-on the north side because the two-cycle loop runs through them. Macros
-are placed in R0 or MY, on the manufacturing grid, with halos.
+7.3 Macros and logic
+--------------------
+
+The 16 macros stand in one row along the south edge of the core, bank 0
+in the west. Every macro has its pins on one side edge, so the macros are
+placed in mirrored pairs (MY and R0) facing a pin channel, and
+neighbouring pairs stand back to back. Banks 0 and 1 place their L2 pair
+west of their L1 pair, and banks 2 and 3 the other way round, so that the
+four L1 pairs, which the training read-modify-write path joins, sit
+toward the middle of the row.
+
+The first proposal put the banks in four clusters in two rows across the
+middle, L2 north and L1 south. The macros block M1 to M4, so that
+arrangement left M6 as the only horizontal layer across a cluster, and
+global routing after placement overflowed 13,362 times (run r03). With
+one row on the south edge, every horizontal layer is free over the logic,
+and the overflow fell to 63 (run r07).
+
+The logic fills one region north of the row. Each slot's port registers
+sit under that slot's pins, the window and the shift logic in the middle,
+and the training unit under the training pins. Macros are placed in R0
+or MY, on the manufacturing grid, with halos.
 
 8 Power
 =======
