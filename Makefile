@@ -219,3 +219,97 @@ signoff: gds signoff-run
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CORES)
+
+#------------------------------------------------------------------
+# Scan shift, clock targets and cell shares
+#------------------------------------------------------------------
+# These checks read the database as it stands and never start the flow.
+# A missing database fails them.
+SCAN_DB       ?= $(B)/place.odb
+SCAN_DIR      ?= $(B)/scan_shift
+SCAN_ARGS     ?=
+SCAN_TIMEOUT  ?= 1800
+CLOCK_DB      ?= $(B)/cts.odb
+CLOCK_REPORT  ?= $(B)/reports/clock_sinks.txt
+NO_TREE_DB    ?= $(B)/place.odb
+CELLS_DB      ?= $(B)/cts.odb
+CHECK_TIMEOUT ?= 900
+BAD_CASES     ?= $(B)/bad_cases
+STDCELL_DIR   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_MODELS   := $(foreach group,AO INVBUF OA SIMPLE,$(STDCELL_DIR)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+                 $(STDCELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_DIR)/empty.v
+RUN_CHECK      = timeout $(CHECK_TIMEOUT) $(RUN_OR)
+
+.PHONY: scan-shift scan-shift-bad check-clocks check-clocks-bad check-cells check-cells-bad
+
+# Shift a random pattern through all eight chains of the netlist
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.args $(SCAN_DIR)/shift_netlist.v $(SCAN_DIR)/shift.vvp $(SCAN_DIR)/shift.log
+	SCAN_DB=$(SCAN_DB) SCAN_DIR=$(SCAN_DIR) $(RUN_CHECK) scripts/scan_shift/chains.tcl 2>&1 \
+	    | tee $(SCAN_DIR)/chains.log
+	iverilog -g2012 -o $(SCAN_DIR)/shift.vvp -s shift_tb scripts/scan_shift/shift_tb.v \
+	    $(SCAN_DIR)/shift_netlist.v $(MACRO_MODELS) $(SCAN_MODELS) > $(SCAN_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SCAN_DIR)/build.log; exit 1; }
+	timeout $(SCAN_TIMEOUT) vvp -n $(SCAN_DIR)/shift.vvp $(SCAN_ARGS) $$(cat $(SCAN_DIR)/chains.args) \
+	    | tee $(SCAN_DIR)/shift.log
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log
+
+# An open SI, a stuck SE and a wrong chain length must each fail. The
+# override comes first on the command line, where vvp looks first.
+scan-shift-bad:
+	@mkdir -p $(BAD_CASES)/scan
+	SCAN_DB=$(SCAN_DB) CASE_DIR=$(BAD_CASES)/scan $(RUN_CHECK) tests/cases/scan_faults.tcl 2>&1 \
+	    | tee $(BAD_CASES)/scan/faults.log
+	@if $(MAKE) --no-print-directory scan-shift SCAN_DB=$(BAD_CASES)/scan/open_si.odb \
+	        SCAN_DIR=$(BAD_CASES)/scan/open_si > $(BAD_CASES)/scan/open_si.log 2>&1; then \
+	    echo "scan-shift passed an open SI"; exit 1; \
+	fi; grep "^FAIL chain" $(BAD_CASES)/scan/open_si.log
+	@if $(MAKE) --no-print-directory scan-shift SCAN_DB=$(BAD_CASES)/scan/stuck_se.odb \
+	        SCAN_DIR=$(BAD_CASES)/scan/stuck_se > $(BAD_CASES)/scan/stuck_se.log 2>&1; then \
+	    echo "scan-shift passed a stuck SE"; exit 1; \
+	fi; grep -E "^SCAN SHIFT FAIL|wrong$$" $(BAD_CASES)/scan/stuck_se.log | grep -v " 0 wrong"
+	@length=$$(sed -n 's/.*+length3=\([0-9]*\).*/\1/p' $(BAD_CASES)/scan/stuck_se/chains.args); \
+	if $(MAKE) --no-print-directory scan-shift SCAN_DIR=$(BAD_CASES)/scan/long_chain \
+	        SCAN_ARGS=+length3=$$((length + 1)) > $(BAD_CASES)/scan/long_chain.log 2>&1; then \
+	    echo "scan-shift passed chain 3 at length $$((length + 1))"; exit 1; \
+	fi; grep -E "^SCAN SHIFT FAIL|wrong$$" $(BAD_CASES)/scan/long_chain.log | grep -v " 0 wrong"
+	@echo "scan-shift failed an open SI, a stuck SE and a wrong length, as it must"
+
+# Insertion and skew at the slow corner, and the arrival of every sink
+check-clocks:
+	@mkdir -p $(dir $(CLOCK_REPORT))
+	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(CLOCK_REPORT) $(RUN_CHECK) scripts/check_clocks.tcl 2>&1 \
+	    | tee $(call LOG,check_clocks)
+
+# A tightened axi_clk limit and a database without a tree must fail
+check-clocks-bad:
+	@mkdir -p $(BAD_CASES)/clocks
+	@if CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(BAD_CASES)/clocks/tight_sinks.txt AXI_MAX_INSERTION=100 \
+	        $(RUN_CHECK) scripts/check_clocks.tcl > $(BAD_CASES)/clocks/tight.log 2>&1; then \
+	    echo "check_clocks passed axi_clk at a 100 ps limit"; exit 1; \
+	fi; grep "^FAIL axi_insertion" $(BAD_CASES)/clocks/tight.log
+	@if CLOCK_DB=$(NO_TREE_DB) CLOCK_REPORT=$(BAD_CASES)/clocks/no_tree_sinks.txt \
+	        $(RUN_CHECK) scripts/check_clocks.tcl > $(BAD_CASES)/clocks/no_tree.log 2>&1; then \
+	    echo "check_clocks passed $(NO_TREE_DB)"; exit 1; \
+	fi; grep "^FAIL core_skew" $(BAD_CASES)/clocks/no_tree.log
+	@echo "check_clocks failed a tightened limit and a database without a tree, as it must"
+
+# Hold buffer area, SLVT count and utilization
+check-cells:
+	CELLS_DB=$(CELLS_DB) $(RUN_CHECK) scripts/check_cells.tcl 2>&1 | tee $(call LOG,check_cells)
+
+# A copy with 40% of its cells swapped to SLVT and a tightened hold limit must fail
+check-cells-bad:
+	@mkdir -p $(BAD_CASES)/cells
+	CELLS_DB=$(CELLS_DB) CASE_DIR=$(BAD_CASES)/cells $(RUN_CHECK) tests/cases/slvt_swap.tcl 2>&1 \
+	    | tee $(BAD_CASES)/cells/swap.log
+	@if CELLS_DB=$(BAD_CASES)/cells/slvt_heavy.odb $(RUN_CHECK) scripts/check_cells.tcl \
+	        > $(BAD_CASES)/cells/slvt.log 2>&1; then \
+	    echo "check_cells passed the SLVT-heavy copy"; exit 1; \
+	fi; grep "^FAIL slvt_cells" $(BAD_CASES)/cells/slvt.log
+	@if CELLS_DB=$(CELLS_DB) CELLS_MAX_HOLD=1 $(RUN_CHECK) scripts/check_cells.tcl \
+	        > $(BAD_CASES)/cells/hold.log 2>&1; then \
+	    echo "check_cells passed hold cells at a 1% limit"; exit 1; \
+	fi; grep "^FAIL hold_cells" $(BAD_CASES)/cells/hold.log
+	@echo "check_cells failed an SLVT-heavy copy and a tightened hold limit, as it must"
