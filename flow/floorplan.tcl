@@ -14,6 +14,47 @@ remove_buffers
 source flow/scan_swap.tcl
 
 #------------------------------------------------------------------
+# Macro tie cells
+#------------------------------------------------------------------
+# Synthesis ties all 512 write-mask pins of the L1 ways to one TIEHI. That
+# net spans the whole macro row and overflowed M6 over the L1 ways, so
+# each macro gets tie cells of its own and the shared ones go.
+foreach tie [$block getInsts] {
+    set master [$tie getMaster]
+    if {![string match TIE* [$master getName]]} continue
+    set output {}
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
+    }
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+
+    set macro_loads {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macro_loads [$iterm getInst] $iterm
+        }
+    }
+    dict for {macro loads} $macro_loads {
+        set name "[$macro getName]_[$master getName]"
+        set own_tie [odb::dbInst_create $block $master ${name}_cell]
+        set own_net [odb::dbNet_create $block $name]
+        [$own_tie findITerm [[$output getMTerm] getName]] connect $own_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $own_net
+        }
+    }
+
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+
+#------------------------------------------------------------------
 # Outline
 #------------------------------------------------------------------
 # Utilization is standard-cell plus macro area over core area. The core

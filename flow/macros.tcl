@@ -67,15 +67,24 @@ dict for {bank roles} $banks {
 # All sixteen macros stand in one row on the south edge, bank 0 in the
 # west. They block M1 to M4 only, so the logic north of the row keeps
 # every horizontal layer, and the south pins on M5 and M7 run straight
-# over the row. Each bank puts its L2 pair west of its L1 pair. In a pair
-# the west macro is mirrored (MY) so that both pin edges, on the left in
-# R0, face the channel between them, and neighbouring pairs stand back to
-# back.
+# over the row. In a pair the west macro is mirrored (MY) so that both pin
+# edges, on the left in R0, face the channel between them, and
+# neighbouring pairs stand back to back.
+#
+# Training writes every L1 way from the L1 read data, so the L1 pairs are
+# kept to the middle of the row: the western banks put their L1 pair east
+# of the L2 pair, the eastern banks west of it.
 set pairs {}
+set bank_count [dict size $banks]
 foreach bank [lsort -integer [dict keys $banks]] {
     set roles [dict get $banks $bank]
-    lappend pairs [list [dict get $roles l2_value] [dict get $roles l2_tag]]
-    lappend pairs [dict get $roles l1_ways]
+    set l2_pair [list [dict get $roles l2_value] [dict get $roles l2_tag]]
+    set l1_pair [dict get $roles l1_ways]
+    if {$bank < $bank_count / 2} {
+        lappend pairs $l2_pair $l1_pair
+    } else {
+        lappend pairs $l1_pair $l2_pair
+    }
 }
 
 #------------------------------------------------------------------

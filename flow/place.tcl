@@ -17,6 +17,10 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Setup is repaired here already, so that the placement report shows
+# what the clock tree starts from.
+repair_timing -setup -setup_margin 0 -repair_tns 50
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,6 +43,7 @@ set chains          8
 set signal_top      M7
 set power_layers    {M8 M9}
 set macro_orients   {R0 MY}
+set channel_limit   10.0
 
 #------------------------------------------------------------------
 # Outline and utilization
@@ -96,7 +97,7 @@ foreach inst $macros {
 result macro_orientation [expr {[llength $bad] == 0 && [llength $macros] == 16}] \
     "[llength $macros] macros, off R0/MY, grid or fixed status: [expr {[llength $bad] ? $bad : {none}}]"
 
-# Each cluster pairs a mirrored west macro with an unmirrored east one, so
+# Each pair sets a mirrored west macro against an unmirrored east one, so
 # all pins face the channel between them.
 set facing 0
 foreach inst $macros {
@@ -108,7 +109,7 @@ foreach inst $macros {
         set other_x [expr {[$other getOrient] eq "MY" ? [$other_box xMax] : [$other_box xMin]}]
         set gap [micron [expr {abs($other_x - $pin_x)}]]
         set west_ok [expr {[$inst getOrient] eq "MY" ? $other_x > $pin_x : $other_x < $pin_x}]
-        if {$west_ok && $gap < 30 && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        if {$west_ok && $gap < $channel_limit && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
             incr facing
             break
         }
@@ -136,13 +137,50 @@ foreach macro $macros {
 result macro_halo [expr {[llength $intruders] == 0}] \
     "[llength $intruders] cells within $halo um of a macro [lrange $intruders 0 4]"
 
-set keepouts 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} {
-        incr keepouts
+# Row: every macro on the south core edge, banks in order from the west.
+set core_bottom [$core yMin]
+set off_row {}
+set order {}
+foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
+    if {[[$inst getBBox] yMin] != $core_bottom} {
+        lappend off_row [$inst getName]
+    }
+    if {[regexp {u_l[12]_bank\D*(\d+)} [$inst getName] -> bank]} {
+        lappend order $bank
+    } else {
+        lappend order ?
     }
 }
-result gap_keepouts [expr {$keepouts >= 5}] "$keepouts soft keep-outs over the gaps between clusters"
+result macro_row [expr {[llength $off_row] == 0 && $order eq [lsort -integer $order]}] \
+    "banks west to east: $order, off the south edge: [expr {[llength $off_row] ? $off_row : {none}}]"
+
+# Channels: no standard cell between the pin edges of a facing pair.
+set crowded {}
+foreach inst $macros {
+    if {[$inst getOrient] ne "MY"} continue
+    set box [$inst getBBox]
+    set partner {}
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$other getOrient] eq "R0" && [$other_box xMin] >= [$box xMax] &&
+            ($partner eq "" || [$other_box xMin] < [[$partner getBBox] xMin])} {
+            set partner $other
+        }
+    }
+    if {$partner eq ""} continue
+    set x0 [$box xMax]
+    set x1 [[$partner getBBox] xMin]
+    set y0 [$box yMin]
+    set y1 [expr {min([$box yMax], [[$partner getBBox] yMax])}]
+    foreach cell $cells {
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+            lappend crowded "[$cell getName] beside [$inst getName]"
+        }
+    }
+}
+result macro_channel_clear [expr {[llength $crowded] == 0}] \
+    "[llength $crowded] cells in the pin channels [lrange $crowded 0 4]"
 
 #------------------------------------------------------------------
 # Pins
