@@ -9,7 +9,7 @@ SRAM macros are indexed per slot, and a 24-entry speculative window in
 flip-flops supplies the history of instances still in flight. The block
 is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
 
-![Placed block](doc/images/vieste_vp_placed.png)
+![Placed block, macro row on the south edge (run r08)](doc/images/vieste_vp_placed.png)
 
 The block is **not signed off**. The table below gives each target of the
 specification against the latest measured figure, with the run that gave
@@ -17,22 +17,24 @@ it (see runs/) and the commit it was built from.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle | bench workload, 7c943d4 |
-| Latency | at most 6 cycles | 5 cycles | bench, 7c943d4 |
-| Clock at SS | 1.250 ns | WNS -11.4 ps after the clock tree (estimate, placement parasitics) | r04, 7c943d4 |
-| Placed cells | about 48,000 | 46,239 after the clock tree, 42,311 after placement | r04, r03, 7c943d4 |
-| Macros | 16 | 16 | r03, 7c943d4 |
+| Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle | bench workload, 87f384d |
+| Latency | at most 6 cycles | 5 cycles | bench, 87f384d |
+| Clock at SS, placed | 1.250 ns | WNS +3.7 ps with no setup repair (estimate, placement parasitics) | r08, 87f384d |
+| Clock at SS, after the tree | 1.250 ns | setup -0.5 ps, hold -35.6 ps on the AXI4-Lite read data (miss, estimate) | r08, 87f384d |
+| Placed cells | about 48,000 | 45,314 after the clock tree, 41,806 after placement, taps aside | r08, 87f384d |
+| Macros | 16 | 16 | r08 |
 | Starting utilization | 52% | 52.0% (core 200.0 x 118.8 um) | r03, 7c943d4 |
-| Aspect ratio | about 1.7 | 1.68 | r03, 7c943d4 |
-| core_clk insertion | at most 350 ps | 396.4 ps (miss) | r04, 7c943d4 |
-| core_clk skew, flops and 24 macro pins | at most 80 ps | 94.6 ps (miss) | r04, 7c943d4 |
-| axi_clk insertion | at most 420 ps | not measured yet | |
-| Hold buffers | under 10% of cell area | 3.1% | r04, 7c943d4 |
-| SLVT cells | at most 35% | 6.9% | r04, 7c943d4 |
-| Routing | signals on M1 to M7 | global route did not converge (miss) | r05, 7c943d4 |
-| Static IR drop | at most 2% per rail | not measured yet | |
+| Aspect ratio | about 1.7 | 1.68 | r03 |
+| Routing congestion | routable on M1 to M7 | 63 global-route overflows after placement, not yet routed | r07, b1445b1 |
+| core_clk insertion | at most 350 ps | 402.8 ps latest (miss) | r08 |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 96.8 ps (miss) | r08 |
+| axi_clk insertion | at most 420 ps | 407.8 ps | r07, scripts/check_clocks.tcl |
+| Hold buffers | under 10% of cell area | 2.9% | r08 |
+| SLVT cells | at most 35% | 2.6% | r08 |
+| Scan | eight chains | 8 chains of 801 or 802 flops, shift simulation passes | r07, scripts/scan_shift |
+| Static IR drop | at most 2% per rail | not measured, no routed database | |
 | Sign-off at both corners | SIGNOFF PASS | not run, no routed database | |
-| Bench, coverage, mutants | pass | pass: 100% lines and branches, 29 of 30 and 20 of 20 mutants | signoff lead_func24, 7c943d4 |
+| Bench, coverage, mutants | pass | pass: 100% of lines and branches, 29 of 30 and 20 of 20 mutants | signoff, 87f384d |
 
 ## Documents
 
