@@ -26,4 +26,5 @@ r06     7c943d4      groute   \-241.7      \-84.9    0.4         138       \-   
 r07     7c943d4      cts      \-3.0        \-0.004   \-100.0     63        \-   \-          7,078     r07_south_row_cts.rst
 r08     87f384d      place    3.7          0.0      \-          \-        \-   41,806      6,560     r08_t2_path_place.rst
 r08     87f384d      cts      \-0.5        \-0.001   \-35.6      \-        \-   45,314      7,016     r08_t2_path_place.rst
+r09     87f384d      place    1.7          \-       \-          \-        \-   \-          6,629     r09_clean_build_place.rst
 ======  ===========  =======  ===========  ========  ==========  ========  ===  ==========  ========  ===========

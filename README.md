@@ -19,7 +19,7 @@ it (see runs/) and the commit it was built from.
 | --- | --- | --- | --- |
 | Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle | bench workload, 87f384d |
 | Latency | at most 6 cycles | 5 cycles | bench, 87f384d |
-| Clock at SS, placed | 1.250 ns | WNS +3.7 ps with no setup repair (estimate, placement parasitics) | r08, 87f384d |
+| Clock at SS, placed | 1.250 ns | WNS +1.7 ps in a clean build, +3.7 ps with no setup repair (estimates, placement parasitics) | r09, r08, 87f384d |
 | Clock at SS, after the tree | 1.250 ns | setup -0.5 ps, hold -35.6 ps on the AXI4-Lite read data (miss, estimate) | r08, 87f384d |
 | Placed cells | about 48,000 | 45,314 after the clock tree, 41,806 after placement, taps aside | r08, 87f384d |
 | Macros | 16 | 16 | r08 |
@@ -60,7 +60,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutants
+It takes about 14 minutes at 4 threads (run r09). It runs the sign-off
+command's lock, design, bench, coverage and mutants
 checks on the RTL, builds the flow through global and detailed placement,
 holds the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`, which is also shown failing on a rotated
