@@ -70,7 +70,9 @@ an interface rule.
 The fixes for C1 and C4 change the plan. Training now takes an L1 read
 port in every cycle in which it is valid, so requests lose their L1 bank
 more often at the full training rate. The workload run records the lost
-share. axi_reset_out_n adds one pin to the south edge.
+share, 0.778 of the responses at 24 window entries, and a confident share
+of 0.014. This is a weakness of the architecture at the full rate, not of
+the bench. axi_reset_out_n adds one pin to the south edge.
 
 The trial placements changed the plan's floorplan. The four bank clusters
 in two rows left M6 as the only horizontal layer across a cluster, and

@@ -22,16 +22,16 @@ it (see runs/) and the commit it was built from.
 | Clock at SS, placed | 1.250 ns | WNS +1.7 ps in a clean build, +3.7 ps with no setup repair (estimates, placement parasitics) | r09, r08, 87f384d |
 | Clock at SS, after the tree | 1.250 ns | setup -0.5 ps, hold -35.6 ps on the AXI4-Lite read data (miss, estimate) | r08, 87f384d |
 | Placed cells | about 48,000 | 45,314 after the clock tree, 41,806 after placement, taps aside | r08, 87f384d |
-| Macros | 16 | 16 | r08 |
+| Macros | 16 | 16 | r08, 87f384d |
 | Starting utilization | 52% | 52.0% (core 200.0 x 118.8 um) | r03, 7c943d4 |
-| Aspect ratio | about 1.7 | 1.68 | r03 |
+| Aspect ratio | about 1.7 | 1.68 | r03, 7c943d4 |
 | Routing congestion | routable on M1 to M7 | 63 global-route overflows after placement, not yet routed | r07, b1445b1 |
-| core_clk insertion | at most 350 ps | 402.8 ps latest (miss) | r08 |
-| core_clk skew, flops and 24 macro pins | at most 80 ps | 96.8 ps (miss) | r08 |
-| axi_clk insertion | at most 420 ps | 407.8 ps | r07, scripts/check_clocks.tcl |
-| Hold buffers | under 10% of cell area | 2.9% | r08 |
-| SLVT cells | at most 35% | 2.6% | r08 |
-| Scan | eight chains | 8 chains of 801 or 802 flops, shift simulation passes | r07, scripts/scan_shift |
+| core_clk insertion | at most 350 ps | 402.8 ps latest (miss) | r08, 87f384d |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 96.8 ps (miss) | r08, 87f384d |
+| axi_clk insertion | at most 420 ps | 407.8 ps | r07, 7c943d4 |
+| Hold buffers | under 10% of cell area | 2.9% | r08, 87f384d |
+| SLVT cells | at most 35% | 2.6% | r08, 87f384d |
+| Scan | eight chains | 8 chains of 801 or 802 flops, shift simulation passes | r07, 7c943d4 |
 | Static IR drop | at most 2% per rail | not measured, no routed database | |
 | Sign-off at both corners | SIGNOFF PASS | not run, no routed database | |
 | Bench, coverage, mutants | pass | pass: 100% of lines and branches, 29 of 30 and 20 of 20 mutants | signoff, 87f384d |
@@ -61,20 +61,36 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It takes about 14 minutes at 4 threads (run r09). It runs the sign-off
-command's lock, design, bench, coverage and mutants
-checks on the RTL, builds the flow through global and detailed placement,
+command's lock, design, bench, coverage and mutants checks on the RTL,
+builds the flow through global and detailed placement,
 holds the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`, which is also shown failing on a rotated
 macro), runs `signoff run --early` on the placed database, and runs the
 four-state simulation in both reset release orders (also shown failing
 without a reset).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and runs
-the full sign-off. Single stages are `make synth`, `floorplan`, `place`,
+`make signoff` is meant to rebuild every stage from a clean checkout to
+GDS and run the full sign-off. It has not yet run to completion, because
+no database has been routed. The project's own checks of targets that the
+sign-off command does not measure are `make scan-shift`, `check-clocks`
+(which also writes the per-sink clock arrival report), `check-cells` and
+`fourstate`, each with a `-bad` target that shows it failing on a bad
+input. Single stages are `make synth`, `floorplan`, `place`,
 `cts`, `route`, `finish` and `gds`. A stage is redone when the content of
 its inputs changes. build/ must be a link to a folder outside the
 checkout, for example under /var/cache.
 
 ## Open items
 
-Each miss stands in signoff/pending with its figure and cause.
+Each miss stands in signoff/pending with its figure and cause. The main
+ones are the clock tree (core_clk skew 96.8 ps and latest arrival 402.8
+ps against 80 and 350 ps, and 35.6 ps of hold on the AXI4-Lite read data
+where the two trees meet) and the missing routed database, without which
+IR drop, DRC, LVS and the full sign-off have not been run. The locked
+`cells = 96000` is twice the specification's planned size and is listed
+as well.
+
+Weaknesses found so far are listed where they apply: the mutants that
+survive only add idle macro reads or register loads (tb/README.md), and
+at the full rate 78% of responses lose a bank, so only 1.4% of the
+workload's responses are confident (doc/design_review.rst, R6 and C1).
