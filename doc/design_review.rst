@@ -27,7 +27,7 @@ R2      A request that arrives with a squash still matches      High      The re
         killed wrong-path entries, and a killed instance in               S1 search in the cycle it acts, marks killed
         S4 is written to the window and answered confident                instances in S2 to S4 and blocks their window writes
                                                                           and bypasses
-R3      The core reset stopped axi_clk, so the AXI4-Lite        High      The divider's gate is held open in core reset and the   bench ``reset``,
+R3      The core reset stopped axi_clk, so the AXI4-Lite        High      The divider's gate is held open in core reset and the   bench ``resets``,
         domain could not be reset and its outputs stayed                  AXI4-Lite domain is reset with the core. Every clock    four-state simulation
         unknown                                                           gate is held open in reset
 R4      Macro words stayed unknown after the sweep and reached  High      The sweep writes whole zero words into all 16 macros,   four-state simulation,
@@ -55,7 +55,7 @@ C2      A request whose predecessor was at distance 1 used the  High      A requ
         confident on a history that lacked a value                        derives from it
 C3      Delayed training of one address put it in both ways of  Medium    The training way is chosen from the current tags of     bench ``l1train``
         a set                                                             both ways, pending writes included
-C4      A core reset alone abandoned an accepted AXI4-Lite      Medium    The AXI4-Lite domain reset is exported as               bench ``reset``
+C4      A core reset alone abandoned an accepted AXI4-Lite      Medium    The AXI4-Lite domain reset is exported as               bench ``resets``
         transfer while the master, on axi_rst_n alone, waited             axi_reset_out_n. The master must be reset by it
         for its response
 ======  ======================================================  ========  ======================================================  ==============================
