@@ -2,9 +2,9 @@
 ..  interface.rst  Ports, registers and visible behaviour
 ..  ------------------------------------------------------------------
 
-=========================================
+=================================
 Vieste-VP interface and behaviour
-=========================================
+=================================
 
 1 Overview
 ==========

@@ -2,9 +2,9 @@
 ..  specification.rst  Vieste-VP block specification
 ..  ------------------------------------------------------------------
 
-==============================
+=============================
 Vieste-VP block specification
-==============================
+=============================
 
 1 Design
 ========
@@ -185,15 +185,15 @@ analysis, and ``func`` sets it to 0.
 
 The clock targets are given in the table below.
 
-===========================================  ==========
-Target                                       Limit
-===========================================  ==========
-core_clk insertion delay                     350 ps
-core_clk skew, flops and 24 macro clock pins 80 ps
-axi_clk insertion delay through the divider  420 ps
-Hold buffers                                 10% of cell area
-SLVT cells                                   35% of cells
-===========================================  ==========
+=============================================  ================
+Target                                         Limit
+=============================================  ================
+core_clk insertion delay                       350 ps
+core_clk skew, flops and 24 macro clock pins   80 ps
+axi_clk insertion delay through the divider    420 ps
+Hold buffers                                   10% of cell area
+SLVT cells                                     35% of cells
+=============================================  ================
 
 The macro clock pins are taken off the clock net before the tree is
 built, and each is hung on the register tree afterwards with its own

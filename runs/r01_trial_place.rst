@@ -2,9 +2,9 @@
 ..  r01_trial_place.rst  First trial placement at 16 window entries
 ..  ------------------------------------------------------------------
 
-=====================================
+======================================
 r01 Trial placement, 16 window entries
-=====================================
+======================================
 
 The first full-size RTL (commit 955eca8, WINDOW_ENTRIES 16) was
 synthesized and placed on the first floorplan: four bank clusters across

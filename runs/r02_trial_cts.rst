@@ -2,9 +2,9 @@
 ..  r02_trial_cts.rst  First clock tree at 16 window entries
 ..  ------------------------------------------------------------------
 
-====================================
+=======================================
 r02 First clock tree, 16 window entries
-====================================
+=======================================
 
 The r01 netlist with the pipelined counters (committed later in
 ad37f89) went through the first clock tree and timing repair. After

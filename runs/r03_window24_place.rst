@@ -2,9 +2,9 @@
 ..  r03_window24_place.rst  Placement at 24 window entries
 ..  ------------------------------------------------------------------
 
-=====================================
+================================
 r03 Placement, 24 window entries
-=====================================
+================================
 
 Commit 7c943d4 sets WINDOW_ENTRIES to 24 and writes both L1 ways at
 training. Synthesis gave 47,971 cells and 6,411 flops. The floorplan

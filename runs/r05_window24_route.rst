@@ -2,9 +2,9 @@
 ..  r05_window24_route.rst  Global route of the r04 database
 ..  ------------------------------------------------------------------
 
-=================================
+===================================
 r05 Global route, 24 window entries
-=================================
+===================================
 
 Global routing of the r04 database was stopped after 20 minutes without
 converging. The router kept dropping the clock nets' non-default rules to

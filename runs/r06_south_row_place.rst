@@ -2,9 +2,9 @@
 ..  r06_south_row_place.rst  Macros in one row on the south edge
 ..  ------------------------------------------------------------------
 
-=========================================
+=======================================
 r06 Placement with one macro row, south
-=========================================
+=======================================
 
 The r03 netlist was placed on a new floorplan at the same outline. All 16
 macros stand in one row flush with the south core edge, bank 0 in the

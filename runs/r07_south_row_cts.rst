@@ -2,9 +2,9 @@
 ..  r07_south_row_cts.rst  L1 pairs to the middle, clock tree
 ..  ------------------------------------------------------------------
 
-=====================================
+======================================
 r07 L1 pairs to the middle, clock tree
-=====================================
+======================================
 
 Banks 2 and 3 now place their L1 pair west of their L2 pair, so the four
 L1 pairs span x = 31 to 171 um, and placement repairs setup before
