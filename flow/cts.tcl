@@ -29,31 +29,6 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 #------------------------------------------------------------------
-# Clock entry
-#------------------------------------------------------------------
-# core_clk enters at the south edge and crosses the macro row on M5 and
-# M7. The first rows north of the row, above the pin, hold the divider's
-# gate, so that axi_clk leaves the trunk at its start, and after the tree
-# a buffer that takes the port's long wire off the BUFx2 driving cell.
-set clock_port [$block findBTerm core_clk]
-set pin_box    [[lindex [$clock_port getBPins] 0] getBBox]
-set entry_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set entry_y    [[$block getCoreArea] yMin]
-set reach      [ord::microns_to_dbu 5.0]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock] && [$box xMin] <= $entry_x + $reach && [$box xMax] >= $entry_x - $reach} {
-        set entry_y [expr {max($entry_y, [$box yMax])}]
-    }
-}
-set entry_y [expr {$entry_y + [ord::microns_to_dbu 1.08]}]
-
-set divider_gate [$block findInst u_clock_divider.u_gate.u_icg]
-$divider_gate setLocation $entry_x $entry_y
-$divider_gate setPlacementStatus PLACED
-detailed_placement
-
-#------------------------------------------------------------------
 # Register tree
 #------------------------------------------------------------------
 # With LVT buffers the first tree came to a mean insertion of 389 ps over
@@ -68,18 +43,38 @@ clock_tree_synthesis \
     -sink_clustering_enable -apply_ndr none
 repair_clock_nets
 
-set root_net   [$clock_port getNet]
-set entry      [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clock_entry_buffer]
-set entry_net  [odb::dbNet_create $block clock_entry]
+#------------------------------------------------------------------
+# Clock entry
+#------------------------------------------------------------------
+# core_clk enters at the south edge and crosses the macro row on M5 and
+# M7. A buffer in the first rows above the pin takes the long port wire
+# off the BUFx2 driving cell, which without it drove 18 fF at a 148 ps
+# slew.
+set clock_port [$block findBTerm core_clk]
+set pin_box    [[lindex [$clock_port getBPins] 0] getBBox]
+set entry_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set entry_y    [[$block getCoreArea] yMin]
+set reach      [ord::microns_to_dbu 5.0]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] <= $entry_x + $reach && [$box xMax] >= $entry_x - $reach} {
+        set entry_y [expr {max($entry_y, [$box yMax])}]
+    }
+}
+set entry_y [expr {$entry_y + [ord::microns_to_dbu 1.08]}]
+
+set root_net     [$clock_port getNet]
+set entry_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] clock_entry_buffer]
+set entry_net    [odb::dbNet_create $block clock_entry]
 $entry_net setSigType CLOCK
 foreach iterm [$root_net getITerms] {
     $iterm disconnect
     $iterm connect $entry_net
 }
-[$entry findITerm A] connect $root_net
-[$entry findITerm Y] connect $entry_net
-$entry setLocation $entry_x $entry_y
-$entry setPlacementStatus PLACED
+[$entry_buffer findITerm A] connect $root_net
+[$entry_buffer findITerm Y] connect $entry_net
+$entry_buffer setLocation $entry_x $entry_y
+$entry_buffer setPlacementStatus PLACED
 detailed_placement
 
 set ::clock_tree_built 1

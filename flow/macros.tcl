@@ -115,13 +115,44 @@ proc lay_out {channel} {
 lassign [lay_out 0] places row_end
 set channel [snap_down [expr {($core_right - $row_end) / [llength $pairs]}] $x_grid]
 
-# A pair sends about 210 nets north. The channel's M3, M5 and M7 tracks
-# and the M5 and M7 tracks over the two macros carry them, so the channel
-# only has to give the M4 pin stubs room to turn upwards.
-if {$channel < 2 * $x_grid} {
-    error "macros: the row leaves channels of $channel um"
-}
 lassign [lay_out $channel] places row_end
+
+# Each pair's nets leave their M4 pins into the channel and go north on
+# the channel's M3, M5 and M7 tracks, or climb to M5 and M7 over the two
+# macros. Both are counted at half fill against the pair's own nets. The
+# hold buffers of the macro inputs sit in the rows north of the row.
+set channel_density [expr {1 / 0.036 + 1 / 0.048 + 1 / 0.064}]
+set over_density    [expr {1 / 0.048 + 1 / 0.064}]
+set fill            0.5
+
+proc pair_nets {pair} {
+    set nets {}
+    foreach inst $pair {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    dict size $nets
+}
+
+set capacity_lines {}
+foreach pair $pairs {
+    set macro_width 0.0
+    foreach inst $pair {
+        set macro_width [expr {$macro_width + [micron [[$inst getMaster] getWidth]]}]
+    }
+    set nets      [pair_nets $pair]
+    set in_channel [expr {int($channel * $channel_density * $fill)}]
+    set over      [expr {int($macro_width * $over_density * $fill)}]
+    lappend capacity_lines [format "%-40s %4d nets %4d channel tracks %4d over the macros" \
+        [[lindex $pair 0] getName] $nets $in_channel $over]
+    if {$nets > $in_channel + $over} {
+        error "macros: channels of $channel um leave [lindex $capacity_lines end]"
+    }
+}
 
 #------------------------------------------------------------------
 # Placement
@@ -130,6 +161,7 @@ set report [open $build/reports/macros.txt w]
 puts $report [format "%-16s %8.3f um" "channel" $channel]
 puts $report [format "%-16s %8.3f um" "row end" $row_end]
 puts $report [format "%-16s %8.3f um" "core right" $core_right]
+puts $report [join $capacity_lines \n]
 
 foreach place $places {
     lassign $place inst x orientation

@@ -25,7 +25,6 @@ report_worst_slack -min
 # Detailed route
 #------------------------------------------------------------------
 detailed_route \
-    -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $build/reports/route_drc.rpt \
     -droute_end_iter 30 -verbose 1
 

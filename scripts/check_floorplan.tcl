@@ -137,7 +137,7 @@ foreach macro $macros {
 result macro_halo [expr {[llength $intruders] == 0}] \
     "[llength $intruders] cells within $halo um of a macro [lrange $intruders 0 4]"
 
-# Row: every macro on the south core edge, banks in order from the west.
+# Macro row and bank order
 set core_bottom [$core yMin]
 set off_row {}
 set order {}
@@ -154,7 +154,7 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b get
 result macro_row [expr {[llength $off_row] == 0 && $order eq [lsort -integer $order]}] \
     "banks west to east: $order, off the south edge: [expr {[llength $off_row] ? $off_row : {none}}]"
 
-# Channels: no standard cell between the pin edges of a facing pair.
+# Pin channels free of cells
 set crowded {}
 foreach inst $macros {
     if {[$inst getOrient] ne "MY"} continue
