@@ -27,4 +27,6 @@ r07  7c943d4  cts     \-3.0     \-0.004   \-100.0    63        \-   \-      7,07
 r08  87f384d  place   3.7       0.0       \-         \-        \-   41,806  6,560     r08_t2_path_place.rst
 r08  87f384d  cts     \-0.5     \-0.001   \-35.6     \-        \-   45,314  7,016     r08_t2_path_place.rst
 r09  87f384d  place   1.7       \-        \-         \-        \-   \-      6,629     r09_clean_build_place.rst
+r10  87f384d  place   1.7       0.0       0.5        123       \-   41,968  6,628     r10_entry_buffer_cts.rst
+r10  87f384d  cts     \-1.5     \-0.002   1.9        \-        \-   45,360  7,080     r10_entry_buffer_cts.rst
 ===  =======  ======  ========  ========  =========  ========  ===  ======  ========  =========================

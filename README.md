@@ -20,17 +20,17 @@ it (see runs/) and the commit it was built from.
 | Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle | bench workload, 87f384d |
 | Latency | at most 6 cycles | 5 cycles | bench, 87f384d |
 | Clock at SS, placed | 1.250 ns | WNS +1.7 ps in a clean build, +3.7 ps with no setup repair (estimates, placement parasitics) | r09, r08, 87f384d |
-| Clock at SS, after the tree | 1.250 ns | setup -0.5 ps, hold -35.6 ps on the AXI4-Lite read data (miss, estimate) | r08, 87f384d |
-| Placed cells | about 48,000 | 45,314 after the clock tree, 41,806 after placement, taps aside | r08, 87f384d |
+| Clock at SS, after the tree | 1.250 ns | setup -1.5 ps, hold +1.9 ps (miss by 1.5 ps, estimate) | r10, 87f384d |
+| Placed cells | about 48,000 | 45,360 after the clock tree, 41,968 after placement, taps aside | r10, 87f384d |
 | Macros | 16 | 16 | r08, 87f384d |
 | Starting utilization | 52% | 52.0% (core 200.0 x 118.8 um) | r03, 7c943d4 |
 | Aspect ratio | about 1.7 | 1.68 | r03, 7c943d4 |
-| Routing congestion | routable on M1 to M7 | 63 global-route overflows after placement, not yet routed | r07, b1445b1 |
-| core_clk insertion | at most 350 ps | 402.8 ps latest (miss) | r08, 87f384d |
-| core_clk skew, flops and 24 macro pins | at most 80 ps | 96.8 ps (miss) | r08, 87f384d |
+| Routing congestion | routable on M1 to M7 | 123 global-route overflows after placement, not yet routed | r10, 87f384d |
+| core_clk insertion | at most 350 ps | 394.2 ps latest, 360.5 ps mean (miss) | r10, 87f384d |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 71.1 ps | r10, 87f384d |
 | axi_clk insertion | at most 420 ps | 407.8 ps | r07, 7c943d4 |
-| Hold buffers | under 10% of cell area | 2.9% | r08, 87f384d |
-| SLVT cells | at most 35% | 2.6% | r08, 87f384d |
+| Hold buffers | under 10% of cell area | 2.7% | r10, 87f384d |
+| SLVT cells | at most 35% | 2.6% | r10, 87f384d |
 | Scan | eight chains | 8 chains of 801 or 802 flops, shift simulation passes | r07, 7c943d4 |
 | Static IR drop | at most 2% per rail | not measured, no routed database | |
 | Sign-off at both corners | SIGNOFF PASS | not run, no routed database | |
@@ -83,10 +83,9 @@ checkout, for example under /var/cache.
 ## Open items
 
 Each miss stands in signoff/pending with its figure and cause. The main
-ones are the clock tree (core_clk skew 96.8 ps and latest arrival 402.8
-ps against 80 and 350 ps, and 35.6 ps of hold on the AXI4-Lite read data
-where the two trees meet) and the missing routed database, without which
-IR drop, DRC, LVS and the full sign-off have not been run. The locked
+ones are the core_clk insertion (latest arrival 394.2 ps against 350 ps),
+1.5 ps of setup after the clock tree, and the missing routed database,
+without which IR drop, DRC, LVS and the full sign-off have not been run. The locked
 `cells = 96000` is twice the specification's planned size and is listed
 as well.
 
