@@ -28,7 +28,7 @@ it (see runs/) and the commit it was built from.
 | Routing congestion | routable on M1 to M7 | 123 global-route overflows after placement, not yet routed | r10, 87f384d |
 | core_clk insertion | at most 350 ps | 394.2 ps latest, 360.5 ps mean (miss) | r10, 87f384d |
 | core_clk skew, flops and 24 macro pins | at most 80 ps | 71.1 ps | r10, 87f384d |
-| axi_clk insertion | at most 420 ps | 407.8 ps | r07, 7c943d4 |
+| axi_clk insertion | at most 420 ps | 345.9 ps | r10, 87f384d |
 | Hold buffers | under 10% of cell area | 2.7% | r10, 87f384d |
 | SLVT cells | at most 35% | 2.6% | r10, 87f384d |
 | Scan | eight chains | 8 chains of 801 or 802 flops, shift simulation passes | r07, 7c943d4 |
