@@ -25,3 +25,6 @@ The placement met setup at +1.7 ps. The outline follows the synthesized
 area of the new RTL, 201.7 x 118.8 um against 200.0 x 118.8 um in r03,
 since it is not yet recorded in flow/outline.tcl. The lock check was not
 applicable in the clone, which had no lock folder beside it.
+
+The same check on a fresh clone of 0af13a0, the flow of r10, passed in
+13 minutes 46 seconds and placed at +1.7 ps with a TNS of 0.
