@@ -16,9 +16,9 @@ source flow/scan_swap.tcl
 #------------------------------------------------------------------
 # Macro tie cells
 #------------------------------------------------------------------
-# Synthesis ties all 512 write-mask pins of the L1 ways to one TIEHI. That
-# net spans the whole macro row and overflowed M6 over the L1 ways, so
-# each macro gets tie cells of its own and the shared ones go.
+# Synthesis ties all 512 write-mask pins of the L1 ways to one TIEHI, a
+# net that spans the whole macro row. Each macro gets tie cells of its
+# own, placed beside its pins, and the shared ones go.
 foreach tie [$block getInsts] {
     set master [$tie getMaster]
     if {![string match TIE* [$master getName]]} continue
