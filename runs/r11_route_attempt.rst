@@ -2,9 +2,9 @@
 ..  r11_route_attempt.rst  First routing of the r10 database
 ..  ------------------------------------------------------------------
 
-===================================
+=====================================
 r11 First routing of the r10 database
-===================================
+=====================================
 
 Global routing of the r10 database converged with 392 overflows left
 after the tree, all in the centre of the block, where the placer packs
