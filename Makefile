@@ -21,7 +21,7 @@ RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 LOG       = $(B)/logs/$(1).log
 SETTINGS  = THREADS=$(THREADS)
 
-.PHONY: all flow synth floorplan macros pdn global place report check cts route finish \
+.PHONY: all flow synth floorplan macros pdn global place report check cts groute route eco finish \
         gds outline check-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -132,7 +132,9 @@ check-bad: $(B)/place.odb
 # Clock tree, routing and finishing
 #------------------------------------------------------------------
 cts:    $(B)/cts.odb
+groute: $(B)/groute.odb
 route:  $(B)/route.odb
+eco:    $(B)/eco.odb
 finish: $(B)/6_final.odb
 gds:    $(B)/6_final.gds
 
@@ -142,14 +144,26 @@ $(B)/cts.hash: FORCE $(B)/place.odb
 $(B)/cts.odb: $(B)/cts.hash
 	$(RUN_OR) flow/cts.tcl 2>&1 | tee $(call LOG,cts)
 
-$(B)/route.hash: FORCE $(B)/cts.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/cts.odb $(SETUP_TCL) $(FUNC_SDC) flow/route.tcl
+$(B)/groute.hash: FORCE $(B)/cts.odb
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/cts.odb $(SETUP_TCL) $(FUNC_SDC) flow/groute.tcl
+
+$(B)/groute.odb: $(B)/groute.hash
+	$(RUN_OR) flow/groute.tcl 2>&1 | tee $(call LOG,groute)
+
+$(B)/route.hash: FORCE $(B)/groute.odb
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/groute.odb $(SETUP_TCL) $(FUNC_SDC) flow/route.tcl
 
 $(B)/route.odb: $(B)/route.hash
 	$(RUN_OR) flow/route.tcl 2>&1 | tee $(call LOG,route)
 
-$(B)/finish.hash: FORCE $(B)/route.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/route.odb $(SETUP_TCL) flow/finish.tcl
+$(B)/eco.hash: FORCE $(B)/route.odb
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/route.odb $(SETUP_TCL) $(FUNC_SDC) flow/eco.tcl
+
+$(B)/eco.odb: $(B)/eco.hash
+	$(RUN_OR) flow/eco.tcl 2>&1 | tee $(call LOG,eco)
+
+$(B)/finish.hash: FORCE $(B)/eco.odb
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/eco.odb $(SETUP_TCL) flow/finish.tcl
 
 # The stream reads the kit's cell GDS and LEFs in place; the SRAMs have no
 # GDS of their own and stay as empty cells.
@@ -173,6 +187,8 @@ $(B)/6_final.gds: $(B)/6_final.odb
 clean-flow:
 	rm -rf $(B)
 
+-include flow/views.mk flow/power.mk
+
 FORCE:
 
 #------------------------------------------------------------------
@@ -185,7 +201,7 @@ FOURSTATE   := build/fourstate
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(wildcard macros/*.v)
 
-.PHONY: ci function early fourstate fourstate-bad signoff signoff-run
+.PHONY: ci function early fourstate fourstate-bad signoff signoff-run own-checks
 
 # Test command of the repository, as CI runs it
 ci: function place check check-bad early fourstate fourstate-bad
@@ -214,11 +230,31 @@ fourstate-bad: $(FOURSTATE)/sim
 	vvp -n $< +skip_reset | tee $(FOURSTATE)/skip_reset.log | grep -q "^FOURSTATE FAIL"
 	@echo "fourstate: failed without a reset, as it must"
 
-# Every level from a clean checkout to GDS, then the sign-off command
-signoff: gds signoff-run
+# Every level from a clean checkout to GDS and the views, then the
+# sign-off command and the own checks on the final database. Each part
+# runs even when an earlier one fails, and any failure fails the target.
+FINAL_DB   := $(B)/6_final.odb
+FINAL_SPEF := $(B)/6_final.spef
+
+signoff: gds views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CFG) -j $(CORES)
+
+own-checks:
+	@status=0; \
+	for check in fourstate fourstate-bad; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for check in scan-shift scan-shift-bad check-clocks check-clocks-bad check-cells check-cells-bad; do \
+	    $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
+	        CLOCK_SPEF=$(FINAL_SPEF) CELLS_DB=$(FINAL_DB) || status=1; \
+	done; \
+	exit $$status
 
 #------------------------------------------------------------------
 # Scan shift, clock targets and cell shares

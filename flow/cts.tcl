@@ -6,6 +6,7 @@ read_db $build/place.odb
 read_flow_constraints
 set_routing_model
 set_cell_choice
+set_padding
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

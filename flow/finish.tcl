@@ -1,36 +1,37 @@
 #------------------------------------------------------------------
-# finish.tcl  Fill, final views and timing at both corners
+# finish.tcl  Final database, DEF and netlist, timing estimate
 #------------------------------------------------------------------
 source flow/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_model
 
 #------------------------------------------------------------------
-# Fill
-#------------------------------------------------------------------
-set fill {}
-foreach vt {R L} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill ${cell}_ASAP7_75t_$vt
-    }
-}
-filler_placement $fill
-global_connect
-check_placement -verbose
-
-#------------------------------------------------------------------
 # Views
 #------------------------------------------------------------------
+global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
 
 #------------------------------------------------------------------
-# Timing estimate
+# Timing from extracted parasitics
 #------------------------------------------------------------------
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+# The kit's extraction rules; the DEF and database are written first,
+# since extraction drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+set summary $build/reports/final_timing.txt
+report_worst_slack -max > $summary
+report_worst_slack -min >> $summary
+report_tns >> $summary
+report_check_types -max_slew -max_capacitance >> $summary
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $summary
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $summary
+puts [exec cat $summary]

@@ -7,10 +7,10 @@ read_flow_constraints
 set_routing_model
 set_cell_choice
 
-# Cells start near 56% of the room that halos and channels leave and grow
-# by scan, the tree and repair. A target much below 0.7 left the placer
-# too little slack and it diverged.
-set density 0.72
-global_placement -timing_driven -routability_driven -density $density
+# At 0.72 (run r10) the logic packed into the centre above the macro row,
+# left the north corners empty, and global routing kept 392 overflows
+# there (run r11).
+set_padding
+global_placement -timing_driven -routability_driven -density $place_density
 
 write_db $build/global.odb

@@ -6,6 +6,7 @@ read_db $build/global.odb
 read_flow_constraints
 set_routing_model
 set_cell_choice
+set_padding
 
 source flow/scan_stitch.tcl
 

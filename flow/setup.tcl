@@ -69,6 +69,19 @@ proc set_cell_choice {{slvt 0}} {
 }
 
 #------------------------------------------------------------------
+# Placement density and padding
+#------------------------------------------------------------------
+# Every stage that legalizes cells keeps one site free on each side of a
+# cell, which spreads the M1 pins for access from M2; the placer aims at
+# the density below.
+set place_density 0.60
+set place_pad     1
+
+proc set_padding {} {
+    set_placement_padding -global -left $::place_pad -right $::place_pad
+}
+
+#------------------------------------------------------------------
 # Routing layers and parasitics estimate
 #------------------------------------------------------------------
 # Signals stay on M2 to M7 and the clock on M4 to M7; M8 and M9 carry

@@ -1,0 +1,69 @@
+#------------------------------------------------------------------
+# groute.tcl  Global route, then repair with its parasitics
+#------------------------------------------------------------------
+source flow/setup.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_routing_model
+set_cell_choice 1
+set_padding
+
+#------------------------------------------------------------------
+# Global route
+#------------------------------------------------------------------
+# A flat reduction of 0.25 converged with no overflow at a placement
+# density of 0.60. With 0.50 on M2 and 0.35 on M3 the router spent 30
+# rounds on 129 overflows and the detours cost 240 ps of setup.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+proc route_changes {report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::build/reports/$report
+}
+
+pin_access
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "groute: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+#------------------------------------------------------------------
+# Repair at both corners with global-route parasitics
+#------------------------------------------------------------------
+repair_design
+route_changes groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 50
+
+# Hold cells as after the tree; the HB delay cells are freed for it alone.
+unset_dont_use {HB*xp67_ASAP7_75t_*}
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
+    puts "groute: hold repair stopped: $message"
+}
+set_cell_choice 1
+route_changes groute_congestion_timing.rpt
+
+#------------------------------------------------------------------
+# Results
+#------------------------------------------------------------------
+estimate_parasitics -global_routing
+set summary $build/reports/groute_timing.txt
+report_worst_slack -max > $summary
+report_worst_slack -min >> $summary
+report_tns >> $summary
+report_check_types -max_slew -max_capacitance >> $summary
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $summary
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $summary
+report_design_area >> $summary
+puts [exec cat $summary]
+
+write_db $build/groute.odb
