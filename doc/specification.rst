@@ -227,18 +227,22 @@ from the first synthesis of the full design.
 7.1 Outline
 -----------
 
-The outline is derived from the synthesis of the full design at 24
-window entries (run r03) in the table below.
+The outline was derived from the synthesis of the RTL at 24 window
+entries and then fixed at RTL freeze (RTL of 87f384d, run r10). The
+table below gives the derivation. The die adds a margin of 2.16 um on
+every side of the core.
 
-==============================  ================
+==============================  ===================
 Item                            Value
-==============================  ================
-Standard cells after synthesis  5,898 um2
-Macros                          6,461 um2
-Core at 52.0%                   23,762 um2
-Core width x height             200.0 x 118.8 um
-Aspect ratio                    1.68
-==============================  ================
+==============================  ===================
+Standard cells after synthesis  6,010.9 um2
+Macros                          6,460.6 um2
+Core at 52.0%                   201.744 x 118.8 um
+Core area                       23,967 um2
+Die                             206.064 x 123.12 um
+Die area                        25,370.6 um2
+Aspect ratio                    1.70
+==============================  ===================
 
 7.2 Pins
 --------
@@ -276,6 +280,15 @@ sit under that slot's pins, the window and the shift logic in the middle,
 and the training unit under the training pins. Macros are placed in R0
 or MY, on the manufacturing grid, with halos.
 
+7.4 Placement
+-------------
+
+The placer aims at a density of 0.60 and keeps one site free on each
+side of every cell, which spreads the M1 pins for access from M2. At a
+density of 0.72 the logic packed into the middle above the macro row and
+global routing kept 392 overflows there (run r11). At 0.60 with the
+padding, global routing ends with no overflow (run r12).
+
 8 Power
 =======
 
@@ -285,3 +298,53 @@ fakeram_256x64, 1.2 mW per fakeram7_256x32 and 1.5 mW per
 fakeregfile_128x64, 24.8 mW in all) added to the workload's power. The
 macro clusters draw more than the block average, so the grid and the bump
 pitch are sized for them.
+
+8.1 Bumps and feed points
+-------------------------
+
+The block is fed from micro-bumps through its M9 straps. The bumps of
+each rail stand on a square lattice of 40 um pitch, and the VSS lattice
+is offset from the VDD lattice by half a pitch in both axes. Each bump is
+a 16 um pad and feeds the M9 straps of its rail under the pad, at their
+crossings with the M8 straps of the same rail. The place of the block on
+the chip's lattice is not fixed yet, so sign-off uses the phase that gave
+the largest drop at the macro row. The pattern is given in the table
+below, and scripts/power_sources.tcl writes its feed points for sign-off.
+
+======================  ==========================
+Item                    Value
+======================  ==========================
+Bump pitch, each rail   40 um
+VSS lattice offset      20 um in x and in y
+Pad                     16 x 16 um
+First VDD bump          (10.0, 0.0) um on the die
+Bumps on the die        20 VDD, 15 VSS
+Feed points             28 VDD, 28 VSS, on M9
+======================  ==========================
+
+The pitch is set by the macro row, which draws 3.2 W/mm2 with the macro
+powers above, against 2.6 W/mm2 for the block as a whole. Half of the 2%
+limit is left for the chip levels above the bumps, and 40 um is the
+widest pitch that keeps the row near that half. The estimate for each
+pitch is given in the table below, as the worst of eight lattice phases.
+It was computed with analyze_power_grid on the clock-tree database of
+run r10, with sign-off's sheet resistance of 0.401 ohm per square on M8
+and M9, a supply of 0.7 V, the typical-corner cell power at the default
+activity (38.5 mW) and the macro powers above, 63.3 mW in all.
+
+===============  ===================  ====================
+Feed             Macro row, VDD/VSS   Whole block, VDD/VSS
+===============  ===================  ====================
+Every M9 strap   0.54% / 0.66%        0.78% / 0.87%
+30 um pitch      0.97% / 1.00%        1.22% / 1.18%
+40 um pitch      1.00% / 1.11%        1.70% / 1.90%
+50 um pitch      1.59% / 1.67%        1.91% / 2.77%
+60 um pitch      2.05% / 2.53%        2.37% / 2.53%
+===============  ===================  ====================
+
+Note that sign-off adds the macro powers to the power that the macros'
+Liberty views give, whose clock pins draw 53.9 mW at 800 MHz. With that
+total (117.2 mW) the L1 register files drop 1.50% on VDD with every
+strap fed, and the 40 um pattern gives an estimated 3.09% on VDD and
+2.60% on VSS. Meeting the limit on that count needs a denser grid over
+the macro row, not a finer bump pitch.

@@ -1,7 +1,7 @@
 #------------------------------------------------------------------
 # vieste_vp.toml  Sign-off configuration of the block
 #------------------------------------------------------------------
-include  = "signoff/vieste_vp.limits.toml"
+include  = ["signoff/vieste_vp.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
