@@ -21,7 +21,7 @@ RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 LOG       = $(B)/logs/$(1).log
 SETTINGS  = THREADS=$(THREADS)
 
-.PHONY: all flow synth floorplan macros pdn global place report check cts groute route eco finish \
+.PHONY: all flow synth floorplan macros pdn global place report check cts groute route eco finish picture \
         gds outline check-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -134,7 +134,7 @@ check-bad: $(B)/place.odb
 cts:    $(B)/cts.odb
 groute: $(B)/groute.odb
 route:  $(B)/route.odb
-eco:    $(B)/eco.odb
+eco:    $(B)/eco_swaps.tcl
 finish: $(B)/6_final.odb
 gds:    $(B)/6_final.gds
 
@@ -159,11 +159,11 @@ $(B)/route.odb: $(B)/route.hash
 $(B)/eco.hash: FORCE $(B)/route.odb
 	@$(STAMP) $@ "$(SETTINGS)" $(B)/route.odb $(SETUP_TCL) $(FUNC_SDC) flow/eco.tcl
 
-$(B)/eco.odb: $(B)/eco.hash
+$(B)/eco_swaps.tcl: $(B)/eco.hash
 	$(RUN_OR) flow/eco.tcl 2>&1 | tee $(call LOG,eco)
 
-$(B)/finish.hash: FORCE $(B)/eco.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/eco.odb $(SETUP_TCL) flow/finish.tcl
+$(B)/finish.hash: FORCE $(B)/route.odb $(B)/eco_swaps.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/route.odb $(B)/eco_swaps.tcl $(SETUP_TCL) flow/finish.tcl
 
 # The stream reads the kit's cell GDS and LEFs in place; the SRAMs have no
 # GDS of their own and stay as empty cells.
@@ -183,6 +183,13 @@ $(B)/6_final.gds: $(B)/6_final.odb
 	    -rd in_def=$(B)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
 	    -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(call LOG,stream)
+
+# Picture of the routed block, for doc/images. Like the checks below, it
+# reads the database as it stands and never starts the flow.
+picture:
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui \
+	    flow/report_final.tcl 2>&1 | tee $(call LOG,report_final)
+	@test -s $(B)/routed.png
 
 clean-flow:
 	rm -rf $(B)

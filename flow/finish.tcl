@@ -2,10 +2,19 @@
 # finish.tcl  Final database, DEF and netlist, timing estimate
 #------------------------------------------------------------------
 source flow/setup.tcl
-read_db $build/eco.odb
+read_db $build/route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_model
+
+#------------------------------------------------------------------
+# ECO
+#------------------------------------------------------------------
+proc swap_master {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+source $build/eco_swaps.tcl
 
 #------------------------------------------------------------------
 # Views
