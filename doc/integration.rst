@@ -12,22 +12,22 @@ Vieste-VP integration notes
 The block is delivered as the views in the table below. ``make views``
 writes them to views/ in the build folder (build/flow by default) from the
 final database 6_final.odb and its extraction 6_final.spef, and fails if
-the extraction is missing or older than the database. No routed database
-exists yet, so the views have only been built from a database with a
-clock tree and no routing, with parasitics estimated from placement.
+the extraction is missing or older than the database. The views of run
+r13 were built from its routed database, which has not passed sign-off
+(runs/r13_full_pass.rst), and their check passed.
 
 =====================  ========================  ================================================  ===============================================
 View                   File in the build folder  Content                                           State
 =====================  ========================  ================================================  ===============================================
-GDS                    6_final.gds               Layout with the kit's cells, macros as abstracts  ``make gds``, not yet run
-LEF                    views/vieste_vp.lef       Abstract, pins on M5 and M7, supplies on M9       ``make views``, not yet from a routed database
-Liberty, slow          views/vieste_vp_slow.lib  Timing model at SS, 0.63 V, 100 C                 ``make views``, not yet from a routed database
-Liberty, fast          views/vieste_vp_fast.lib  Timing model at FF, 0.77 V, 0 C                   ``make views``, not yet from a routed database
-Netlist                views/vieste_vp.v         Final Verilog netlist with scan, taps left out    ``make views``, not yet from a routed database
-Netlist with supplies  views/vieste_vp_pg.v      Final netlist with VDD, VSS and taps, for LVS     ``make views``, not yet from a routed database
-SPEF                   views/vieste_vp.spef      Extracted parasitics, for both corners            ``make views``, not yet from a routed database
-SDC, functional        views/func.sdc            constraints/func.sdc for the built clock tree     ``make views``, not yet from a routed database
-SDC, scan shift        views/shift.sdc           constraints/shift.sdc for the built clock tree    ``make views``, not yet from a routed database
+GDS                    6_final.gds               Layout with the kit's cells, macros as abstracts  ``make gds``, run r13
+LEF                    views/vieste_vp.lef       Abstract, pins on M5 and M7, supplies on M9       ``make views``, run r13
+Liberty, slow          views/vieste_vp_slow.lib  Timing model at SS, 0.63 V, 100 C                 ``make views``, run r13
+Liberty, fast          views/vieste_vp_fast.lib  Timing model at FF, 0.77 V, 0 C                   ``make views``, run r13
+Netlist                views/vieste_vp.v         Final Verilog netlist with scan, taps left out    ``make views``, run r13
+Netlist with supplies  views/vieste_vp_pg.v      Final netlist with VDD, VSS and taps, for LVS     ``make views``, run r13
+SPEF                   views/vieste_vp.spef      Extracted parasitics, for both corners            ``make views``, run r13
+SDC, functional        views/func.sdc            constraints/func.sdc for the built clock tree     ``make views``, run r13
+SDC, scan shift        views/shift.sdc           constraints/shift.sdc for the built clock tree    ``make views``, run r13
 Arrival report         reports/clock_sinks.txt   Clock arrival at every sink, macro pins marked    ``make check-clocks``
 =====================  ========================  ================================================  ===============================================
 

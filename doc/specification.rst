@@ -222,14 +222,17 @@ AXI4-Lite in and out   axi_clk      1,000 ps   1,500 ps
 The block is a rectangle about 1.7 times as wide as it is tall, sized
 for 52% starting utilization. Utilization is counted as standard-cell
 area plus macro area over core area. The outline is fixed at RTL freeze
-from the first synthesis of the full design.
+from the first synthesis of the full design. The RTL was frozen at
+commit 87f384d, and a later change to it needs a reason from a report, a
+review or a failing test.
 
 7.1 Outline
 -----------
 
 The outline was derived from the synthesis of the RTL at 24 window
-entries and then fixed at RTL freeze (RTL of 87f384d, run r10). The
-table below gives the derivation. The die adds a margin of 2.16 um on
+entries and fixed at RTL freeze (RTL of 87f384d, run r10), and
+flow/outline.tcl holds it for every later floorplan. The table below
+gives the derivation. The die adds a margin of 2.16 um on
 every side of the core.
 
 ==============================  ===================

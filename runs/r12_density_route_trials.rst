@@ -13,14 +13,14 @@ shorts on M2 beside the pins. Four settings were tried from the r10 power
 grid database, each to global route with the new repair step. All four
 used the RTL of 87f384d and ran on 4 threads (d on 8 from a's tree).
 
-===  =======  =======  =======================  =========  =========  ========  ===========
-Run  Density  Padding  Global-route reduction   Place WNS  CTS WNS    CTS hold  Overflow
-===  =======  =======  =======================  =========  =========  ========  ===========
-a    0.60     1 site   M2 0.50, M3 0.35, 0.20   +4.2 ps    +0.5 ps    +12.7 ps  129
-b    0.60     none     M2 0.50, M3 0.35, 0.20   +3.7 ps    +0.1 ps    +8.3 ps   stopped
-c    0.66     1 site   M2 0.50, M3 0.35, 0.20   +2.3 ps    \-9.0 ps   \-37.5 ps stopped
-d    0.60     1 site   0.25 on M2 to M7         as a       as a       as a      0
-===  =======  =======  =======================  =========  =========  ========  ===========
+===  =======  =======  ======================  =========  ========  =========  ========
+Run  Density  Padding  Global-route reduction  Place WNS  CTS WNS   CTS hold   Overflow
+===  =======  =======  ======================  =========  ========  =========  ========
+a    0.60     1 site   M2 0.50, M3 0.35, 0.20  +4.2 ps    +0.5 ps   +12.7 ps   129
+b    0.60     none     M2 0.50, M3 0.35, 0.20  +3.7 ps    +0.1 ps   +8.3 ps    stopped
+c    0.66     1 site   M2 0.50, M3 0.35, 0.20  +2.3 ps    \-9.0 ps  \-37.5 ps  stopped
+d    0.60     1 site   0.25 on M2 to M7        as a       as a      as a       0
+===  =======  =======  ======================  =========  ========  =========  ========
 
 The larger reductions on M2 and M3 made the router spend its 30 rounds
 on the last overflows (about 20 minutes) and pushed the wiring upwards

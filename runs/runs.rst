@@ -12,7 +12,9 @@ derate and 40 ps setup uncertainty. Figures before the clock tree use
 ideal clocks and placement parasitics, so they are estimates. Overflow is
 the global router's total after placement or at global route. Cell counts
 leave out the tap cells. The RTL column gives the commit of the RTL
-that was synthesized, and the record names the flow's state.
+that was synthesized, and the record names the flow's state. The r13
+row gives sign-off's figures on the extracted layout, with hold at the
+fast corner, and its DRC column counts the router's markers.
 
 ===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run  RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -30,4 +32,6 @@ r09  87f384d  place   1.7       \-        \-         \-        \-      \-      6
 r10  87f384d  place   1.7       0.0       0.5        123       \-      41,968  6,628     r10_entry_buffer_cts.rst
 r10  87f384d  cts     \-1.5     \-0.002   1.9        \-        \-      45,360  7,080     r10_entry_buffer_cts.rst
 r11  87f384d  droute  \-92.6    \-        \-9.5      392       16,636  45,360  7,080     r11_route_attempt.rst
+r12  87f384d  groute  \-94.5    \-4.0     \-39.3     0         \-      45,577  \-        r12_density_route_trials.rst
+r13  87f384d  final   12.6      0.0       \-6.6      0         0       45,987  7,099     r13_full_pass.rst
 ===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
