@@ -55,11 +55,17 @@ set ratio [expr {$core_width / $core_height}]
 result aspect [expr {abs($ratio - $aspect) <= $aspect_margin}] \
     [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
 
+# The recorded outline is read in an interpreter of its own, since its
+# variables share their names with the measured ones.
 if {[file exists flow/outline.tcl]} {
-    namespace eval recorded { source flow/outline.tcl }
-    result outline [expr {abs($recorded::core_width - $core_width) < 1e-3 &&
-                          abs($recorded::core_height - $core_height) < 1e-3}] \
-        "recorded $recorded::core_width x $recorded::core_height um"
+    set outline [interp create]
+    $outline eval [list source flow/outline.tcl]
+    set recorded_width  [$outline eval {set core_width}]
+    set recorded_height [$outline eval {set core_height}]
+    interp delete $outline
+    result outline [expr {abs($recorded_width - $core_width) < 1e-3 &&
+                          abs($recorded_height - $core_height) < 1e-3}] \
+        "recorded $recorded_width x $recorded_height um"
 }
 
 set cell_area 0.0
