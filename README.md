@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 14 minutes at 4 threads (run r09). It runs the sign-off
+It takes about 15 minutes at 4 threads (a clean clone of ffd5c3e). It runs the sign-off
 command's lock, design, bench, coverage and mutants checks on the RTL,
 builds the flow through global and detailed placement,
 holds the placed design to the floorplan and scan targets
