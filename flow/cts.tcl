@@ -113,7 +113,18 @@ proc mean_arrival {pins} {
 # brings the AXI registers to the registers' mean.
 set divider_clock [get_pins u_clock_divider.u_gate.u_icg/CLK]
 set axi_registers [get_pins -of_objects [all_registers -clock axi_clk -edge_triggered] -filter "is_clock == 1"]
-set register_mean [mean_clock_arrival core_clk slow]
+# The taps aim at the registers' mean as the arrival report takes it,
+# with the SDC's late derate and without the AXI4-Lite registers behind
+# the divider. mean_clock_arrival read 27 ps lower, which clocked the
+# macros ahead of the registers.
+set axi_names [lmap pin $axi_registers {get_full_name $pin}]
+set core_registers {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock == 1"] {
+    if {[get_full_name $pin] ni $axi_names} {
+        lappend core_registers $pin
+    }
+}
+set register_mean [mean_arrival $core_registers]
 set axi_depth [expr {[mean_arrival $axi_registers] - [rise_arrival $divider_clock]}]
 puts [format "cts: registers' mean %.1f ps, divider gate to AXI registers %.1f ps" $register_mean $axi_depth]
 
@@ -173,12 +184,13 @@ while {[llength $queue]} {
 
 # Each tapped pin gets a buffer of its own on the trunk net whose arrival
 # lies nearest its target within reach; a farther net pays its distance.
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-set tap_reach  40
-set tap_count  0
+set tap_master      [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set tap_reach       40
+set tap_stage_delay 20
+set tap_count       0
 set tap_report [open $build/reports/clock_taps.txt w]
 proc tap_trunk {iterm target} {
-    global block tree_drivers tap_master tap_reach tap_count tap_report
+    global block tree_drivers tap_master tap_reach tap_count tap_report tap_stage_delay
     lassign [$iterm getAvgXY] -> pin_x pin_y
     set pin_x [ord::dbu_to_microns $pin_x]
     set pin_y [ord::dbu_to_microns $pin_y]
@@ -194,17 +206,34 @@ proc tap_trunk {iterm target} {
     }
     lassign $best output x y arrival
 
+    # A tap whose nearest trunk net arrives well ahead of its target gets
+    # delay stages of its own, one buffer for each 20 ps short. Around the
+    # L1 banks the trunk has no net within 40 ps of the target (run r13:
+    # L1 bank 2 clocked at 265 ps against a mean of 347 ps).
     set name clock_tap_$tap_count
+    set source [$output getNet]
+    set stages [expr {max(0, int(($target - $arrival) / $tap_stage_delay))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set delay_buffer [odb::dbInst_create $block $tap_master ${name}_delay_$stage]
+        set delay_net [odb::dbNet_create $block ${name}_delay_$stage]
+        $delay_net setSigType CLOCK
+        [$delay_buffer findITerm A] connect $source
+        [$delay_buffer findITerm Y] connect $delay_net
+        $delay_buffer setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
+        $delay_buffer setPlacementStatus PLACED
+        set source $delay_net
+    }
+
     set buffer [odb::dbInst_create $block $tap_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [$output getNet]
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
     $buffer setPlacementStatus PLACED
-    puts $tap_report [format "%-50s from %-36s %7.1f ps, target %7.1f ps" \
-        [$iterm getName] [[$output getInst] getName] $arrival $target]
+    puts $tap_report [format "%-50s from %-36s %7.1f ps, target %7.1f ps, %d delay stages" \
+        [$iterm getName] [[$output getInst] getName] $arrival $target $stages]
     incr tap_count
 }
 

@@ -40,15 +40,24 @@ repair_design
 route_changes groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 50
+repair_timing -setup -setup_margin 10 -repair_tns 50
 
 # Hold cells as after the tree; the HB delay cells are freed for it alone.
+# Sign-off of run r13 missed hold by 4.5 ps on a scan path where this
+# step had left 10 ps, so the margin is 20 ps.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 15} message]} {
     puts "groute: hold repair stopped: $message"
 }
 set_cell_choice 1
 route_changes groute_congestion_timing.rpt
+
+# The incremental route after repair gave some long nets new wiring, and
+# run r13 ended with 179 pins over the slew limit (916 ps on the L2 write
+# data). Slew and capacitance are repaired once more on that wiring.
+estimate_parasitics -global_routing
+repair_design
+route_changes groute_congestion_final.rpt
 
 #------------------------------------------------------------------
 # Results

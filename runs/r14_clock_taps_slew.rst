@@ -1,0 +1,47 @@
+..  ------------------------------------------------------------------
+..  r14_clock_taps_slew.rst  Macro clock taps, slew and hold margins
+..  ------------------------------------------------------------------
+
+==========================================
+r14 Macro clock taps, slew and hold margin
+==========================================
+
+Run r13 missed the core_clk skew by 92 ps, because the macro clock pins of
+L1 bank 2 were clocked at 265 ps against a register mean of 347 ps. Near
+those banks the trunk had no net within 40 ps of the target, and the
+taps aimed at a mean that left out the SDC's late derate. r13 also ended
+with 179 pins over the slew limit on long nets that the incremental route
+after repair had rewired, and with hold misses of 4.5 and 6.6 ps at the
+fast corner.
+
+r14 starts from r13's placement (RTL of 87f384d, 8 threads) with three
+changes. A macro tap whose trunk net arrives early gets one BUFx4 delay
+stage for each 20 ps it is short, and the taps aim at the registers'
+mean with the derate and without the AXI4-Lite registers. Repair after
+global routing keeps 10 ps of setup margin and 20 ps of hold margin, and
+slew and capacitance are repaired once more after the last incremental
+route.
+
+The figures after the tree and after global routing are compared with
+r13 in the table below, both with estimated parasitics.
+
+=============================  ===========  ===========
+Figure                         r13          r14
+=============================  ===========  ===========
+Skew over every sink           117.6 ps     66.8 ps
+Latest sink                    381.5 ps     376.9 ps
+Earliest macro clock pin       263.9 ps     328.7 ps
+Macro taps with delay stages   0            6 of 25
+Global-route overflow          0            0
+Setup before repair            \-183.2 ps   \-263.7 ps
+Setup after repair             \-94.5 ps    \-116.8 ps
+Hold after repair              \-39.3 ps    +2.4 ps
+Worst slew after repair        916 ps       414 ps
+=============================  ===========  ===========
+
+The skew target of 80 ps is met after the tree, and global routing left
+no hold miss, but the latest sink is still 27 ps over 350 ps and setup
+after global routing is 22 ps worse than in r13, which the ECO stage has
+to recover. Detailed routing started at 40,747 violations and was at
+12,224 after its third pass when this record was written; the routed
+database, the ECO and sign-off of r14 had not been reached.
