@@ -108,6 +108,13 @@ taps). The locked `cells = 96000` is twice the specification's planned
 size, and the locked macro power is added to the macros' own Liberty
 power; both are listed as well.
 
+Run r14 (f0f916a) adds delay stages to early macro clock taps, a larger
+hold margin and a slew repair after the last incremental route. After
+its tree the skew over every sink is 66.8 ps and after global routing
+hold is met and the worst slew is 414 ps, but setup reads -116.8 ps
+there; its detailed route had not finished when this was written
+(runs/r14_clock_taps_slew.rst).
+
 Weaknesses found so far are listed where they apply: the mutants that
 survive only add idle macro reads or register loads (tb/README.md), and
 at the full rate 78% of responses lose a bank, so only 1.4% of the
