@@ -214,7 +214,7 @@ proc tap_trunk {iterm target} {
     set source [$output getNet]
     set stages [expr {max(0, int(($target - $arrival) / $tap_stage_delay))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set delay_buffer [odb::dbInst_create $block $tap_master ${name}_delay_$stage]
+        set delay_buffer [odb::dbInst_create $block $tap_master ${name}_delay_${stage}_buffer]
         set delay_net [odb::dbNet_create $block ${name}_delay_$stage]
         $delay_net setSigType CLOCK
         [$delay_buffer findITerm A] connect $source
