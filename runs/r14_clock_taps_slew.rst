@@ -41,7 +41,25 @@ Worst slew after repair        916 ps       414 ps
 
 The skew target of 80 ps is met after the tree, and global routing left
 no hold miss, but the latest sink is still 27 ps over 350 ps and setup
-after global routing is 22 ps worse than in r13, which the ECO stage has
-to recover. Detailed routing started at 40,747 violations and was at
-12,224 after its third pass when this record was written; the routed
-database, the ECO and sign-off of r14 had not been reached.
+after global routing is 22 ps worse than in r13. Detailed routing
+converged to no violation (40,747 after its first pass), and the ECO
+stage took extracted setup from -190.3 ps to +11.0 ps with 2,549 SLVT
+swaps.
+
+The whole sign-off ran on the result and ended in SIGNOFF FAIL with 16
+checks passed. Setup and hold passed in every mode at every corner
+(+11.0 ps and +3.9 ps), routing passed with no marker, and the slew
+misses fell to 149 pins at SS with a worst of 403 ps (r13: 179 pins,
+916 ps). The DRC markers of the power via stacks are as in r13 (199).
+Three port registers of slot 0 missed the clock check's port skew (67.9
+ps against 62.5 ps). Every check that reads the final netlist (gatesim,
+equiv, rtl, structure, crossings, power and ir) could not run, because
+each delay stage buffer had the same name as its output net, so the
+netlist could not be read (yosys: cannot add cell clock_tap_11_delay_0),
+and the eight stage nets had no parasitics. The buffers are renamed in
+0c911ee, which has not been run yet.
+
+scripts/check_clocks.tcl on the extracted database gives a core_clk
+latest arrival of 426.2 ps (r13 437.8) and a skew of 103.7 ps over flops
+and macro pins (r13 172.5), both still over their targets, and axi_clk
+341.4 ps. Hold cells are 4.31% of cell area and SLVT cells 8.50%.

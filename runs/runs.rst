@@ -35,4 +35,5 @@ r11  87f384d  droute  \-92.6    \-        \-9.5      392       16,636  45,360  7
 r12  87f384d  groute  \-94.5    \-4.0     \-39.3     0         \-      45,577  \-        r12_density_route_trials.rst
 r13  87f384d  final   12.6      0.0       \-6.6      0         0       45,987  7,099     r13_full_pass.rst
 r14  87f384d  groute  \-116.8   \-9.3     2.4        0         \-      \-      \-        r14_clock_taps_slew.rst
+r14  87f384d  final   11.0      0.0       3.9        0         0       47,014  7,213     r14_clock_taps_slew.rst
 ===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================

@@ -109,11 +109,13 @@ size, and the locked macro power is added to the macros' own Liberty
 power; both are listed as well.
 
 Run r14 (f0f916a) adds delay stages to early macro clock taps, a larger
-hold margin and a slew repair after the last incremental route. After
-its tree the skew over every sink is 66.8 ps and after global routing
-hold is met and the worst slew is 414 ps, but setup reads -116.8 ps
-there; its detailed route had not finished when this was written
-(runs/r14_clock_taps_slew.rst).
+hold margin and a slew repair after the last incremental route. Its
+sign-off met setup (+11.0 ps) and hold (+3.9 ps) in every mode and corner
+and cut the slew misses to 149 pins (worst 403 ps), and check_clocks gave
+a skew of 103.7 ps. The checks that read its final netlist could not run,
+because each new delay buffer had the name of its output net, which
+0c911ee corrects (runs/r14_clock_taps_slew.rst). r13 stays the full pass
+of record.
 
 Weaknesses found so far are listed where they apply: the mutants that
 survive only add idle macro reads or register loads (tb/README.md), and
