@@ -75,3 +75,8 @@ macro_mw.fakeregfile_128x64 = 1.5
 [[goal]]
 figure = "bench_responses_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: die 206.064 x 123.12 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 25371

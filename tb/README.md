@@ -39,6 +39,6 @@ The model has its own check of hand-computed values, `vieste_vp_model_check` in 
 
 ## Limits
 
-The counters are not run to their wrap at 2^32. Only the default of 16 window entries is checked, since the bench does not override parameters.
+The counters are not run to their wrap at 2^32. Only the design's default of 24 window entries (WINDOW_ENTRIES) is checked, since the bench does not override parameters; other window sizes are not run.
 
 A change that only adds work whose result no output uses cannot be seen at the ports, so no run can detect it. Examples are a memory read enable or a register clock enable held on, or the reset term of such an enable inverted. Each extra read or load is overwritten or ignored before any response depends on it, so only power differs.
