@@ -73,7 +73,7 @@ $(B)/macros.odb: $(B)/macros.hash
 	$(RUN_OR) flow/macros.tcl 2>&1 | tee $(call LOG,macros)
 
 $(B)/pdn.hash: FORCE $(B)/macros.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/macros.odb $(SETUP_TCL) flow/pdn.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/macros.odb $(SETUP_TCL) flow/pdn.tcl flow/pdn_grid.tcl
 
 $(B)/pdn.odb: $(B)/pdn.hash
 	$(RUN_OR) flow/pdn.tcl 2>&1 | tee $(call LOG,pdn)
@@ -145,7 +145,7 @@ $(B)/cts.odb: $(B)/cts.hash
 	$(RUN_OR) flow/cts.tcl 2>&1 | tee $(call LOG,cts)
 
 $(B)/groute.hash: FORCE $(B)/cts.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/cts.odb $(SETUP_TCL) $(FUNC_SDC) flow/groute.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/cts.odb $(SETUP_TCL) $(FUNC_SDC) flow/groute.tcl flow/clock_trim.tcl
 
 $(B)/groute.odb: $(B)/groute.hash
 	$(RUN_OR) flow/groute.tcl 2>&1 | tee $(call LOG,groute)

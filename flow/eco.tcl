@@ -72,8 +72,67 @@ for {set round 0} {$round < 30} {incr round} {
     puts "eco: round $round, [llength $ends] failing endpoints, $swapped cells to SLVT"
     if {!$swapped} break
 }
+
+#------------------------------------------------------------------
+# Slew by threshold voltage
+#------------------------------------------------------------------
+# A net whose routed wiring came longer than its global route can leave a
+# load over the slew limit (run r14: 149 pins, worst 403 ps). The net's
+# driver takes its SLVT twin, which drives the same wiring with a faster
+# edge. The check is repeated, since a swap also speeds the edges that
+# the driver passes on.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc net_driver {pin_name} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {$pin eq ""} {
+        return ""
+    }
+    if {[get_property $pin direction] eq "output"} {
+        return [get_full_name [$pin instance]]
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        return [get_full_name [$driver instance]]
+    }
+    return ""
+}
+
+set slew_swaps 0
+for {set round 0} {$round < 5} {incr round} {
+    set violators [slew_violators]
+    if {![llength $violators]} break
+    set swapped 0
+    foreach pin_name $violators {
+        set driver [net_driver $pin_name]
+        if {$driver eq ""} continue
+        set inst [$block findInst $driver]
+        if {$inst eq "NULL"} continue
+        if {![regexp {^(.*)_ASAP7_75t_[RL]$} [[$inst getMaster] getName] -> base]} continue
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        puts $swap_list [list swap_master [$inst getName] [$twin getName]]
+        incr swapped
+    }
+    incr slew_swaps $swapped
+    puts "eco: slew round $round, [llength $violators] pins over the limit, $swapped drivers to SLVT"
+    if {!$swapped} break
+}
+puts "eco: $slew_swaps drivers to SLVT for slew, [llength [slew_violators]] pins still over the limit"
+
 close $swap_list
-puts "eco: $swaps cells to SLVT"
+puts "eco: $swaps cells to SLVT for setup"
 report_slacks after
 
 # Extraction drops the router's patches from the session's wiring, so

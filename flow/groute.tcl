@@ -28,6 +28,15 @@ global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The ungated register branch is judged again on global-route parasitics
+# (flow/clock_trim.tcl), and the buffers it does not need leave it.
+source flow/clock_trim.tcl
+global_route -start_incremental
+trim_register_branch $build/reports/clock_trim.txt
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_trim.rpt
+estimate_parasitics -global_routing
+
 puts "groute: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -36,7 +45,7 @@ report_tns
 #------------------------------------------------------------------
 # Repair at both corners with global-route parasitics
 #------------------------------------------------------------------
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 route_changes groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -55,8 +64,11 @@ route_changes groute_congestion_timing.rpt
 # The incremental route after repair gave some long nets new wiring, and
 # run r13 ended with 179 pins over the slew limit (916 ps on the L2 write
 # data). Slew and capacitance are repaired once more on that wiring.
+# Run r14 still ended with 149 pins over the limit after detailed route,
+# on nets whose routed wiring came longer than their global route, so
+# this last repair keeps a 10% margin on slew and capacitance.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 route_changes groute_congestion_final.rpt
 
 #------------------------------------------------------------------

@@ -26,33 +26,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 #------------------------------------------------------------------
-# Core grid
+# Grid
 #------------------------------------------------------------------
-# M1 and M2 rails climb to the M8/M9 mesh through sparse M5 straps and
-# via stacks. M6 and M7 carry no straps, since the macros leave M6 as the
-# only horizontal layer across the clusters.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 10.8 -offset 2.0
-
-# The default cut arrays break the kit's V6 and V7 spacing inside the
-# M5 to M8 stacks and the M8 to M9 via rules, so both get a wider pitch.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-#------------------------------------------------------------------
-# Macro grid
-#------------------------------------------------------------------
-# The SRAM supplies are M4 stripes; the core M5 straps cross them and this
-# grid drops the vias.
-define_pdn_grid -name sram -macro -cells $macros -voltage_domains CORE \
-    -halo [list $halo $halo $halo $halo]
-add_pdn_connect -grid sram -layers {M4 M5}
+source flow/pdn_grid.tcl
+define_block_grid $macros $halo
 
 pdngen
 check_power_grid -net VDD

@@ -87,11 +87,39 @@ proc set_padding {} {
 # Signals stay on M2 to M7 and the clock on M4 to M7; M8 and M9 carry
 # power. They have no resistance in the platform, which stops the grid
 # analysis (PSM-0021), so they get the extraction rules' values.
+#
+# The platform's layer values read low against the extracted SPEF: on the
+# signal nets over 20 um of run r14, extraction gave 17% more capacitance
+# and 48% more resistance than the platform's values on the same routed
+# lengths, so repair after global route saw -116.8 ps where extraction
+# read -190.3 ps, and left 149 pins over the slew limit. The values below
+# are a least-squares fit of each net's extracted capacitance and
+# resistance to its routed length per layer (8,260 nets of run r14); the
+# resistance fit folds in the vias along the wire, and the via values are
+# kept, so the estimate errs on the slow side.
+#   layer   kohm/um (platform)   fF/um (platform)
+#   M2      0.0544 (0.0462)      0.1845 (0.1845, fit 0.176 kept high)
+#   M3      0.0693 (0.0363)      0.2022 (0.1540)
+#   M4      0.0294 (0.0203)      0.2320 (0.1894)
+#   M5      0.0222 (0.0193)      0.1829 (0.1716)
+#   M6      0.0157 (0.0119)      0.2115 (0.1761)
+#   M7      0.0132 (0.0125)      0.1724 (0.1470)
 proc set_routing_model {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     source $::platform/setRC.tcl
+    foreach {layer ohms cap} {
+        M2 5.44E-02 1.845E-01
+        M3 6.93E-02 2.022E-01
+        M4 2.94E-02 2.320E-01
+        M5 2.22E-02 1.829E-01
+        M6 1.57E-02 2.115E-01
+        M7 1.32E-02 1.724E-01
+    } {
+        set_layer_rc -layer $layer -resistance $ohms -capacitance $cap
+    }
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
     set_wire_rc -clock -layer M5
 }
 
