@@ -60,6 +60,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=fetchgroup",
       "+test=distance",
       "+test=squash",
       "+test=resets +order=0",

@@ -240,6 +240,165 @@ module vieste_vp_tb;
   endtask
 
   //------------------------------------------------------------------
+  // Fetch-group workload
+  //------------------------------------------------------------------
+
+  typedef struct {
+    logic [47:0] start;
+    int          body;
+    int          trips;
+    int          skip_at;
+    int          skip_length;
+    int          tail;
+  } loop_t;
+
+  // Instruction classes follow a hash of the address, so that every
+  // instance of one instruction behaves alike.
+  function automatic logic [63:0] pc_hash(logic [47:0] pc);
+    logic [63:0] x;
+    x = {16'b0, pc} * 64'h9E37_79B9_7F4A_7C15;
+    return x ^ (x >> 31);
+  endfunction
+
+  function automatic logic produces_value(logic [47:0] pc);
+    logic [63:0] h;
+    h = pc_hash(pc);
+    return h[47];
+  endfunction
+
+  // address whose pc[15:14] picks the value pattern of pc
+  function automatic logic [47:0] pattern_pc(logic [47:0] pc);
+    logic [63:0] h;
+    logic [1:0]  kind;
+    h = pc_hash(pc);
+    case (h[42:40])
+      3'd0, 3'd1, 3'd2: kind = 2'(KIND_CONSTANT);
+      3'd3:             kind = 2'(KIND_PERIOD2);
+      3'd4:             kind = 2'(KIND_PERIOD4);
+      default:          kind = 2'(KIND_STRIDE);
+    endcase
+    return {pc[47:16], kind, pc[13:0]};
+  endfunction
+
+  task automatic test_fetchgroup();
+    loop_t       loops [$];
+    loop_t       loop;
+    logic [3:0]  training_banks [LOG];
+    logic [63:0] r;
+    logic [63:0] value;
+    logic [47:0] cursor;
+    logic [47:0] pc;
+    logic [1:0]  bank;
+    logic        jump;
+    int unsigned presented;
+    int unsigned groups;
+    int unsigned taken;
+    int          current;
+    int          group;
+    int          trips_left;
+    int          warmup;
+    int          cycles;
+    int          k;
+
+    power_up(0);
+    configure(1'b1, 3'd3);
+
+    // program of eight loops in ascending addresses
+    r      = bench.random64();
+    cursor = {r[47:16], 16'b0};
+    for (int i = 0; i < 8; i++) begin
+      loop.start       = cursor + 48'(4 * bench.below(4));
+      loop.body        = 2 + bench.below(5);
+      loop.trips       = 4 + bench.below(12);
+      loop.skip_length = 1 + bench.below(2);
+      loop.skip_at     = (loop.body - loop.skip_length >= 2) ?
+                         bench.below(loop.body - loop.skip_length - 1) : -1;
+      loop.tail        = 1 + bench.below(3);
+      loops.push_back(loop);
+      cursor = loop.start + 48'(16 * (loop.body + loop.tail));
+      if (bench.chance(50)) cursor = cursor + 48'(16 * (1 + bench.below(6)));
+    end
+
+    bench.train_lag = 4;
+    warmup          = 1000;
+    cycles          = 2000;
+    current         = 0;
+    group           = 0;
+    trips_left      = loops[0].trips;
+    groups          = 0;
+    taken           = 0;
+
+    for (int t = 0; t < warmup + cycles; t++) begin
+      if (t == warmup) bench.measuring = 1'b1;
+
+      // four consecutive instructions, slot 0 oldest
+      for (int s = 0; s < 4; s++) begin
+        pc    = loops[current].start + 48'(16 * group + 4 * s);
+        k     = bench.instances.exists(pc) ? bench.instances[pc] : 0;
+        value = bench.pattern(pattern_pc(pc), k);
+        bench.request(s, pc, int'(produces_value(pc)), value, 1'b1);
+      end
+      if (t == warmup + cycles / 2) bench.axi_read(ADDR_REQUESTS);
+      next_cycle();
+
+      // stage_t1 holds the training inputs of the cycle that just ended
+      training_banks[(bench.now - 1) % LOG] = '0;
+      for (int i = 0; i < 2; i++)
+        if (bench.model.stage_t1[i].valid)
+          training_banks[(bench.now - 1) % LOG][l1_bank(bench.model.stage_t1[i].pc)] = 1'b1;
+
+      // The four slots of a group sit in four L1 banks, so a request can
+      // lose its L1 bank only to a training update of its own cycle.
+      if (t >= 4) begin
+        presented = bench.now - 5;
+        for (int s = 0; s < 4; s++) begin
+          bank = l1_bank(bench.issued_pc(presented, s));
+          bench.require(bench.seen.rsp[s].valid, "fetch-group response missing");
+          if (bench.seen.rsp[s].context_word[42] !== !training_banks[presented % LOG][bank])
+            bench.fail($sformatf("L1 bank of cycle %0d slot %0d not decided by training alone",
+                                 presented, s));
+        end
+      end
+
+      // next group
+      if (bench.measuring) groups++;
+      jump = 1'b0;
+      if (group < loops[current].body) begin
+        if (group == loops[current].skip_at && bench.chance(50)) begin
+          group += 1 + loops[current].skip_length;
+          jump   = 1'b1;
+        end else if (group == loops[current].body - 1 && trips_left > 1) begin
+          trips_left--;
+          group = 0;
+          jump  = 1'b1;
+        end else begin
+          group++;
+        end
+      end else if (group < loops[current].body + loops[current].tail - 1) begin
+        group++;
+      end else begin
+        pc         = loops[current].start + 48'(16 * (group + 1));
+        current    = (current + 1) % loops.size();
+        group      = 0;
+        trips_left = loops[current].trips - 1 + bench.below(3);
+        jump       = loops[current].start != pc;
+      end
+      if (bench.measuring && jump) taken++;
+    end
+    bench.measuring = 1'b0;
+
+    read_all_registers();
+    bench.require(bench.window_responses == 4 * bench.window_cycles, "responses per cycle");
+    $display("fetchgroup taken branches %0d in %0d groups", taken, groups);
+    $display("FIGURE group_responses_per_cycle %0.3f",
+             real'(bench.window_responses) / real'(bench.window_cycles));
+    $display("FIGURE group_lost_bank_share %0.4f", real'(bench.window_lost) / real'(bench.window_responses));
+    $display("FIGURE group_confident_share %0.4f",
+             real'(bench.window_confident) / real'(bench.window_responses));
+    $display("FIGURE group_cycles %0d", bench.window_cycles);
+  endtask
+
+  //------------------------------------------------------------------
   // Same address at every distance
   //------------------------------------------------------------------
 
@@ -1301,16 +1460,17 @@ module vieste_vp_tb;
     pins  = bench.drive;
 
     case (name)
-      "workload": test_workload();
-      "distance": test_distance();
-      "squash":   test_squash();
-      "resets":   test_resets(order);
-      "banks":    test_banks();
-      "chain":    test_chain();
-      "axi":      test_axi();
-      "l1train":  test_l1train();
-      "random":   test_random();
-      default:    bench.fail({"unknown test ", name});
+      "workload":   test_workload();
+      "fetchgroup": test_fetchgroup();
+      "distance":   test_distance();
+      "squash":     test_squash();
+      "resets":     test_resets(order);
+      "banks":      test_banks();
+      "chain":      test_chain();
+      "axi":        test_axi();
+      "l1train":    test_l1train();
+      "random":     test_random();
+      default:      bench.fail({"unknown test ", name});
     endcase
 
     $display("test=%s cycles %0d confident %0d checks %0d axi writes %0d reads %0d aborted %0d",

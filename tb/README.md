@@ -13,6 +13,7 @@ Besides the comparison, each test checks some outcomes directly against the inte
 | Plusargs | Content |
 | --- | --- |
 | `+test=workload` | Four requests and two training updates in every cycle over 2,000 measured cycles, with the FIGURE lines |
+| `+test=fetchgroup` | Four consecutive instructions of one fetch group in every cycle, walking eight loops with forward skips and jumps between them, trained as in the workload run and measured over 2,000 cycles after 1,000 cycles of warm-up, with the group FIGURE lines |
 | `+test=distance` | One address repeated at every distance from 0 to 10 under full traffic, and requests in cycles 0, 1 and 3 |
 | `+test=squash` | Killed instances in every stage and in the window, repeats 0 to 3 cycles after a squash, tags wrapping through 255, and squashes acting in the successor's S2 at distances 2 to 6 for every slot pair and window phase, with tags next to the kill boundary on both sides |
 | `+test=resets +order=0` | Core released first at power-up, each reset alone with transfers in flight, both resets together |
@@ -23,6 +24,8 @@ Besides the comparison, each test checks some outcomes directly against the inte
 | `+test=l1train` | Results 1 to 4 trained after four far-apart requests, two updates of one set, training in both ways of a set |
 | `+test=random +seed=1` | Mixed random traffic with squashes, odd contexts, register traffic and an AXI reset |
 | `+test=random +seed=2` | The same with another seed |
+
+The interface does not fix an instruction size, so the fetchgroup run uses 4-byte instructions. The four slots of a group then fall in four different L1 banks, and a request can lose its L1 bank only to a training update of the same cycle, which the run checks directly. About half of the instructions are trained, and the values of about five in eight repeat (constant or with a period of 2 or 4).
 
 `+trace` prints every request, training update, squash and response with the model's view of it.
 
