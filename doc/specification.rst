@@ -332,7 +332,7 @@ VSS lattice offset      20 um in x and in y
 Pad                     16 x 16 um
 First VDD bump          (10.0, 0.0) um on the die
 Bumps on the die        20 VDD, 15 VSS
-Feed points             28 VDD, 28 VSS, on M9
+Feed points             135 VDD, 135 VSS, on M9
 ======================  ==========================
 
 The pitch is set by the macro row, which draws 3.2 W/mm2 with the macro
@@ -361,3 +361,43 @@ total (117.2 mW) the L1 register files drop 1.50% on VDD with every
 strap fed, and the 40 um pattern gives an estimated 3.09% on VDD and
 2.60% on VSS. Meeting the limit on that count needs a denser grid over
 the macro row, not a finer bump pitch.
+
+8.2 Grid
+--------
+
+The grid carries straps on every layer from M5 up, and each via joins
+two neighbouring layers where their straps cross. No via stack needs an
+intermediate pad, which on M6 and M7 may be at most 0.544 um wide. The
+straps are given in the table below.
+
+=====  ===========  ========  =============  ==============
+Layer  Direction    Width     Pitch, core    Pitch, macros
+=====  ===========  ========  =============  ==============
+M1     horizontal   0.018 um  0.54 um (rails)
+M2     horizontal   0.018 um  0.54 um (rails)
+M5     vertical     0.12 um   5.4 um         2.16 um
+M6     horizontal   0.288 um  10.8 um        4.32 um
+M7     vertical     0.544 um  10.8 um        5.4 um
+M8     horizontal   1.6 um    5.4 um         5.4 um
+M9     vertical     1.6 um    5.4 um         5.4 um
+=====  ===========  ========  =============  ==============
+
+The macro pitches follow from the current of one L1 register file, the
+densest load of the block. It draws 8.6 mA from each rail (6.0 mW, run
+r13) through M4 supply stripes 0.768 um apart across its 8.36 um width.
+At the core pitch one or two M5 straps of 0.12 um (3.9 ohm per um) cross
+it, each fed only where an upper strap crosses, so a strap carried about
+a milliampere over up to 5 um, and the worst register file dropped
+21.4 mV on VDD (3.06%, run r13). With M5 at 2.16 um and M6 at 4.32 um
+over the macros, about eight M5 straps and eight M6 straps share that
+current, and each M5 segment carries about 0.1 mA over 2 um. M8 and M9
+carry power only, so their pitch is set by the bumps: at 5.4 um each
+16 um pad covers two or three straps of its rail in each direction, and
+feeds the mesh at four to nine points instead of one or two.
+
+The grid was first judged on the routed database of run r13 with the new
+straps laid over its wiring. Sign-off's drop check then read 1.25% on
+VDD and 1.23% on VSS (3.06% and 2.56% with the old grid), the worst
+macro dropping 5.9 mV on VDD and 7.8 mV on VSS and the worst cells
+8.8 mV at the north edge, and its design rule check found no judged
+rule broken in the 55 windows it ran.

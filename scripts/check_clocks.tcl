@@ -175,6 +175,26 @@ foreach entry [lsort -real -index 3 $macro_sinks] {
         [expr {$arrival - $flop_mean}] [percentile $arrival $all_flops]]
 }
 puts $report ""
+
+# Each macro clock pin against the flops of its own bank
+puts $report "Macro clock pins against the flops of their bank"
+puts $report [format "%-48s %8s %6s %8s %8s %8s %8s" pin arrival flops min mean max offset]
+foreach entry [lsort -index 0 $macro_sinks] {
+    lassign $entry name kind clock arrival
+    if {![regexp {^(u_l[12]_table\.u_l[12]_bank[0-9]+)\.} $name -> bank]} {
+        puts $report [format "%-48s %8.1f  no bank in the name" $name $arrival]
+        continue
+    }
+    set bank_flops [lsearch -all -inline -glob -index 0 $all_flops "$bank.*"]
+    lassign [summary $bank_flops] count low mean high
+    if {!$count} {
+        puts $report [format "%-48s %8.1f  no flops under %s" $name $arrival $bank]
+        continue
+    }
+    puts $report [format "%-48s %8.1f %6d %8.1f %8.1f %8.1f %+8.1f" $name $arrival $count \
+        $low $mean $high [expr {$arrival - $mean}]]
+}
+puts $report ""
 puts $report [format "%-6s %-9s %8s %8s  %s" kind clock arrival offset sink]
 foreach entry [lsort -real -index 3 $sinks] {
     lassign $entry name kind clock arrival
