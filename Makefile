@@ -254,7 +254,7 @@ signoff-run:
 
 own-checks:
 	@status=0; \
-	for check in fourstate fourstate-bad; do \
+	for check in fourstate fourstate-bad views-bad; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	for check in scan-shift scan-shift-bad check-clocks check-clocks-bad check-cells check-cells-bad; do \

@@ -74,6 +74,18 @@ share, 0.778 of the responses at 24 window entries, and a confident share
 of 0.014. This is a weakness of the architecture at the full rate, not of
 the bench. axi_reset_out_n adds one pin to the south edge.
 
+A second workload, the bench run ``fetchgroup``, gives each cycle four
+consecutive 4-byte instructions of one fetch group. It loses a bank on
+0.846 of the responses and is confident on 0.002 of them (seed 1, 2,000
+cycles). The L2 bank is ``l2_hash[1:0]``, and the address bits that
+separate the instructions of a group (pc[3:2]) never reach it, because
+``pc_fold`` folds pc[1:0] with pc[11:10] and the bits above. With equal
+histories, which are mostly zero while requests lose banks, the four
+requests of a group therefore meet in one L2 bank, and slots 1 to 3 lose
+it 85 to 90% of the time against 28% for slot 0. This is a weakness of
+the hash for grouped requests. The RTL is frozen, so it is recorded here
+and in the integration notes, and is not changed.
+
 The trial placements changed the plan's floorplan. The four bank clusters
 in two rows left M6 as the only horizontal layer across a cluster, and
 global routing overflowed (run r03). The macros now stand in one row
