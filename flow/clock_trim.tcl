@@ -13,13 +13,9 @@
 # at the tree and 80 ps extracted.
 #
 # trim_register_branch judges the branch on the parasitics loaded when it
-# is called (in cts.tcl, the placement estimate with the clock wire values
-# fitted to extraction), and moves the branch root up the chain by one
-# stage for each chain stage by which the branch's mean arrival trails
-# the mean of all core_clk registers, rounded to the nearest stage. On
-# global-route parasitics the same branch read 20.8 ps ahead of the mean
-# (run r15), against 35 ps after it once extracted in run r14, so those
-# parasitics do not serve here.
+# is called (global route, in groute.tcl), and takes out of the chain one
+# buffer for each chain stage by which the branch's mean arrival trails
+# the mean of all core_clk registers, rounded to the nearest stage.
 proc trim_clock_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {

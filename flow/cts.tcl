@@ -103,14 +103,6 @@ proc mean_arrival {pins} {
 }
 
 #------------------------------------------------------------------
-# Ungated register branch
-#------------------------------------------------------------------
-source flow/clock_trim.tcl
-trim_register_branch $build/reports/clock_trim.txt
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-#------------------------------------------------------------------
 # Divider gate off its delay chain
 #------------------------------------------------------------------
 # The builder counts clock gates as macros and padded the divider's gate

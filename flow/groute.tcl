@@ -29,6 +29,14 @@ global_route -congestion_iterations 30 -allow_congestion \
 
 estimate_parasitics -global_routing
 
+# The ungated register branch is judged again on global-route parasitics
+# (flow/clock_trim.tcl), and the buffers it does not need leave it.
+source flow/clock_trim.tcl
+global_route -start_incremental
+trim_register_branch $build/reports/clock_trim.txt
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_trim.rpt
+estimate_parasitics -global_routing
+
 puts "groute: before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -120,13 +120,7 @@ proc set_routing_model {} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -signal -layers {M2 M3 M4 M5 M6 M7}
-
-    # Clock wires before routing. The 39 clock nets over 20 um of run r14
-    # were extracted at 28.6 ohm and 0.196 fF per um of routed wire, vias
-    # included, against 19.3 ohm and 0.172 fF for the platform's M5. With
-    # M5's values the builder balanced the ungated register branch to the
-    # mean, and extraction then put it 35 ps after the mean.
-    set_wire_rc -clock -resistance 2.86E-02 -capacitance 1.963E-01
+    set_wire_rc -clock -layer M5
 }
 
 #------------------------------------------------------------------
