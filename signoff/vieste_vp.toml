@@ -14,6 +14,21 @@ odb   = "build/flow/6_final.odb"
 gds   = "build/flow/6_final.gds"
 
 #------------------------------------------------------------------
+# Hand-off views, committed from the closing run
+#------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/vieste_vp.lef"
+built     = "build/flow/views/vieste_vp.lef"
+
+[[rebuilt]]
+committed = "views/vieste_vp_slow.lib"
+built     = "build/flow/views/vieste_vp_slow.lib"
+
+[[rebuilt]]
+committed = "views/vieste_vp_fast.lib"
+built     = "build/flow/views/vieste_vp_fast.lib"
+
+#------------------------------------------------------------------
 # Modes
 #------------------------------------------------------------------
 [[mode]]
