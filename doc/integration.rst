@@ -1,133 +1,236 @@
 ..  ------------------------------------------------------------------
-..  integration.rst  Notes for chip integration of the block
+..  integration.rst  Datasheet for chip integration of the block
 ..  ------------------------------------------------------------------
 
 ===========================
 Vieste-VP integration notes
 ===========================
 
-1 Views
+1 Block
 =======
 
+Vieste-VP is one flat hard block, ``vieste_vp``, placed once per core
+between rename/dispatch and retire. It is closed at 800 MHz (1.250 ns) at
+the slow corner (SS, 0.63 V, 100 C) and checked for hold at the fast
+corner (FF, 0.77 V, 0 C). The figures in this datasheet come from run
+r15, built by ``make signoff`` from a clean checkout of da5bf7c,
+unless another run is named.
+
 The block is delivered as the views in the table below. ``make views``
-writes them to views/ in the build folder (build/flow by default) from the
-final database 6_final.odb and its extraction 6_final.spef, and fails if
-the extraction is missing or older than the database. The views of run
-r13 were built from its routed database, which has not passed sign-off
-(runs/r13_full_pass.rst), and their check passed.
+builds them in views/ of the build folder from the final database
+6_final.odb and its extraction 6_final.spef. The LEF abstract and the two
+timing models are also committed under views/ in the repository, each
+headed as generated, and sign-off compares the committed copies with the
+rebuilt ones.
 
-=====================  ========================  ================================================  ===============================================
-View                   File in the build folder  Content                                           State
-=====================  ========================  ================================================  ===============================================
-GDS                    6_final.gds               Layout with the kit's cells, macros as abstracts  ``make gds``, run r13
-LEF                    views/vieste_vp.lef       Abstract, pins on M5 and M7, supplies on M9       ``make views``, run r13
-Liberty, slow          views/vieste_vp_slow.lib  Timing model at SS, 0.63 V, 100 C                 ``make views``, run r13
-Liberty, fast          views/vieste_vp_fast.lib  Timing model at FF, 0.77 V, 0 C                   ``make views``, run r13
-Netlist                views/vieste_vp.v         Final Verilog netlist with scan, taps left out    ``make views``, run r13
-Netlist with supplies  views/vieste_vp_pg.v      Final netlist with VDD, VSS and taps, for LVS     ``make views``, run r13
-SPEF                   views/vieste_vp.spef      Extracted parasitics, for both corners            ``make views``, run r13
-SDC, functional        views/func.sdc            constraints/func.sdc for the built clock tree     ``make views``, run r13
-SDC, scan shift        views/shift.sdc           constraints/shift.sdc for the built clock tree    ``make views``, run r13
-Arrival report         reports/clock_sinks.txt   Clock arrival at every sink, macro pins marked    ``make check-clocks``
-=====================  ========================  ================================================  ===============================================
+=====================  =========================  ======================================================
+View                   File                       Content
+=====================  =========================  ======================================================
+GDS                    6_final.gds                Layout with the kit's cells, SRAMs as abstracts
+LEF                    views/vieste_vp.lef        Abstract: outline, pins, obstructions up to M9
+Liberty, slow          views/vieste_vp_slow.lib   Timing model at SS
+Liberty, fast          views/vieste_vp_fast.lib   Timing model at FF
+Netlist                views/vieste_vp.v          Final netlist with scan, taps left out
+Netlist with supplies  views/vieste_vp_pg.v       Final netlist with VDD, VSS and taps, for LVS
+SPEF                   views/vieste_vp.spef       Extracted parasitics, one set for both corners
+SDC, functional        views/func.sdc             Resolved constraints of the functional mode
+SDC, scan shift        views/shift.sdc            Resolved constraints of the shift mode
+Clock arrival report   reports/clock_sinks.txt    Arrival at every flop and macro clock pin at SS
+=====================  =========================  ======================================================
 
-The LEF obstructs every layer that the block uses, M9 included, over the
-whole outline, so the top reaches the block only through its pins. The
-SPEF comes from the kit's extraction rules, which have one corner, and
-serves both timing corners. The SDC files are the repository's
-constraints with ``set ::clock_tree_built 1`` put before them, so their
-port budgets follow the built tree as in sign-off. They source the
-sign-off tool's port budget procedures (/opt/signoff/sdc.tcl), which
-must be present where they are read.
+Each timing model is written by write_timing_model in a session that
+holds only its own corner's libraries, from the delivered functional SDC
+without its port delays, drivers and loads, which write_timing_model
+would otherwise count into every arc. The views check compares each
+model with the database's own timing at 23 ports, setup, hold and
+clock-to-output, and found them within 1.78 ps at SS and 1.54 ps at FF.
+The models leave out the SDC's derates and clock uncertainty: at SS a
+request input's setup arc reads about 21 ps less than the block's own
+derated timing (about 21 ps, measured on the database of run r13), so
+the top must apply its derates to the block as to a cell. scan_en is left free in the models, so it carries setup and hold
+arcs.
 
-The SRAM macros carry typical-only timing views, derated by 10% in the
-SDC, so every figure that rests on them is an estimate.
+The SRAM macros have typical-only timing and power views. Every figure
+that rests on them is an estimate: timing of paths that start or end at
+a macro (derated by 10% in the SDC), the macro power, and the IR drop
+that includes it.
 
-1.1 Timing models
------------------
+2 Outline and pins
+==================
 
-Each model is written by write_timing_model in an OpenROAD session that
-holds only the libraries of its own corner, because with both corners
-loaded the fast model takes the slow clock-to-output and hides hold
-misses at the top. The session reads the extracted SPEF and func.sdc with
-propagated clocks, less the input driving cells, which
-write_timing_model would add to every arc.
+The outline is a rectangle fixed at RTL freeze, given in the table below.
 
-All arcs are related to core_clk. axi_clk is removed while a model is
-written, since write_timing_model gives no arcs to a clock generated
-inside the block, and the AXI4-Lite ports are then timed against every
-core_clk edge through the divider's clock gate. The top must time them as
-two-cycle paths (``set_multicycle_path 2 -setup`` and ``1 -hold``), in
-line with the sampling rule of section 3. scan_en is left free, so that
-it has setup and hold arcs, and must be held at 0 by case analysis in the
-top's functional mode.
+==========  ===========================
+Item        Value
+==========  ===========================
+Die         206.064 x 123.12 um
+Core        201.744 x 118.8 um
+Die area    25,370.6 um2
+Margin      2.16 um on each side
+Macros      16, one row along the south edge of the core
+==========  ===========================
 
-The core_clk pin carries the block's clock insertion delay as minimum and
-maximum clock tree path arcs, which the top's clock tree must allow for.
-Clock-to-output arcs are tables over the output load from 1.44 to
-92.16 fF. Setup and hold values are single figures at an ideal input
-transition. VDD and VSS are power and ground pins (pg_pin), so the signal
-pins of the models equal the ports of the RTL.
+All 1,167 wide pins sit on the north edge in the order of the
+neighbour's pins: from the west corner slot 0 (request, response,
+training), slot 1 (request, response, training), slot 2 (request,
+response), slot 3 (request, response) and the squash port at the east
+end, each bus LSB first. The south edge carries core_clk, the resets,
+scan, the AXI4-Lite port, axi_phase and axi_reset_out_n. Signal pins
+alternate between M5 and M7, 0.171 um apart on average. flow/pin_order.tcl
+generates the order, and the views check holds the LEF to it. Signal
+routing inside the block uses M1 to M7. The LEF obstructs every layer up
+to M9 over the whole outline, so the top reaches the block only through
+its pins.
 
-The models contain neither the SDC's derates nor its clock uncertainty.
-The top's own derates apply to the block as to one cell, so paths from
-the SRAMs get the top's derate in place of the block's 10%. Pins that the
-block does not read or drives with a constant carry no arcs. These are
-56 pins in all, namely the AXI4-Lite protection inputs, the two low
-address bits of each channel, s_axi_wdata[31:3], s_axi_wstrb[3:1],
-s_axi_bresp, s_axi_rresp and bits 42 to 46 of trn0_context and
-trn1_context.
+3 Clocks
+========
 
-1.2 Checks of the views
------------------------
+core_clk is the only clock input. It enters on the south edge and drives
+a buffer in the first rows above the macro row, which feeds the tree.
+axi_clk is not a port: it is core_clk divided by two inside the block by
+a clock gate, and clocks the AXI4-Lite register block. axi_phase is high
+in each core cycle that ends with an axi_clk edge. The AXI4-Lite master
+must sample and drive the port only at the core_clk edges that end such a
+cycle, and must be reset by axi_reset_out_n.
 
-``make views`` ends with a check of the views, which fails the target
-when
+At the boundary a port on the divided clock has the core_clk pin as its
+only clock. The timing models relate every arc to core_clk, so the top
+must time the AXI4-Lite ports as two-cycle paths
+(``set_multicycle_path 2 -setup`` and ``1 -hold``) against core_clk, in
+line with the sampling rule above.
 
-- a view is missing or empty,
-- a LEF signal pin lies off M5 and M7 or a supply pin off M9,
-- the pins of the LEF, both netlists and both models differ,
-- OpenSTA cannot read a model,
-- a clock-to-output or clock tree arc of the fast model exceeds 0.85 of
-  the slow one (the kit's fast cells give about 0.65),
-- the SPEF names another design, or an SDC copy does not begin with
-  ``set ::clock_tree_built 1``.
+The clock insertion that the top's tree must balance against is given in
+the table below, at SS on the extracted database, latest rising arrival
+with the SDC's derate (scripts/check_clocks.tcl).
 
-2 Placement at the chip
-=======================
+============================  ========  ========  ========  ======
+Sinks (ps)                    Min       Mean      Max       Count
+============================  ========  ========  ========  ======
+Flops on core_clk             370.4     408.1     440.8     6,360
+Flops on axi_clk              396.6     397.8     398.9     43
+Macro clock pins              367.8     409.6     425.9     24
+============================  ========  ========  ========  ======
 
-The block abuts rename/dispatch and retire on its north edge, where all
-1,167 wide pins sit in the neighbour's order, slot 0 at the west corner.
-The pin order is generated by flow/pin_order.tcl, which the floorplan and
-the floorplan check both read. The south edge carries the clock, the
-resets, scan, AXI4-Lite, axi_phase and axi_reset_out_n. Pins are on M5 and
-M7. Signal routing inside the block uses M1 to M7, and the block's power
-grid uses M8 and M9.
+The core_clk pin of each timing model carries the insertion as minimum
+and maximum clock tree path arcs. Port budgets count from the mean
+arrival at the registers (section 5).
 
-3 Clocks and resets
-===================
+4 Resets
+========
 
-core_clk is the only clock input. axi_clk is made inside the block and is
-not a port. The AXI4-Lite master must sample and drive the port only at
-the core_clk edges that end a cycle in which axi_phase is high.
+core_rst_n and axi_rst_n are asynchronous at the pins and each enters a
+two-flop synchronizer of its own domain. Either may be asserted alone. A
+core reset also resets the AXI4-Lite domain and abandons an accepted
+transfer, which is why the master must follow axi_reset_out_n. No order
+between the two releases is required. Both are expected low at power-up
+for at least four core_clk cycles. After a core reset the block sweeps
+all 16 memories with zero words before it accepts requests (interface
+document, section 8).
 
-The master must be reset by axi_reset_out_n, not by axi_rst_n alone,
-since a core reset also resets the AXI4-Lite domain and abandons any
-accepted transfer. No order between core_rst_n and axi_rst_n is required,
-and both are expected low at power-up for at least four core_clk cycles.
+5 Port budgets
+==============
 
-4 Core rules
+The port budgets of the specification are given in the table below,
+each counted from the mean clock arrival at the registers, with the worst
+setup slack of the port paths on the extracted database at SS. Hold is
+met at every port at FF in both modes (sign-off's slack check).
+
+=====================  ========  ========  ========  ==============
+Interface              Clock     Outside   Inside    Setup slack
+=====================  ========  ========  ========  ==============
+Request inputs         core_clk  500 ps    750 ps    +292.6 ps
+Training inputs        core_clk  560 ps    690 ps    +183.4 ps
+Squash inputs          core_clk  500 ps    750 ps    +326.4 ps
+Response outputs       core_clk  625 ps    625 ps    +292.2 ps
+axi_phase              core_clk  625 ps    625 ps    +338.3 ps
+AXI4-Lite inputs       axi_clk   1,000 ps  1,500 ps  +616.9 ps
+AXI4-Lite outputs      axi_clk   1,000 ps  1,500 ps  +1,042.3 ps
+Scan inputs            core_clk  500 ps    750 ps    +163.3 ps
+Scan outputs           core_clk  625 ps    625 ps    +268.9 ps
+=====================  ========  ========  ========  ==============
+
+Every request, training and squash input goes straight into a port
+register, and every response output comes from a register. The scan ports
+are timed at the request and response budgets.
+
+6 Power
+=======
+
+The block is fed from micro-bumps through its M9 straps, which are also
+its supply pins. The grid at the boundary is given in the table below.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+M9 straps                   1.6 um wide, 5.4 um pitch per rail, vertical
+M8 straps                   1.6 um wide, 5.4 um pitch per rail
+Bump pitch                  40 um on each rail, VSS offset by 20 um in x and y
+Pad                         16 x 16 um
+Feed points                 135 per rail, on M9 under the pads
+Block power                 103.1 mW at TT on the workload run, 79.3 mW of it in the macros
+Static drop, block only     1.263% on VDD, 1.245% on VSS (8.8 mV)
+==========================  ==========================================
+
+The drop figure is the block's own, from the bumps to the cells and the
+macro pins, at 0.7 V with ideal bumps. The chip's grid and package add
+their drop above the bumps, and the total must stay within the chip's
+budget. The macro power is the macros' own Liberty power plus the
+specification's estimates (2.0 mW per fakeram_256x64, 1.2 mW per
+fakeram7_256x32, 1.5 mW per fakeregfile_128x64), so the drop is an
+estimate too.
+
+7 Scan
+======
+
+Full scan runs through eight chains from scan_in[7:0] to scan_out[7:0],
+shifted on core_clk while scan_en is 1. The chains are given in the table
+below. Every clock gate's test enable is driven by scan_en, so all flops
+shift. scan_en must be held at 0 by case analysis in the top's functional
+mode. The kit's scan flop has only an inverted output, so a chain's
+polarity depends on the number of inversions along it. A shift simulation
+of the final netlist checks each chain's length and polarity
+(``make scan-shift``).
+
+======  ==========  =============
+Chain   Length      Polarity
+======  ==========  =============
+0       800         non-inverting
+1       800         non-inverting
+2       801         inverting
+3       800         non-inverting
+4       800         non-inverting
+5       801         inverting
+6       800         non-inverting
+7       801         inverting
+======  ==========  =============
+
+8 Behaviour at the full rate
+============================
+
+The block answers four requests and takes two training updates in every
+cycle, without backpressure. At that rate training reads an L1 bank in
+every cycle, so requests often lose a bank and get no prediction from it.
+The bench measures this on two workloads, given in the table below (seed
+1, 2,000 measured cycles each).
+
+==========================================  ===========  ===============  ===============
+Workload                                    Responses    Lost-bank share  Confident share
+==========================================  ===========  ===============  ===============
+Independent requests (``workload``)         4.0 a cycle  0.778            0.014
+One fetch group a cycle (``fetchgroup``)    4.0 a cycle  0.846            0.002
+==========================================  ===========  ===============  ===============
+
+With four consecutive instructions of one fetch group in each cycle, the
+L2 hash maps the whole group to one L2 bank whenever the histories are
+equal, since the address bits that separate the instructions do not
+reach the bank bits, and slots 1 to 3 then lose that bank most of the
+time. This is a known weakness of the frozen design (design review,
+section 2).
+
+9 Core rules
 ============
 
 The squash compares sequence tags modulo 256, so the core must keep the
 tags of all instances in the predictor within a span of 128. Training
 updates must return the context and the predicted value of the response
 unchanged.
-
-5 Budgets shared with the chip
-==============================
-
-The static IR drop limit of 2% per rail is the chip's, and the drops of
-the levels add. The block's own share is given with the measured figure
-in runs/, and the chip's grid must stay within the rest at the block's
-M9 straps.

@@ -373,8 +373,8 @@ straps are given in the table below.
 =====  ===========  ========  =============  ==============
 Layer  Direction    Width     Pitch, core    Pitch, macros
 =====  ===========  ========  =============  ==============
-M1     horizontal   0.018 um  0.54 um (rails)
-M2     horizontal   0.018 um  0.54 um (rails)
+M1     horizontal   0.018 um  0.54 um        rails only
+M2     horizontal   0.018 um  0.54 um        rails only
 M5     vertical     0.12 um   5.4 um         2.16 um
 M6     horizontal   0.288 um  10.8 um        4.32 um
 M7     vertical     0.544 um  10.8 um        5.4 um

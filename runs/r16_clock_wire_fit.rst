@@ -2,9 +2,9 @@
 ..  r16_clock_wire_fit.rst  Clock wire values fitted to extraction
 ..  ------------------------------------------------------------------
 
-=========================================
+==========================================
 r16 Clock wire values fitted to extraction
-=========================================
+==========================================
 
 In run r14 the tree builder balanced the branch of ungated registers to
 the registers' mean on placement parasitics, and extraction then put the

@@ -14,7 +14,11 @@ the global router's total after placement or at global route. Cell counts
 leave out the tap cells. The RTL column gives the commit of the RTL
 that was synthesized, and the record names the flow's state. The r13
 row gives sign-off's figures on the extracted layout, with hold at the
-fast corner, and its DRC column counts the router's markers.
+fast corner, and its DRC column counts the router's markers; so do the
+final rows of r14 to r16. The global-route hold of r15 and r16 comes
+from the flow's session with both corners loaded, where the AXI4-Lite
+read data registers show hold misses that the fast corner alone does
+not have.
 
 ===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run  RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -36,4 +40,8 @@ r12  87f384d  groute  \-94.5    \-4.0     \-39.3     0         \-      45,577  \
 r13  87f384d  final   12.6      0.0       \-6.6      0         0       45,987  7,099     r13_full_pass.rst
 r14  87f384d  groute  \-116.8   \-9.3     2.4        0         \-      \-      \-        r14_clock_taps_slew.rst
 r14  87f384d  final   11.0      0.0       3.9        0         0       47,014  7,213     r14_clock_taps_slew.rst
+r15  87f384d  groute  \-93.6    \-4.8     \-66.3     0         \-      \-      \-        r15_grid_parasitics.rst
+r15  87f384d  final   12.8      0.0       3.1        0         0       48,164  7,352     r15_grid_parasitics.rst
+r16  87f384d  groute  \-66.5    \-6.2     \-30.5     0         \-      \-      \-        r16_clock_wire_fit.rst
+r16  87f384d  final   17.3      0.0       \-11.3     0         0       \-      \-        r16_clock_wire_fit.rst
 ===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================

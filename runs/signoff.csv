@@ -1,18 +1,22 @@
 name,figure,value
 vieste_vp,bench_confident_share,0.0143
 vieste_vp,bench_cycles,2000
+vieste_vp,bench_group_confident_share,0.002
+vieste_vp,bench_group_cycles,2000
+vieste_vp,bench_group_lost_bank_share,0.8461
+vieste_vp,bench_group_responses_per_cycle,4
 vieste_vp,bench_lost_bank_share,0.7779
 vieste_vp,bench_responses_per_cycle,4
-vieste_vp,cell_area_um2,7098.94
+vieste_vp,cell_area_um2,7351.99
 vieste_vp,core_area_um2,23967.2
 vieste_vp,die_area_um2,25370.6
 vieste_vp,excepted_endpoints,8
 vieste_vp,exceptions,6
-vieste_vp,hold_slack_ns,-0.006551
+vieste_vp,hold_slack_ns,0.003128
 vieste_vp,max_delays_ns,1.25
 vieste_vp,period_ns,1.25
-vieste_vp,power_mw,102.779
-vieste_vp,setup_slack_ns,0.012552
+vieste_vp,power_mw,103.135
+vieste_vp,setup_slack_ns,0.012794
 vieste_vp,synth_cells,49132
 vieste_vp,timed_endpoints,28950
-vieste_vp,wire_length_um,704919
+vieste_vp,wire_length_um,706483

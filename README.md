@@ -9,42 +9,49 @@ SRAM macros are indexed per slot, and a 24-entry speculative window in
 flip-flops supplies the history of instances still in flight. The block
 is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
 
-![Routed block, macro row on the south edge (run r13)](doc/images/vieste_vp_routed.png)
+![Routed block, macro row on the south edge (run r15)](doc/images/vieste_vp_routed.png)
 
-The block is **not signed off**. The first full pass (run r13, RTL of
-87f384d, flow of a636fac and 6df619b) reached GDS and ran the whole
-sign-off, which ends in SIGNOFF FAIL with 24 checks passed and ir, drc,
-slack and electrical failed. The table below gives each target of the
-specification against the latest measured figure, with the run that gave
-it (see runs/) and the commit it was built from.
+The closing run is r15: one `make signoff` from a clean checkout of
+da5bf7c into an empty build folder, at 8 threads, which took 111 minutes
+from synthesis to the end of the own checks. The sign-off command passes
+every check on its database (SIGNOFF PASS after its figures were
+recorded, see below). One target of the specification is still missed:
+the core_clk insertion delay, 440.8 ps against 350 ps. So the block is
+**not signed off** against its specification, although the sign-off
+command passes. Release 1.0 (doc/release.rst) delivers it with that miss
+stated.
+
+The table below gives each target against run r15, on the commit it was
+built from; runs/ holds the record of each run.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle | r13 sign-off bench, 87f384d |
+| Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle | r15 sign-off bench, 87f384d |
 | Latency | at most 6 cycles | 5 cycles | bench, 87f384d |
-| Setup at SS, 1.250 ns | slack at least 0 | +12.6 ps (extracted, after the ECO) | r13, 6df619b |
-| Hold at SS and FF | slack at least 0 | -4.5 ps at FF in func, -6.6 ps in shift (miss) | r13, 6df619b |
-| Slew | at most 320 ps | 179 pins over, worst 916 ps (miss) | r13, 6df619b |
-| Placed cells | about 48,000 | 45,987, taps aside | r13, 6df619b |
-| Macros | 16 | 16 | r13 |
+| Setup at SS, 1.250 ns | slack at least 0 | +12.8 ps extracted (-16.7 ps before the ECO's 362 SLVT swaps) | r15, da5bf7c |
+| Hold at SS, TT and FF, both modes | slack at least 0 | +3.1 ps at FF | r15, da5bf7c |
+| Slew and capacitance | at most 320 ps, Liberty limits | 0 pins over, worst 310.8 ps | r15, da5bf7c |
+| Placed cells | about 48,000 | 48,164 | r15, da5bf7c |
+| Macros | 16 | 16 | r15 |
 | Starting utilization | 52% | 52.0% (core 201.744 x 118.8 um) | r10, 87f384d |
-| Final utilization | | 56.8% | r13 |
-| Aspect ratio | about 1.7 | 1.70 | r10, 87f384d |
-| Routing | M1 to M7, no violation | no router marker, 704,918 um of wire | r13, 6df619b |
-| DRC | no class beyond a stock block's | 201 markers in 55 of 273 windows, power via stacks (miss) | r13, 6df619b |
-| LVS | pass | pass | r13, 6df619b |
-| core_clk insertion | at most 350 ps | 437.8 ps latest, extracted (miss) | r13, 6df619b |
-| core_clk skew, flops and 24 macro pins | at most 80 ps | 172.5 ps (miss) | r13, 6df619b |
-| axi_clk insertion | at most 420 ps | 405.5 ps | r13, 6df619b |
-| Hold buffers | under 10% of cell area | 3.03% | r13, 6df619b |
-| SLVT cells | at most 35% | 8.07% | r13, 6df619b |
-| Scan | eight chains | 8 chains of 800 or 801 flops, shift simulation passes on the final netlist | r13, 6df619b |
-| Static IR drop | at most 2% per rail | 3.06% VDD, 2.56% VSS at 40 um bumps (miss) | r13, 6df619b |
-| Sign-off at both corners | SIGNOFF PASS | SIGNOFF FAIL: ir, drc, slack, electrical | r13, 6df619b |
-| Bench, coverage, mutants | pass | pass: 100% of lines and branches, 29 of 30 and 20 of 20 mutants | r13 sign-off, 87f384d |
+| Final utilization | | 57.9% | r15, da5bf7c |
+| Die area | at most 25,371 um2 | 25,370.6 um2 (206.064 x 123.12 um) | r15 |
+| Routing | M1 to M7, no violation | no router marker, 706,483 um of wire, 804,970 vias | r15, da5bf7c |
+| DRC | no class beyond a stock block's | none in the 55 of 273 windows the deck ran on | r15, da5bf7c |
+| LVS | pass | pass | r15, da5bf7c |
+| core_clk insertion | at most 350 ps | 440.8 ps latest, 408.0 ps mean, extracted (miss) | r15, da5bf7c |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 73.0 ps | r15, da5bf7c |
+| axi_clk insertion | at most 420 ps | 398.9 ps | r15, da5bf7c |
+| Port skew (sign-off) | at most 62.5 ps | 29.6 ps | r15, da5bf7c |
+| Hold buffers | under 10% of cell area | 4.51% | r15, da5bf7c |
+| SLVT cells | at most 35% | 5.25% | r15, da5bf7c |
+| Scan | eight chains | 8 chains of 800 or 801 flops, shift simulation passes on the final netlist | r15, da5bf7c |
+| Static IR drop | at most 2% per rail | 1.263% VDD, 1.245% VSS at 103.1 mW, 40 um bumps | r15, da5bf7c |
+| Views | LEF, Liberty per corner, netlist, SPEF, SDC | built and checked from the r15 database | r15, c28df14 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (with `--record`; the first run failed only `record`, on r13's cell area) | r15, c28df14 |
+| Bench, coverage, mutants | pass | pass: 100% of lines and branches, 29 of 30 and 20 of 20 mutants | r15 sign-off, 87f384d |
 
-The RTL is frozen at 87f384d, and so is the outline: core 201.744 x
-118.8 um, die 206.064 x 123.12 um (25,370.6 um2), recorded in
+The RTL is frozen at 87f384d, and so is the outline, recorded in
 flow/outline.tcl. A change to the RTL now needs a reason from a report,
 a review or a failing test.
 
@@ -72,7 +79,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 15 minutes at 4 threads (a clean clone of ffd5c3e). It runs the sign-off
+It takes about 12 to 15 minutes at 4 threads (737 s on a clean clone of
+e605816). It runs the sign-off
 command's lock, design, bench, coverage and mutants checks on the RTL,
 builds the flow through global and detailed placement,
 holds the placed design to the floorplan and scan targets
@@ -83,41 +91,42 @@ without a reset).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the
 hand-off views (`make views`: LEF, Liberty per corner, netlists, SPEF and
-SDC), runs the full sign-off command and then the project's own checks
-of targets that the command does not measure: `make scan-shift`,
-`check-clocks` (which also writes the per-sink clock arrival report),
-`check-cells` and `fourstate`, each with a `-bad` target that shows it
-failing on a bad input. It has not yet been run from a clean checkout;
-the stages of run r13 were run one by one in one build folder. Single
-stages are `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`,
-`eco`, `finish`, `gds` and `views`, and `make picture` draws the routed
-block. A stage is redone when the content of its inputs or the thread
-count changes, so one build folder must always be made with the same
-THREADS. build/ must be a link to a folder outside the checkout, for
-example under /var/cache.
+resolved SDC, with their check), runs the full sign-off command and then
+the project's own checks of targets that the command does not measure:
+`make scan-shift`, `check-clocks` (which also writes the per-sink clock
+arrival report), `check-cells`, `fourstate` and the views check, each
+with a `-bad` target that shows it failing on a bad input. It fails while
+check-clocks fails on the core_clk insertion. Run r15 is one such run
+from a clean checkout at 8 threads (111 minutes). Single stages are
+`make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`,
+`finish`, `gds` and `views`, and `make picture` draws the routed block.
+A stage is redone when the content of its inputs or the thread count
+changes, so one build folder must always be made with the same THREADS.
+build/ must be a link to a folder outside the checkout, for example
+under /var/cache.
 
 ## Open items
 
-Each miss stands in signoff/pending with its figure and cause. The main
-ones, all from run r13, are the 179 pins over the slew limit on long nets
-rewired after the last repair, hold misses of 4.5 and 6.6 ps at the fast
-corner, 201 DRC markers in the M6 pads and V7 cuts of the M5 to M8 power
-via stacks, a static drop of 3.06% at the L1 register files, and the
-core_clk insertion (437.8 ps) and skew (172.5 ps, from early macro clock
-taps). The locked `cells = 96000` is twice the specification's planned
-size, and the locked macro power is added to the macros' own Liberty
-power; both are listed as well.
+The core_clk insertion delay is the one target still missed, and it
+stands in signoff/pending with its figure and cause. The latest sinks
+arrive at 440.8 ps at SS on the extracted database, and the mean is
+408.0 ps. The clock enters on the south edge, and its trunk to the first
+tree level takes about 190 ps; below it, the builder matches the ungated
+registers to the gated branches with eight delay buffers. Runs r10, r14,
+r15 and r16 tried SLVT tree buffers, delay stages on the macro taps, a
+trim of the ungated branch and clock wire values fitted to extraction
+(runs/r16_clock_wire_fit.rst, which made it worse and was reverted). A
+wider or upper-layer trunk and a shallower tree below the clock gates
+are not yet tried.
 
-Run r14 (f0f916a) adds delay stages to early macro clock taps, a larger
-hold margin and a slew repair after the last incremental route. Its
-sign-off met setup (+11.0 ps) and hold (+3.9 ps) in every mode and corner
-and cut the slew misses to 149 pins (worst 403 ps), and check_clocks gave
-a skew of 103.7 ps. The checks that read its final netlist could not run,
-because each new delay buffer had the name of its output net, which
-0c911ee corrects (runs/r14_clock_taps_slew.rst). r13 stays the full pass
-of record.
+The sign-off command's DRC runs its deck on 55 of the die's 273 windows;
+the rest were not checked. The SRAMs have typical-only views, so every
+figure that rests on them (macro paths, macro power, IR drop) is an
+estimate.
 
 Weaknesses found so far are listed where they apply: the mutants that
-survive only add idle macro reads or register loads (tb/README.md), and
-at the full rate 78% of responses lose a bank, so only 1.4% of the
-workload's responses are confident (doc/design_review.rst, R6 and C1).
+survive only add idle macro reads or register loads (tb/README.md); at
+the full rate 78% of the workload's responses lose a bank, so only 1.4%
+are confident; and when the four requests of a cycle are one fetch
+group, the L2 hash puts them in one bank, so 84.6% lose a bank and 0.2%
+are confident (doc/design_review.rst, section 2).
