@@ -111,6 +111,11 @@ Flops on axi_clk              396.6     397.8     398.9     43
 Macro clock pins              367.8     409.6     425.9     24
 ============================  ========  ========  ========  ======
 
+The per-sink report lists every flop and all 24 macro clock pins, and
+places each macro clock pin against the minimum, mean and maximum
+arrival of its own bank's flops. Its summary and macro pin tables for
+run r15 are kept in runs/r15_clock_sinks.txt.
+
 The core_clk pin of each timing model carries the insertion as minimum
 and maximum clock tree path arcs. Port budgets count from the mean
 arrival at the registers (section 5).

@@ -34,11 +34,16 @@ Liberty, FF            views/vieste_vp_fast.lib   views check: 74 figures at 23 
 Netlists               vieste_vp.v, _pg.v         views check: ports; sign-off: equiv, gatesim
 SPEF                   vieste_vp.spef             views check: design name
 SDC                    func.sdc, shift.sdc        views check: resolved, sources nothing
-Clock arrival report   reports/clock_sinks.txt    check-clocks
+Clock arrival report   reports/clock_sinks.txt    check-clocks; excerpt in runs/r15_clock_sinks.txt
 =====================  =========================  =====================================================
 
 1.2 Results
 -----------
+
+``signoff run signoff/vieste_vp.toml --release`` on the r15 build at
+f59b650 gave SIGNOFF PASS with 30 checks passed, rebuilt and record
+among them, and frozen, antenna, levels and faults not applicable
+(runs/r15_signoff.txt).
 
 The sign-off figures of r15 are recorded in runs/signoff.csv, and
 README.md gives each target against them. Setup is met by 12.8 ps at SS

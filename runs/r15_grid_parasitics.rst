@@ -151,4 +151,5 @@ and their check passed (23 ports per corner within 1.78 ps at SS and
 same build at c28df14 gave SIGNOFF PASS with 29 checks passed, rebuilt
 among them (the committed LEF and models equal the rebuilt ones), and
 wrote its 21 figures to runs/signoff.csv, the fetch-group bench figures
-included.
+included. ``signoff run --release`` at f59b650 then gave SIGNOFF PASS
+with 30 checks, record compared (runs/r15_signoff.txt).

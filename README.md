@@ -14,8 +14,8 @@ is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
 The closing run is r15: one `make signoff` from a clean checkout of
 da5bf7c into an empty build folder, at 8 threads, which took 111 minutes
 from synthesis to the end of the own checks. The sign-off command passes
-every check on its database (SIGNOFF PASS after its figures were
-recorded, see below). One target of the specification is still missed:
+every check on its database (SIGNOFF PASS with `--release`, once its
+figures were recorded, see below). One target of the specification is still missed:
 the core_clk insertion delay, 440.8 ps against 350 ps. So the block is
 **not signed off** against its specification, although the sign-off
 command passes. Release 1.0 (doc/release.rst) delivers it with that miss
@@ -48,7 +48,7 @@ built from; runs/ holds the record of each run.
 | Scan | eight chains | 8 chains of 800 or 801 flops, shift simulation passes on the final netlist | r15, da5bf7c |
 | Static IR drop | at most 2% per rail | 1.263% VDD, 1.245% VSS at 103.1 mW, 40 um bumps | r15, da5bf7c |
 | Views | LEF, Liberty per corner, netlist, SPEF, SDC | built and checked from the r15 database | r15, c28df14 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (with `--record`; the first run failed only `record`, on r13's cell area) | r15, c28df14 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed (runs/r15_signoff.txt); the run inside `make signoff` failed only `record`, which still held r13's figures | r15, f59b650 |
 | Bench, coverage, mutants | pass | pass: 100% of lines and branches, 29 of 30 and 20 of 20 mutants | r15 sign-off, 87f384d |
 
 The RTL is frozen at 87f384d, and so is the outline, recorded in
