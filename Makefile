@@ -194,7 +194,7 @@ picture:
 clean-flow:
 	rm -rf $(B)
 
--include flow/views.mk flow/power.mk
+-include flow/views.mk flow/power.mk flow/pictures.mk
 
 FORCE:
 
