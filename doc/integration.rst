@@ -41,14 +41,48 @@ Clock arrival report   reports/clock_sinks.txt    Arrival at every flop and macr
 Each timing model is written by write_timing_model in a session that
 holds only its own corner's libraries, from the delivered functional SDC
 without its port delays, drivers and loads, which write_timing_model
-would otherwise count into every arc. The views check compares each
-model with the database's own timing at 23 ports, setup, hold and
-clock-to-output, and found them within 1.78 ps at SS and 1.54 ps at FF.
-The models leave out the SDC's derates and clock uncertainty: at SS a
-request input's setup arc reads about 21 ps less than the block's own
-derated timing (about 21 ps, measured on the database of run r13), so
-the top must apply its derates to the block as to a cell. scan_en is left free in the models, so it carries setup and hold
-arcs.
+would otherwise count into every arc. scan_en is left free in the
+models, so it carries setup and hold arcs.
+
+The models carry the block's own on-chip variation, given by the
+derates of the functional SDC (0.95 early and 1.05 late, 0.90 and 1.10
+on the SRAM cells). Setup and clock-to-output arcs take the late derate
+on the data and launching clock paths and the early derate on the
+capturing clock, and hold arcs the reverse, as the block itself is
+timed. write_timing_model drops the derates, so every arc is found again
+by a path search from or to its port, with the derates and without them.
+Without them the search must give each setup and hold arc of
+write_timing_model within 0.01 ps, or the model is not written, and the
+difference between the two searches is added to the arc. The load steps
+of a clock-to-output table are the driver's own delay and are scaled by
+its late derate. The clock tree path arcs are scaled by the global
+derates, because every cell and net of the tree takes them. On the
+database of run r15 the views check finds the models within 1.86 ps of
+the block's derated timing at SS and 1.61 ps at FF, at 23 ports and the
+clock insertion.
+
+The split of the boundary timing between the models and the top is
+given in the table below.
+
+======================  ===========================  ===========================================
+Item                    Timing models                Top
+======================  ===========================  ===========================================
+Block derates           In every arc                 Must not be applied to the block's arcs
+Clock uncertainty       Left out                     Its own, on core_clk at the block's pin
+Clock latency to pin    Left out                     Its own tree to core_clk, with its derates
+Insertion in the block  In every arc                 Balanced against (section 3)
+======================  ===========================  ===========================================
+
+Clock uncertainty is left out because it belongs to the clock, not to
+the block's paths. The top's uncertainty on core_clk already covers the
+jitter at the pin, and the block's own 40 ps setup and 10 ps hold
+uncertainty would count it a second time on every boundary path.
+
+A Liberty arc holds one delay, so each clock-to-output arc is the latest
+arrival at the port. The earliest arrival is lower, so a hold check at
+the top on a path from an output must not take the model's arc. It must
+take the hold budget of section 5 instead, which the block meets at
+every output.
 
 The SRAM macros have typical-only timing and power views. Every figure
 that rests on them is an estimate: timing of paths that start or end at

@@ -46,7 +46,8 @@ $(VIEWS)/func.sdc $(VIEWS)/shift.sdc: $(VIEWS)/%.sdc: constraints/%.sdc \
 # Timing models
 #------------------------------------------------------------------
 # Written from the delivered functional SDC, without its port budgets,
-# drivers and loads
+# drivers and loads, and with its derates. The path search for the
+# derates takes about two minutes of each.
 $(VIEWS)/vieste_vp_slow.lib $(VIEWS)/vieste_vp_fast.lib: $(VIEWS)/vieste_vp_%.lib: \
         $(B)/6_final.odb $(B)/6_final.spef $(VIEWS)/func.sdc flow/views_liberty.tcl
 	VIEW_CORNER=$* $(RUN_OR) flow/views_liberty.tcl 2>&1 | tee $(call LOG,views_$*)
@@ -56,10 +57,10 @@ $(VIEWS)/vieste_vp_slow.lib $(VIEWS)/vieste_vp_fast.lib: $(VIEWS)/vieste_vp_%.li
 # Bad cases
 #------------------------------------------------------------------
 # Two north pins swapped, a wider outline with a pin off its edge, one
-# setup arc moved by 20 ps and SDCs that source the sign-off helper must
-# each fail the checks named.
+# setup arc moved by 20 ps, models written without the derates and SDCs
+# that source the sign-off helper must each fail the checks named.
 VIEW_FAULTS := swap_pins:lef_north resized_lef:lef_size,lef_edges shifted_arc:timing_slow \
-               sourced_sdc:sdc_func,sdc_shift
+               underated_models:timing_slow,timing_fast sourced_sdc:sdc_func,sdc_shift
 
 views-bad:
 	@mkdir -p $(BAD_CASES)/views

@@ -397,8 +397,8 @@ proc chosen_ports {pins} {
     return $chosen
 }
 
-# Runs the measuring session and returns {port {kind {rise fall}}} and
-# {port load}, or an error.
+# Runs the measuring session and returns {port {kind {rise fall}}},
+# {port load} and the derates it timed with, or an error.
 proc measure_block {corner model ports log} {
     foreach name {BUILD_DIR FLOW_HOME} {
         if {![info exists ::env($name)]} {
@@ -414,10 +414,15 @@ proc measure_block {corner model ports log} {
         flow/views_liberty.tcl > $log 2>@1
     set figures {}
     set loads {}
+    set derates ""
     set done 0
     foreach line [split [slurp $log] \n] {
-        if {[regexp {^measured (\S+) (setup|hold) (\S+) (\S+)$} $line -> port kind rise fall]} {
+        if {[regexp {^measured derates (.*)$} $line -> derates]} {
+            continue
+        } elseif {[regexp {^measured (\S+) (setup|hold) (\S+) (\S+)$} $line -> port kind rise fall]} {
             dict set figures $port $kind [list $rise $fall]
+        } elseif {[regexp {^measured insertion (rise|fall) (\S+) (\S+)$} $line -> edge early late]} {
+            set insertion($edge) [list $early $late]
         } elseif {[regexp {^measured (\S+) output (\S+) (\S+) load (\S+)$} $line -> port rise fall load]} {
             dict set figures $port output [list $rise $fall]
             dict set loads $port $load
@@ -428,15 +433,21 @@ proc measure_block {corner model ports log} {
     if {!$done} {
         error "no end of measurements in $log"
     }
-    return [list $figures $loads]
+    if {$derates eq ""} {
+        error "no derates in $log"
+    }
+    if {[info exists insertion(rise)] && [info exists insertion(fall)]} {
+        dict set figures core_clk min_tree [list [lindex $insertion(rise) 0] [lindex $insertion(fall) 0]]
+        dict set figures core_clk max_tree [list [lindex $insertion(rise) 1] [lindex $insertion(fall) 1]]
+    }
+    return [list $figures $loads $derates]
 }
 
-puts "note: write_timing_model leaves the block's derates and clock uncertainty out of the models,\
-      so the block is timed here without them"
+puts "note: the models carry the derates of func.sdc and no clock uncertainty, and the block is\
+      timed here the same way"
 puts "note: the AXI4-Lite arcs are related to every core_clk edge, and the block's axi_clk takes\
       every second one"
-puts "not compared: core_clk, whose clock tree arcs only the corners check reads"
-set row_format "%-6s %-22s %-7s %-5s %10s %10s %8s %7s  %s"
+set row_format "%-6s %-22s %-8s %-5s %10s %10s %8s %7s  %s"
 proc row {args} {
     puts [string trimright [format $::row_format {*}$args]]
 }
@@ -448,15 +459,23 @@ foreach corner {slow fast} {
         verdict timing_$corner 0 "block not measured: $result"
         continue
     }
-    lassign $result figures loads
+    lassign $result figures loads derates
+    puts "timed at $corner with derates $derates"
 
     row corner port arc edge model block diff limit ""
     set rows 0
     set outside {}
     set largest_gap 0.0
-    foreach port $ports {
+    foreach port [concat $ports core_clk] {
+        if {![dict exists $pins $port]} {
+            lappend outside "$port not in the model"
+            continue
+        }
         set direction [dict get $pins $port direction]
-        if {$direction eq "output"} {
+        if {$port eq "core_clk"} {
+            set checks {min_tree min_clock_tree_path {cell_rise cell_fall} \
+                        max_tree max_clock_tree_path {cell_rise cell_fall}}
+        } elseif {$direction eq "output"} {
             set checks {output rising_edge {cell_rise cell_fall}}
         } else {
             set checks {setup setup_rising {rise_constraint fall_constraint} \
@@ -511,9 +530,9 @@ foreach corner {slow fast} {
         }
     }
     verdict timing_$corner [expr {$rows && ![llength $outside]}] \
-        [format "%d figures of %d ports within %.0f ps or %.0f%%, largest difference %.2f ps,\
-                 outside: %d %s" $rows [llength $ports] $difference_floor [expr {100 * $difference_share}] \
-             $largest_gap [llength $outside] [lrange $outside 0 2]]
+        [format "%d figures of %d ports and the clock insertion within %.0f ps or %.0f%% of the\
+                 derated block, largest difference %.2f ps, outside: %d %s" $rows [llength $ports] $difference_floor \
+             [expr {100 * $difference_share}] $largest_gap [llength $outside] [lrange $outside 0 2]]
 }
 
 #------------------------------------------------------------------

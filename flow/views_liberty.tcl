@@ -103,22 +103,59 @@ if {$compare} {
 # setup and hold arcs. The top holds it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
+proc in_ui {time} {
+    sta::time_sta_ui $time
+}
+
+proc stop {message} {
+    puts "ERROR: $message"
+    exit 1
+}
+
+# Derates of the delivered SDC. Only a global early and late factor and
+# cell delay factors on library cells are taken, the forms that the
+# model's clock tree and output driver scaling can follow.
+proc sdc_derates {path} {
+    set channel [open $path]
+    set text [string map [list "\\\n" " "] [read $channel]]
+    close $channel
+    set derates {}
+    foreach line [split $text \n] {
+        set line [regsub -all {\s+} [string trim $line] " "]
+        if {![string match "set_timing_derate *" $line]} continue
+        if {[regexp {^set_timing_derate -(early|late) ([0-9.]+)$} $line -> side factor]} {
+            dict set derates global $side $factor
+        } elseif {[regexp {^set_timing_derate -cell_delay -(early|late) ([0-9.]+) \[get_lib_cells \{\*/(\w+)\}\]$} \
+                      $line -> side factor cell]} {
+            dict set derates cell $cell $side $factor
+        } else {
+            stop "derate not handled by the model: $line"
+        }
+    }
+    foreach side {early late} {
+        if {![dict exists $derates global $side]} {
+            stop "$path has no global $side derate"
+        }
+    }
+    return $derates
+}
+
 #------------------------------------------------------------------
 # Comparison
 #------------------------------------------------------------------
-# write_timing_model leaves out the block's derates and clock
-# uncertainty, so the figures below do too. Setup is the data delay
-# from the port less the time that the capturing register allows after
-# its clock edge (latency less library setup), hold the reverse, and
-# clock-to-output the arrival at the port after the launching edge.
-# Each is the worst over the path groups that the port reaches. The
-# path's own arrival is taken rather than the path end's, which adds a
-# period when core_clk launches into axi_clk.
+# The block is timed with its derates and without clock uncertainty, as
+# the model is written. Setup is the data delay from the port less the
+# time that the capturing register allows after its clock edge (latency
+# less library setup), hold the reverse, and clock-to-output the arrival
+# at the port after the launching edge. Each is the worst over the path
+# groups that the port reaches. The path's own arrival is taken rather
+# than the path end's, which adds a period when core_clk launches into
+# axi_clk.
 if {$compare} {
-    unset_timing_derate
-    proc in_ui {time} {
-        sta::time_sta_ui $time
-    }
+    set derates [sdc_derates $sdc]
+    puts [format "measured derates early %s late %s, %d cells of their own" \
+              [dict get $derates global early] [dict get $derates global late] \
+              [expr {[dict exists $derates cell] ? [dict size [dict get $derates cell]] : 0}]]
 
     proc port_figure {port kind edge} {
         set worst ""
@@ -169,6 +206,20 @@ if {$compare} {
             }
         }
     }
+
+    # Clock insertion over the core_clk registers. The model's also covers
+    # the axi_clk registers, which differ if they widen the range. Deleting
+    # axi_clk here would crash the timer on the port budgets that refer to it.
+    sta::redirect_string_begin
+    report_clock_latency -clock [get_clocks core_clk]
+    set report [sta::redirect_string_end]
+    set edge ""
+    foreach line [split $report \n] {
+        if {[regexp {^(rise|fall) -> } $line -> edge]} {
+        } elseif {$edge ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> early late]} {
+            puts "measured insertion $edge $early $late"
+        }
+    }
     puts "measured done"
     exit 0
 }
@@ -182,9 +233,17 @@ delete_generated_clock [get_clocks axi_clk]
 #------------------------------------------------------------------
 # Model
 #------------------------------------------------------------------
-set out $build/views/${top}_$corner.lib
+# With VIEW_UNDERATED set, the model is written to that path without the
+# derates, as the views check's bad case needs it.
+set derated [expr {![info exists ::env(VIEW_UNDERATED)] || $::env(VIEW_UNDERATED) eq ""}]
+set out [expr {$derated ? "$build/views/${top}_$corner.lib" : $::env(VIEW_UNDERATED)}]
 file mkdir $build/views
-write_timing_model -library_name ${top}_$corner -cell_name $top $out
+
+# write_timing_model drops the derates while it works. Its output stays
+# in the build folder, so that a failure below leaves no underated view.
+set raw $build/views_raw_$corner.lib
+file delete $out
+write_timing_model -library_name ${top}_$corner -cell_name $top $raw
 
 # The block's supply ports come out as plain input pins. They are turned
 # into pg_pins, so that the top sees the same signal pins as in the RTL.
@@ -198,12 +257,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 
-set channel [open $out]
+set channel [open $raw]
 set model [read $channel]
 close $channel
 
 if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $model -> voltage]} {
-    puts "ERROR: $out has no nom_voltage"
+    puts "ERROR: $raw has no nom_voltage"
     exit 1
 }
 set voltage_maps ""
@@ -214,13 +273,187 @@ dict for {name type} $supplies {
     set power [format "\n    pg_pin(\"%s\") {\n      voltage_name : \"%s\";\n      pg_type : %s;\n    }" \
         $name $name $type]
     if {[regsub $plain $model $power model] != 1} {
-        puts "ERROR: no pin $name in $out"
+        puts "ERROR: no pin $name in $raw"
         exit 1
     }
 }
 if {![regsub {\n  nom_voltage[^\n]*\n} $model "&$voltage_maps" model]} {
-    puts "ERROR: no place for the voltage maps in $out"
+    puts "ERROR: no place for the voltage maps in $raw"
     exit 1
+}
+
+#------------------------------------------------------------------
+# Derates
+#------------------------------------------------------------------
+# write_timing_model drops the SDC's derates, so each arc is found again
+# by a path search per port, with the derates and without them. Without
+# them the search must give write_timing_model's own arc, and the
+# difference between the two is added to it.
+
+# Worst setup and hold from each edge at an input and latest arrival of
+# each edge at an output, keyed {port kind edge}, from dicts of ports
+proc port_timing {inputs outputs} {
+    set timing {}
+    dict for {name port} $inputs {
+        foreach edge {rise fall} {
+            foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1] {
+                set path [$end path]
+                set data [expr {[in_ui [$path arrival]] - [in_ui [[$path start_path] arrival]]}]
+                set latency [in_ui [$end target_clk_delay]]
+                set margin [in_ui [$end margin]]
+                if {[$end min_max] eq "max"} {
+                    set key [list $name setup $edge]
+                    set value [expr {$data - $latency + $margin}]
+                } else {
+                    set key [list $name hold $edge]
+                    set value [expr {$latency - $data + $margin}]
+                }
+                if {![dict exists $timing $key] || $value > [dict get $timing $key]} {
+                    dict set timing $key $value
+                }
+            }
+        }
+    }
+    dict for {name port} $outputs {
+        foreach edge {rise fall} {
+            foreach end [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1] {
+                set key [list $name output $edge]
+                set value [in_ui [[$end path] arrival]]
+                if {![dict exists $timing $key] || $value > [dict get $timing $key]} {
+                    dict set timing $key $value
+                }
+            }
+        }
+    }
+    return $timing
+}
+
+# Master of an output's driver
+proc port_driver {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    stop "no driver on output $name"
+}
+
+if {$derated} {
+    set derates [sdc_derates $sdc]
+    set early [dict get $derates global early]
+    set late  [dict get $derates global late]
+
+    # Ports with arcs in the written model
+    set arc_types {}
+    foreach chunk [lrange [split [string map [list "\n    pin(\"" \x01] $model] \x01] 1 end] {
+        regexp {^([^"]+)"} $chunk -> pin
+        set types {}
+        foreach {match type} [regexp -all -inline {timing_type : (\w+);} $chunk] {
+            lappend types $type
+        }
+        dict set arc_types $pin $types
+    }
+    set arc_inputs {}
+    set arc_outputs {}
+    foreach port [concat [all_inputs] [all_outputs]] {
+        set name [get_full_name $port]
+        if {![dict exists $arc_types $name]} continue
+        set types [dict get $arc_types $name]
+        if {"setup_rising" in $types || "hold_rising" in $types} {
+            dict set arc_inputs $name $port
+        }
+        if {"rising_edge" in $types} {
+            dict set arc_outputs $name $port
+        }
+    }
+
+    # Ideal inputs and free outputs, as write_timing_model times them
+    set_input_delay 0 -clock [get_clocks core_clk] [dict values $arc_inputs]
+    set_output_delay 0 -clock [get_clocks core_clk] [dict values $arc_outputs]
+
+    set started [clock seconds]
+    set with [port_timing $arc_inputs $arc_outputs]
+    unset_timing_derate
+    set without [port_timing $arc_inputs $arc_outputs]
+    puts "Timed [dict size $arc_inputs] inputs and [dict size $arc_outputs] outputs\
+          with and without derates in [expr {[clock seconds] - $started}] s"
+
+    # A scalar constraint takes the derated figure. A clock-to-output
+    # table keeps its own load slope, the driver's delay at each load,
+    # which is derated like the driver, and moves with the arrival.
+    set rewritten {}
+    set shifts {}
+    set pin ""
+    set type ""
+    set table ""
+    foreach line [split $model \n] {
+        if {[regexp {^    pin\("([^"]+)"\) \{} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        } elseif {[regexp {^\s*(\w+)\(\w+\) \{$} $line -> table]} {
+        } elseif {$table in {cell_rise cell_fall rise_constraint fall_constraint}
+                  && [regexp {^(\s*values\(")([^"]*)("\);?)$} $line -> head values tail]} {
+            set edge [expr {$table in {cell_rise rise_constraint} ? "rise" : "fall"}]
+            set old [split [string map {" " ""} $values] ,]
+            switch $type {
+                setup_rising - hold_rising {
+                    set kind [string map {_rising ""} $type]
+                    set scale 1.0
+                }
+                rising_edge {
+                    set kind output
+                    set scale $late
+                    set driver [port_driver $pin]
+                    if {[dict exists $derates cell $driver late]} {
+                        set scale [dict get $derates cell $driver late]
+                    }
+                }
+                min_clock_tree_path - max_clock_tree_path {
+                    set kind insertion
+                    set scale [expr {$type eq "min_clock_tree_path" ? $early : $late}]
+                }
+                default {
+                    stop "arc $type on $pin not handled"
+                }
+            }
+            set new {}
+            if {$kind eq "insertion"} {
+                # Every cell and net of the clock tree takes the global
+                # derate, so the insertion scales as a whole.
+                foreach value $old {
+                    lappend new [format %.5f [expr {$value * $scale}]]
+                }
+            } else {
+                set key [list $pin $kind $edge]
+                if {![dict exists $with $key] || ![dict exists $without $key]} {
+                    stop "no path for the $type $table arc of $pin"
+                }
+                set derated_value [dict get $with $key]
+                set underated_value [dict get $without $key]
+                if {$kind ne "output" && abs([lindex $old 0] - $underated_value) > 0.01} {
+                    stop [format "%s %s %s: the search gives %.4f ps, write_timing_model %.4f ps" \
+                              $pin $kind $edge $underated_value [lindex $old 0]]
+                }
+                foreach value $old {
+                    lappend new [format %.5f [expr {$derated_value + $scale * ($value - $underated_value)}]]
+                }
+            }
+            dict lappend shifts $kind [expr {[lindex $new 0] - [lindex $old 0]}]
+            set line $head[join $new ,]$tail
+        }
+        lappend rewritten $line
+    }
+    set model [join $rewritten \n]
+
+    foreach kind {setup hold output insertion} {
+        if {![dict exists $shifts $kind]} {
+            stop "no $kind arcs in the model"
+        }
+        set values [lsort -real [dict get $shifts $kind]]
+        puts [format "Derated %4d %-9s values by %+.2f to %+.2f ps" \
+                  [llength $values] $kind [lindex $values 0] [lindex $values end]]
+    }
 }
 
 set channel [open $out w]

@@ -105,6 +105,22 @@ spill $folder/${top}_slow.lib $text
 puts "views_faults: setup of $port moved by $shift ps in $folder/${top}_slow.lib"
 
 #------------------------------------------------------------------
+# Models without the derates
+#------------------------------------------------------------------
+# The model session writes both corners as write_timing_model leaves them
+set folder [case_views underated_models ${top}_slow.lib]
+file delete $folder/${top}_fast.lib
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
+foreach corner {slow fast} {
+    set ::env(VIEW_CORNER) $corner
+    set ::env(VIEW_UNDERATED) $folder/${top}_$corner.lib
+    exec [info nameofexecutable] -no_init -no_splash -threads $threads -exit flow/views_liberty.tcl \
+        > $case_dir/underated_models/views_$corner.log 2>@1
+}
+unset ::env(VIEW_UNDERATED)
+puts "views_faults: models written without the derates in $folder"
+
+#------------------------------------------------------------------
 # Constraints that source the sign-off helper
 #------------------------------------------------------------------
 # func.sdc as it stands, shift.sdc with the helper found through the
