@@ -30,18 +30,39 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 #------------------------------------------------------------------
+# Clock gates by register cluster
+#------------------------------------------------------------------
+# Each gate is copied per cluster of at most 20 registers within 30 um
+# (width plus height), and the copies are ICGx5, which drives such a
+# cluster at about 45 ps with no buffer below it. The divider's gate
+# stays whole, since axi_clk is defined on its output.
+source flow/clock_gates.tcl
+set copies [clone_clock_gates $build/reports/clock_gates.txt 20 30 \
+    u_clock_divider.u_gate.u_icg ICGx5_ASAP7_75t_R]
+puts "cts: $copies clock gate copies"
+detailed_placement
+
+# The enable and test nets of the copies span the die now.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+#------------------------------------------------------------------
 # Register tree
 #------------------------------------------------------------------
-# With LVT buffers the first tree came to a mean insertion of 389 ps over
-# the 350 ps target; SLVT buffers, a few hundred cells, take it under.
-# The tree gets no double-spacing rule: with it, global routing spent 15
-# minutes lifting the rule from one clock net after another and had not
-# finished.
+# SLVT buffers throughout: with LVT the first tree missed the insertion
+# target by 39 ps. Only the core_clk net is built, so each gate copy is a
+# leaf of the tree and drives its registers directly. The divider's gate
+# drives the AXI4-Lite gate copies and the three axi_clk flops without a
+# tree: built, that tree put the AXI4-Lite registers 60 ps after the
+# core_clk mean. The tree gets no double-spacing rule: with it, global
+# routing spent 15 minutes lifting the rule from one clock net after
+# another and had not finished (run r10).
 set_cell_choice 1
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-    -sink_clustering_enable -apply_ndr none
+    -clk_nets core_clk -sink_clustering_enable -apply_ndr none
 repair_clock_nets
 
 #------------------------------------------------------------------
@@ -103,14 +124,13 @@ proc mean_arrival {pins} {
 }
 
 #------------------------------------------------------------------
-# Divider gate off its delay chain
+# Divider gate on a trunk tap
 #------------------------------------------------------------------
-# The builder counts clock gates as macros and padded the divider's gate
-# with fifteen delay buffers, which put the AXI registers at 740 ps
-# against 380 for the rest. Without its insertion delay model the
-# ungated registers came 150 ps ahead of the gated ones instead. So the
-# tree is kept, and the divider's gate is moved to the trunk point that
-# brings the AXI registers to the registers' mean.
+# The AXI4-Lite registers lie two gates below the divider's gate, so as a
+# leaf of the tree that gate would clock them about 140 ps after the
+# core_clk registers. It is moved to the trunk point that brings them to
+# the registers' mean. Any delay buffers the builder put ahead of it
+# (fifteen in run r04) are removed first.
 set divider_clock [get_pins u_clock_divider.u_gate.u_icg/CLK]
 set axi_registers [get_pins -of_objects [all_registers -clock axi_clk -edge_triggered] -filter "is_clock == 1"]
 # The taps aim at the registers' mean as the arrival report takes it,
@@ -137,6 +157,8 @@ proc has_loads {net} {
     expr {[llength [$net getBTerms]] > 0}
 }
 
+# The gate stays connected while timing is updated: a generated clock
+# without a source path stops OpenSTA (signal 11 in copyGenClkSrcPaths).
 set gate_iterm [$block findITerm [get_full_name $divider_clock]]
 set net [$gate_iterm getNet]
 $gate_iterm disconnect
@@ -155,6 +177,7 @@ while {$net ne "NULL" && ![has_loads $net]} {
     odb::dbNet_destroy $net
     set net $input
 }
+$gate_iterm connect $net
 
 #------------------------------------------------------------------
 # Trunk taps
@@ -184,13 +207,19 @@ while {[llength $queue]} {
 
 # Each tapped pin gets a buffer of its own on the trunk net whose arrival
 # lies nearest its target within reach; a farther net pays its distance.
-set tap_master      [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set tap_master      BUFx4_ASAP7_75t_SL
 set tap_reach       40
 set tap_stage_delay 20
 set tap_count       0
 set tap_report [open $build/reports/clock_taps.txt w]
-proc tap_trunk {iterm target} {
+proc tap_trunk {iterm target {reach ""} {master ""}} {
     global block tree_drivers tap_master tap_reach tap_count tap_report tap_stage_delay
+    if {$reach eq ""} {
+        set reach $tap_reach
+    }
+    if {$master eq ""} {
+        set master $tap_master
+    }
     lassign [$iterm getAvgXY] -> pin_x pin_y
     set pin_x [ord::dbu_to_microns $pin_x]
     set pin_y [ord::dbu_to_microns $pin_y]
@@ -198,7 +227,7 @@ proc tap_trunk {iterm target} {
     foreach driver $tree_drivers {
         lassign $driver output x y arrival
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set cost [expr {abs($arrival - $target) + ($distance > $tap_reach ? $distance : 0)}]
+        set cost [expr {abs($arrival - $target) + ($distance > $reach ? $distance : 0)}]
         if {$cost < $best_cost} {
             set best $driver
             set best_cost $cost
@@ -214,7 +243,7 @@ proc tap_trunk {iterm target} {
     set source [$output getNet]
     set stages [expr {max(0, int(($target - $arrival) / $tap_stage_delay))}]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set delay_buffer [odb::dbInst_create $block $tap_master ${name}_delay_${stage}_buffer]
+        set delay_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay_${stage}_buffer]
         set delay_net [odb::dbNet_create $block ${name}_delay_$stage]
         $delay_net setSigType CLOCK
         [$delay_buffer findITerm A] connect $source
@@ -224,22 +253,34 @@ proc tap_trunk {iterm target} {
         set source $delay_net
     }
 
-    set buffer [odb::dbInst_create $block $tap_master ${name}_buffer]
+    # A tap beyond reach has its buffer beside the trunk net's driver, so
+    # that the trunk carries one more input and the buffer the long wire.
+    set buffer_x $pin_x
+    set buffer_y $pin_y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $tap_reach && $stages == 0} {
+        set buffer_x $x
+        set buffer_y $y
+    }
+    $iterm disconnect
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
+    $buffer setLocation [ord::microns_to_dbu $buffer_x] [ord::microns_to_dbu $buffer_y]
     $buffer setPlacementStatus PLACED
     puts $tap_report [format "%-50s from %-36s %7.1f ps, target %7.1f ps, %d delay stages" \
         [$iterm getName] [[$output getInst] getName] $arrival $target $stages]
     incr tap_count
 }
 
-# A tap adds about 60 ps of buffer and wire at the slow corner.
+# A tap adds about 60 ps of buffer and wire at the slow corner. The
+# divider's gate lies 60 um or more from the early trunk nets, and the
+# AXI4-Lite registers are two gates below it, so its tap may reach any
+# trunk net and drives the way with a BUFx12.
 set tap_delay 60
-tap_trunk $gate_iterm [expr {$register_mean - $axi_depth - $tap_delay}]
+tap_trunk $gate_iterm [expr {$register_mean - $axi_depth - $tap_delay}] 1e9 BUFx12_ASAP7_75t_SL
 
 #------------------------------------------------------------------
 # Macro clock pins on the tree
@@ -249,8 +290,74 @@ tap_trunk $gate_iterm [expr {$register_mean - $axi_depth - $tap_delay}]
 foreach iterm $macro_clock_pins {
     tap_trunk $iterm [expr {$register_mean - $tap_delay}]
 }
-close $tap_report
 detailed_placement
+
+# The tap delay varies with the wire and with the load already on the
+# source net (run r17 at the tree: 288 to 323 ps against a register mean
+# of 282 ps). A tap that lands more than 10 ps from the mean moves its
+# buffer to the trunk net that makes up the difference.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_mean [mean_arrival $core_registers]
+foreach iterm $macro_clock_pins {
+    set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+    set excess [expr {[rise_arrival $pin] - $register_mean}]
+    if {abs($excess) <= 10} continue
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set input [[$term getInst] findITerm A]
+            set buffer [$term getInst]
+        }
+    }
+    set source_arrival ""
+    foreach driver $tree_drivers {
+        if {[[lindex $driver 0] getNet] eq [$input getNet]} {
+            set source_arrival [lindex $driver 3]
+        }
+    }
+    if {$source_arrival eq ""} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set buffer_x [ord::dbu_to_microns $buffer_x]
+    set buffer_y [ord::dbu_to_microns $buffer_y]
+    set best_cost 1e9
+    foreach driver $tree_drivers {
+        lassign $driver output x y arrival
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        set cost [expr {abs($arrival - ($source_arrival - $excess)) + ($distance > $tap_reach ? $distance : 0)}]
+        if {$cost < $best_cost} {
+            set best $output
+            set best_arrival $arrival
+            set best_cost $cost
+        }
+    }
+    $input disconnect
+    $input connect [$best getNet]
+    puts $tap_report [format "%-50s %+7.1f ps off the mean, moved from %.1f ps to %s at %.1f ps" \
+        [$iterm getName] $excess $source_arrival [[$best getInst] getName] $best_arrival]
+}
+close $tap_report
+
+#------------------------------------------------------------------
+# Trunk wiring
+#------------------------------------------------------------------
+# The port net, the entry net and the nets of the root and first level
+# span up to 60 um each. They get wires of the kit's next legal width
+# with wide spacing, which cuts their resistance about five times. The
+# rule stays on these few nets: on the whole tree, global routing stalled
+# (run r10).
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+set trunk_nets [list [[$block findBTerm core_clk] getNet] [$block findNet clock_entry]]
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(0|1_[0-9_]*)_core_clk$} [$inst getName]]} {
+        lappend trunk_nets [[$inst findITerm Y] getNet]
+    }
+}
+set trunk_report [open $build/reports/clock_trunk_nets.txt w]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    puts $trunk_report [format "%-32s %3d pins" [$net getName] [llength [$net getITerms]]]
+}
+close $trunk_report
 
 #------------------------------------------------------------------
 # Arrival at every sink

@@ -142,6 +142,33 @@ proc place_edge {edge names} {
 place_edge north [north_pins]
 place_edge south [south_pins]
 
+# Comparison runs only: CLOCK_PIN_X swaps core_clk with the south pin
+# nearest that position, each taking the other's place and layer.
+proc pin_place {name} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes]
+    set box [lindex $box 0]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [[$box getTechLayer] getName]
+}
+if {[info exists ::env(CLOCK_PIN_X)] && $::env(CLOCK_PIN_X) ne ""} {
+    set nearest ""
+    set best 1e9
+    foreach name [lrange [south_pins] 1 end] {
+        set distance [expr {abs([lindex [pin_place $name] 0] - $::env(CLOCK_PIN_X))}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $name
+        }
+    }
+    lassign [pin_place core_clk] clock_x clock_layer
+    lassign [pin_place $nearest] other_x other_layer
+    set y [expr {$pin_length / 2}]
+    place_pin -pin_name core_clk -layer $other_layer -location [list $other_x $y] \
+        -pin_size [list $pin_width($other_layer) $pin_length] -placed_status
+    place_pin -pin_name $nearest -layer $clock_layer -location [list $clock_x $y] \
+        -pin_size [list $pin_width($clock_layer) $pin_length] -placed_status
+    puts "floorplan: core_clk at $other_x um on $other_layer, $nearest at $clock_x um on $clock_layer"
+}
+
 set unplaced {}
 foreach term [$block getBTerms] {
     if {[[lindex [$term getBPins] 0] getPlacementStatus] ni {PLACED FIRM LOCKED}} {

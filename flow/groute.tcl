@@ -87,4 +87,7 @@ report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_c
 report_design_area >> $summary
 puts [exec cat $summary]
 
+source flow/clock_report.tcl
+report_trunk $build/reports/clock_trunk_groute.txt
+
 write_db $build/groute.odb
