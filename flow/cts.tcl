@@ -340,13 +340,14 @@ close $tap_report
 #------------------------------------------------------------------
 # Trunk wiring
 #------------------------------------------------------------------
-# The port net, the entry net and the nets of the root and first level
-# span up to 60 um each. They get wires of the kit's next legal width
-# with wide spacing, which cuts their resistance about five times. The
-# rule stays on these few nets: on the whole tree, global routing stalled
-# (run r10).
+# The entry net and the nets of the root and first level span 55 to 75 um
+# each. They get wires of the kit's next legal width with wide spacing,
+# which cuts their resistance about five times. The rule stays on these
+# few nets: on the whole tree, global routing stalled (run r10). The port
+# net keeps the default rule, since a wide M5 wire on the 0.024 um M5 pin
+# broke the rectangle-only rule three times (run r17).
 create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
-set trunk_nets [list [[$block findBTerm core_clk] getNet] [$block findNet clock_entry]]
+set trunk_nets [list [$block findNet clock_entry]]
 foreach inst [$block getInsts] {
     if {[regexp {^clkbuf_(0|1_[0-9_]*)_core_clk$} [$inst getName]]} {
         lappend trunk_nets [[$inst findITerm Y] getNet]

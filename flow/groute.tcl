@@ -53,9 +53,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 50
 
 # Hold cells as after the tree; the HB delay cells are freed for it alone.
 # Sign-off of run r13 missed hold by 4.5 ps on a scan path where this
-# step had left 10 ps, so the margin is 20 ps.
+# step had left 10 ps, and run r17 by 3.7 ps at FF on an L2 write data
+# input after the ECO's SLVT swaps, so the margin is 30 ps.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
-if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 15} message]} {
+if {[catch {repair_timing -hold -hold_margin 30 -max_buffer_percent 15} message]} {
     puts "groute: hold repair stopped: $message"
 }
 set_cell_choice 1
@@ -66,9 +67,11 @@ route_changes groute_congestion_timing.rpt
 # data). Slew and capacitance are repaired once more on that wiring.
 # Run r14 still ended with 149 pins over the limit after detailed route,
 # on nets whose routed wiring came longer than their global route, so
-# this last repair keeps a 10% margin on slew and capacitance.
+# this last repair kept a 10% margin on slew and capacitance. Run r17
+# ended with two pins at 336 ps on a 65 um L2 write data net driven by a
+# BUFx2, inside that margin at global route, so the margin is now 20%.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 route_changes groute_congestion_final.rpt
 
 #------------------------------------------------------------------
