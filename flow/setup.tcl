@@ -129,7 +129,15 @@ proc set_routing_model {} {
 # The flow times the functional SDC with scan_en left free, so that its
 # net of several thousand SE pins gets a buffer tree and the shift paths
 # get hold repair. The sign-off modes hold it by case analysis.
+#
+# Shift mode holds the AXI4-Lite inputs against core_clk at the registers'
+# mean, where func holds them against axi_clk (constraints/shift.sdc).
+# The AXI4-Lite registers came 45 ps after the core_clk mean in run r17,
+# and sign-off missed shift hold by 30.7 ps from s_axi_rready, so the
+# flow adds the shift mode's hold budget on those inputs.
 proc read_flow_constraints {} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay \
+        [get_ports {s_axi_*} -filter "direction == input"]
 }
