@@ -40,6 +40,48 @@ source flow/clock_gates.tcl
 set copies [clone_clock_gates $build/reports/clock_gates.txt 20 30 \
     u_clock_divider.u_gate.u_icg ICGx5_ASAP7_75t_R]
 puts "cts: $copies clock gate copies"
+
+# The divider's own flops, the AXI4-Lite reset synchronizer and
+# axi_reset_out_n, lie up to 55 um from the AXI4-Lite gate copies. Driven
+# with those by the divider's gate alone they saw 65 ps of clock slew at
+# TT against a limit of 60 ps (run r17), so they get a buffer of their
+# own, and the gate moves to the centre of what it still drives.
+set divider  [$block findInst u_clock_divider.u_gate.u_icg]
+set axi_net  [[$divider findITerm GCLK] getNet]
+set axi_flops {}
+foreach iterm [$axi_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend axi_flops $iterm
+    }
+}
+set flop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] axi_clk_flop_buffer]
+set flop_net [odb::dbNet_create $block axi_clk_flops]
+$flop_net setSigType CLOCK
+[$flop_buffer findITerm A] connect $axi_net
+[$flop_buffer findITerm Y] connect $flop_net
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $axi_flops {
+    lassign [$iterm getAvgXY] -> x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $flop_net
+}
+$flop_buffer setLocation [expr {int($sum_x / [llength $axi_flops])}] [expr {int($sum_y / [llength $axi_flops])}]
+$flop_buffer setPlacementStatus PLACED
+set sum_x 0.0
+set sum_y 0.0
+set loads 0
+foreach iterm [$axi_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $flop_buffer} continue
+    lassign [$iterm getAvgXY] -> x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+}
+$divider setLocation [expr {int($sum_x / $loads)}] [expr {int($sum_y / $loads)}]
+puts "cts: [llength $axi_flops] axi_clk flops on axi_clk_flop_buffer, divider's gate at the centre of $loads gate copies"
 detailed_placement
 
 # The enable and test nets of the copies span the die now.
