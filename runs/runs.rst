@@ -15,7 +15,7 @@ leave out the tap cells. The RTL column gives the commit of the RTL
 that was synthesized, and the record names the flow's state. The r13
 row gives sign-off's figures on the extracted layout, with hold at the
 fast corner, and its DRC column counts the router's markers; so do the
-final rows of r14 to r16. The global-route hold of r15 and r16 comes
+final rows of r14 to r17. The global-route hold of r15 to r17 comes
 from the flow's session with both corners loaded, where the AXI4-Lite
 read data registers show hold misses that the fast corner alone does
 not have.
@@ -44,4 +44,7 @@ r15  87f384d  groute  \-93.6    \-4.8     \-66.3     0         \-      \-      \
 r15  87f384d  final   12.8      0.0       3.1        0         0       48,164  7,352     r15_grid_parasitics.rst
 r16  87f384d  groute  \-66.5    \-6.2     \-30.5     0         \-      \-      \-        r16_clock_wire_fit.rst
 r16  87f384d  final   17.3      0.0       \-11.3     0         0       \-      \-        r16_clock_wire_fit.rst
+r17  87f384d  groute  \-107.0   \-4.3     \-109.8    0         \-      \-      \-        r17_gate_copies.rst
+r17c 87f384d  groute  \-123.7   \-11.2    \-36.7     0         \-      \-      \-        r17_gate_copies.rst
+r17  87f384d  final   15.9      0.0       \-3.7      0         3       46,587  \-        r17_gate_copies.rst
 ===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
