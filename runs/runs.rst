@@ -20,31 +20,31 @@ from the flow's session with both corners loaded, where the AXI4-Lite
 read data registers show hold misses that the fast corner alone does
 not have.
 
-===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
-Run  RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
-===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
-r01  955eca8  place   \-352.7   \-147.7   \-3.6      \-        \-      36,362  5,692     r01_trial_place.rst
-r02  ad37f89  cts     \-209.2   \-63.9    \-         \-        \-      37,764  5,934     r02_trial_cts.rst
-r03  7c943d4  place   \-232     \-87.9    0.7        13,362    \-      42,311  6,628     r03_window24_place.rst
-r04  7c943d4  cts     \-11.4    \-0.04    13.7       \-        \-      46,239  7,145     r04_window24_cts.rst
-r05  7c943d4  groute  \-        \-        \-         no end    \-      46,239  7,145     r05_window24_route.rst
-r06  7c943d4  groute  \-241.7   \-84.9    0.4        138       \-      \-      6,598     r06_south_row_place.rst
-r07  7c943d4  cts     \-3.0     \-0.004   \-100.0    63        \-      \-      7,078     r07_south_row_cts.rst
-r08  87f384d  place   3.7       0.0       \-         \-        \-      41,806  6,560     r08_t2_path_place.rst
-r08  87f384d  cts     \-0.5     \-0.001   \-35.6     \-        \-      45,314  7,016     r08_t2_path_place.rst
-r09  87f384d  place   1.7       \-        \-         \-        \-      \-      6,629     r09_clean_build_place.rst
-r10  87f384d  place   1.7       0.0       0.5        123       \-      41,968  6,628     r10_entry_buffer_cts.rst
-r10  87f384d  cts     \-1.5     \-0.002   1.9        \-        \-      45,360  7,080     r10_entry_buffer_cts.rst
-r11  87f384d  droute  \-92.6    \-        \-9.5      392       16,636  45,360  7,080     r11_route_attempt.rst
-r12  87f384d  groute  \-94.5    \-4.0     \-39.3     0         \-      45,577  \-        r12_density_route_trials.rst
-r13  87f384d  final   12.6      0.0       \-6.6      0         0       45,987  7,099     r13_full_pass.rst
-r14  87f384d  groute  \-116.8   \-9.3     2.4        0         \-      \-      \-        r14_clock_taps_slew.rst
-r14  87f384d  final   11.0      0.0       3.9        0         0       47,014  7,213     r14_clock_taps_slew.rst
-r15  87f384d  groute  \-93.6    \-4.8     \-66.3     0         \-      \-      \-        r15_grid_parasitics.rst
-r15  87f384d  final   12.8      0.0       3.1        0         0       48,164  7,352     r15_grid_parasitics.rst
-r16  87f384d  groute  \-66.5    \-6.2     \-30.5     0         \-      \-      \-        r16_clock_wire_fit.rst
-r16  87f384d  final   17.3      0.0       \-11.3     0         0       \-      \-        r16_clock_wire_fit.rst
-r17  87f384d  groute  \-107.0   \-4.3     \-109.8    0         \-      \-      \-        r17_gate_copies.rst
-r17c 87f384d  groute  \-123.7   \-11.2    \-36.7     0         \-      \-      \-        r17_gate_copies.rst
-r17  87f384d  final   15.9      0.0       \-3.7      0         3       46,587  \-        r17_gate_copies.rst
-===  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
+====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
+Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
+====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
+r01   955eca8  place   \-352.7   \-147.7   \-3.6      \-        \-      36,362  5,692     r01_trial_place.rst
+r02   ad37f89  cts     \-209.2   \-63.9    \-         \-        \-      37,764  5,934     r02_trial_cts.rst
+r03   7c943d4  place   \-232     \-87.9    0.7        13,362    \-      42,311  6,628     r03_window24_place.rst
+r04   7c943d4  cts     \-11.4    \-0.04    13.7       \-        \-      46,239  7,145     r04_window24_cts.rst
+r05   7c943d4  groute  \-        \-        \-         no end    \-      46,239  7,145     r05_window24_route.rst
+r06   7c943d4  groute  \-241.7   \-84.9    0.4        138       \-      \-      6,598     r06_south_row_place.rst
+r07   7c943d4  cts     \-3.0     \-0.004   \-100.0    63        \-      \-      7,078     r07_south_row_cts.rst
+r08   87f384d  place   3.7       0.0       \-         \-        \-      41,806  6,560     r08_t2_path_place.rst
+r08   87f384d  cts     \-0.5     \-0.001   \-35.6     \-        \-      45,314  7,016     r08_t2_path_place.rst
+r09   87f384d  place   1.7       \-        \-         \-        \-      \-      6,629     r09_clean_build_place.rst
+r10   87f384d  place   1.7       0.0       0.5        123       \-      41,968  6,628     r10_entry_buffer_cts.rst
+r10   87f384d  cts     \-1.5     \-0.002   1.9        \-        \-      45,360  7,080     r10_entry_buffer_cts.rst
+r11   87f384d  droute  \-92.6    \-        \-9.5      392       16,636  45,360  7,080     r11_route_attempt.rst
+r12   87f384d  groute  \-94.5    \-4.0     \-39.3     0         \-      45,577  \-        r12_density_route_trials.rst
+r13   87f384d  final   12.6      0.0       \-6.6      0         0       45,987  7,099     r13_full_pass.rst
+r14   87f384d  groute  \-116.8   \-9.3     2.4        0         \-      \-      \-        r14_clock_taps_slew.rst
+r14   87f384d  final   11.0      0.0       3.9        0         0       47,014  7,213     r14_clock_taps_slew.rst
+r15   87f384d  groute  \-93.6    \-4.8     \-66.3     0         \-      \-      \-        r15_grid_parasitics.rst
+r15   87f384d  final   12.8      0.0       3.1        0         0       48,164  7,352     r15_grid_parasitics.rst
+r16   87f384d  groute  \-66.5    \-6.2     \-30.5     0         \-      \-      \-        r16_clock_wire_fit.rst
+r16   87f384d  final   17.3      0.0       \-11.3     0         0       \-      \-        r16_clock_wire_fit.rst
+r17   87f384d  groute  \-107.0   \-4.3     \-109.8    0         \-      \-      \-        r17_gate_copies.rst
+r17c  87f384d  groute  \-123.7   \-11.2    \-36.7     0         \-      \-      \-        r17_gate_copies.rst
+r17   87f384d  final   15.9      0.0       \-3.7      0         3       46,587  \-        r17_gate_copies.rst
+====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
