@@ -45,7 +45,13 @@ report_tns
 #------------------------------------------------------------------
 # Repair at both corners with global-route parasitics
 #------------------------------------------------------------------
-repair_design -slew_margin 10 -cap_margin 10
+# The first repair keeps a 20% slew margin, ahead of the setup repair
+# that recovers what its buffers cost. Run r17 ended with two pins at
+# 336 ps on a 65 um L2 write data net driven by a BUFx2, within the
+# last repair's 10% margin at global route. A 20% margin on the last
+# repair instead cost 110 ps of setup at global route (-212.8 ps
+# against -92.9 ps), with no setup repair after it.
+repair_design -slew_margin 20 -cap_margin 10
 route_changes groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -67,11 +73,9 @@ route_changes groute_congestion_timing.rpt
 # data). Slew and capacitance are repaired once more on that wiring.
 # Run r14 still ended with 149 pins over the limit after detailed route,
 # on nets whose routed wiring came longer than their global route, so
-# this last repair kept a 10% margin on slew and capacitance. Run r17
-# ended with two pins at 336 ps on a 65 um L2 write data net driven by a
-# BUFx2, inside that margin at global route, so the margin is now 20%.
+# this last repair keeps a 10% margin on slew and capacitance.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 route_changes groute_congestion_final.rpt
 
 #------------------------------------------------------------------
