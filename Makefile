@@ -139,13 +139,14 @@ finish: $(B)/6_final.odb
 gds:    $(B)/6_final.gds
 
 $(B)/cts.hash: FORCE $(B)/place.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/place.odb $(SETUP_TCL) $(FUNC_SDC) flow/cts.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/place.odb $(SETUP_TCL) $(FUNC_SDC) flow/cts.tcl flow/clock_gates.tcl
 
 $(B)/cts.odb: $(B)/cts.hash
 	$(RUN_OR) flow/cts.tcl 2>&1 | tee $(call LOG,cts)
 
 $(B)/groute.hash: FORCE $(B)/cts.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/cts.odb $(SETUP_TCL) $(FUNC_SDC) flow/groute.tcl flow/clock_trim.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/cts.odb $(SETUP_TCL) $(FUNC_SDC) flow/groute.tcl flow/clock_trim.tcl \
+	    flow/clock_report.tcl
 
 $(B)/groute.odb: $(B)/groute.hash
 	$(RUN_OR) flow/groute.tcl 2>&1 | tee $(call LOG,groute)

@@ -100,10 +100,10 @@ proc net_driver {pin_name} {
         return ""
     }
     if {[get_property $pin direction] eq "output"} {
-        return [get_full_name [$pin instance]]
+        return [$pin instance]
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        return [get_full_name [$driver instance]]
+        return [$driver instance]
     }
     return ""
 }
@@ -116,7 +116,9 @@ for {set round 0} {$round < 5} {incr round} {
     foreach pin_name $violators {
         set driver [net_driver $pin_name]
         if {$driver eq ""} continue
-        set inst [$block findInst $driver]
+        # The database name of a register escapes its brackets, so the
+        # instance is taken from the timer, not found by name.
+        set inst [sta::sta_to_db_inst $driver]
         if {$inst eq "NULL"} continue
         if {![regexp {^(.*)_ASAP7_75t_[RL]$} [[$inst getMaster] getName] -> base]} continue
         set twin [$db findMaster ${base}_ASAP7_75t_SL]

@@ -207,9 +207,11 @@ if {$compare} {
         }
     }
 
-    # Clock insertion over the core_clk registers. The model's also covers
-    # the axi_clk registers, which differ if they widen the range. Deleting
-    # axi_clk here would crash the timer on the port budgets that refer to it.
+    # Clock insertion over the registers of both clocks, as the model's
+    # tree arcs from core_clk cover the axi_clk registers too: in run r18
+    # those came 14 ps after the latest core_clk register. Deleting axi_clk
+    # here would crash the timer on the port budgets that refer to it, so
+    # the axi_clk registers are read at their pins, less the edge time.
     sta::redirect_string_begin
     report_clock_latency -clock [get_clocks core_clk]
     set report [sta::redirect_string_end]
@@ -217,7 +219,31 @@ if {$compare} {
     foreach line [split $report \n] {
         if {[regexp {^(rise|fall) -> } $line -> edge]} {
         } elseif {$edge ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> early late]} {
-            puts "measured insertion $edge $early $late"
+            set insertion($edge) [list $early $late]
+        }
+    }
+    set axi_clock [sta::find_clock axi_clk]
+    foreach pin [get_pins -of_objects [all_registers -clock axi_clk -edge_triggered] -filter "is_clock == 1"] {
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+            foreach side {min max} {
+                set paths [$vertex path_iterator $edge $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp { axi_clk ([v^]) } [$path tag] -> mark]} continue
+                    set time [sta::time_sta_ui [expr {[$path arrival] - [$axi_clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]]
+                    set key [expr {$mark eq "^" ? "rise" : "fall"}]
+                    if {![info exists insertion($key)]} continue
+                    lassign $insertion($key) low high
+                    set insertion($key) [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+                }
+                $paths finish
+            }
+        }
+    }
+    foreach edge {rise fall} {
+        if {[info exists insertion($edge)]} {
+            puts "measured insertion $edge [join $insertion($edge)]"
         }
     }
     puts "measured done"
