@@ -99,6 +99,9 @@ proc net_driver {pin_name} {
     if {$pin eq ""} {
         return ""
     }
+    if {[$pin is_top_level_port]} {
+        return ""
+    }
     if {[get_property $pin direction] eq "output"} {
         return [$pin instance]
     }
@@ -132,6 +135,76 @@ for {set round 0} {$round < 5} {incr round} {
     if {!$swapped} break
 }
 puts "eco: $slew_swaps drivers to SLVT for slew, [llength [slew_violators]] pins still over the limit"
+
+#------------------------------------------------------------------
+# Hold by threshold voltage
+#------------------------------------------------------------------
+# The swaps above also speed up some hold paths: sign-off missed hold at
+# FF by 3.7 ps on an L2 write data input in run r17 and by 4.0 ps on a
+# scan path in run r18. A cell on a core_clk hold path within 10 ps of
+# failing takes its slower twin (SL to L, L to R) while every output
+# keeps 30 ps of setup slack, one cell per path and round. The axi_clk
+# endpoints are left out: with both corners in this session their hold
+# reads up to 120 ps low, which sign-off at one corner does not see.
+set hold_margin 10
+set setup_keep  30
+set hold_swaps 0
+# The path objects die at the first timing update, so each round reads
+# its candidates from them before it asks for any slack.
+for {set round 0} {$round < 10} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $hold_margin -corner fast]
+    set candidates {}
+    foreach end $ends {
+        set clock [get_property $end endpoint_clock]
+        if {$clock in {"" NULL} || [get_name $clock] ne "core_clk"} continue
+        set cells {}
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst ne "NULL"} {
+                lappend cells [list $inst [$pin instance]]
+            }
+        }
+        lappend candidates $cells
+    }
+    set swapped 0
+    set fixed {}
+    foreach cells $candidates {
+        foreach cell $cells {
+            lassign $cell inst sta_inst
+            if {[dict exists $fixed [$inst getName]]} continue
+            if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> base flavour]} continue
+            set clocked 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                    set clocked 1
+                }
+            }
+            if {$clocked} continue
+            set setup 1e9
+            foreach output [get_pins -of_objects $sta_inst -filter "direction == output"] {
+                set slack [get_property $output slack_max]
+                if {$slack ne "" && $slack < $setup} {
+                    set setup $slack
+                }
+            }
+            if {$setup < $setup_keep} continue
+            set twin [$db findMaster ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]]
+            if {$twin eq "NULL"} continue
+            $inst swapMaster $twin
+            puts $swap_list [list swap_master [$inst getName] [$twin getName]]
+            dict set fixed [$inst getName] 1
+            incr swapped
+            break
+        }
+    }
+    incr hold_swaps $swapped
+    puts "eco: hold round $round, [llength $candidates] core_clk endpoints within $hold_margin ps, $swapped cells to a slower twin"
+    if {!$swapped} break
+}
+puts "eco: $hold_swaps cells to a slower twin for hold"
 
 close $swap_list
 puts "eco: $swaps cells to SLVT for setup"
