@@ -337,7 +337,11 @@ detailed_placement
 # The tap delay varies with the wire and with the load already on the
 # source net (run r17 at the tree: 288 to 323 ps against a register mean
 # of 282 ps). A tap that lands more than 10 ps from the mean moves its
-# buffer to the trunk net that makes up the difference.
+# buffer to the trunk net that makes up the difference. A net beyond
+# reach pays only its distance past the reach, and then the buffer, as a
+# BUFx8, stands beside that net's driver: in run r18 the L1 bank 2 way 0
+# pair found no earlier net within reach, stayed 23.5 ps late at the
+# tree and came 37.7 ps late once extracted.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set register_mean [mean_arrival $core_registers]
@@ -365,19 +369,27 @@ foreach iterm $macro_clock_pins {
     foreach driver $tree_drivers {
         lassign $driver output x y arrival
         set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-        set cost [expr {abs($arrival - ($source_arrival - $excess)) + ($distance > $tap_reach ? $distance : 0)}]
+        set cost [expr {abs($arrival - ($source_arrival - $excess)) + max(0.0, $distance - $tap_reach)}]
         if {$cost < $best_cost} {
             set best $output
             set best_arrival $arrival
             set best_cost $cost
+            set best_x $x
+            set best_y $y
+            set best_distance $distance
         }
     }
     $input disconnect
     $input connect [$best getNet]
+    if {$best_distance > $tap_reach} {
+        $buffer swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+        $buffer setLocation [ord::microns_to_dbu $best_x] [ord::microns_to_dbu $best_y]
+    }
     puts $tap_report [format "%-50s %+7.1f ps off the mean, moved from %.1f ps to %s at %.1f ps" \
         [$iterm getName] $excess $source_arrival [[$best getInst] getName] $best_arrival]
 }
 close $tap_report
+detailed_placement
 
 #------------------------------------------------------------------
 # Trunk wiring
