@@ -47,4 +47,6 @@ r16   87f384d  final   17.3      0.0       \-11.3     0         0       \-      
 r17   87f384d  groute  \-107.0   \-4.3     \-109.8    0         \-      \-      \-        r17_gate_copies.rst
 r17c  87f384d  groute  \-123.7   \-11.2    \-36.7     0         \-      \-      \-        r17_gate_copies.rst
 r17   87f384d  final   15.9      0.0       \-3.7      0         3       46,587  \-        r17_gate_copies.rst
+r18   87f384d  groute  \-205.5   \-17.5    \-92.7     0         \-      \-      \-        r18_closing_attempt.rst
+r18   87f384d  final   10.8      0.0       \-4.0      0         0       49,229  7,520     r18_closing_attempt.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
