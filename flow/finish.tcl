@@ -1,5 +1,5 @@
 #------------------------------------------------------------------
-# finish.tcl  Final database, DEF and netlist, timing estimate
+# finish.tcl  ECO applied, final database, DEF and netlist, timing estimate
 #------------------------------------------------------------------
 source flow/setup.tcl
 read_db $build/route.odb
@@ -14,7 +14,121 @@ proc swap_master {name master} {
     set inst [[ord::get_db_block] findInst $name]
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
+set slew_requests {}
+proc slew_buffer {net loads x y} {
+    lappend ::slew_requests [list $net $loads $x $y]
+}
 source $build/eco_swaps.tcl
+
+#------------------------------------------------------------------
+# Slew buffers
+#------------------------------------------------------------------
+# Each requested net gets a buffer at the point that eco.tcl chose, with
+# the loads named moved to its output. The buffer is legalized among
+# locked cells, only the two nets lose their wires, and the router
+# redoes them from an incremental global route. The fill is taken out
+# for the legalizer and put back after the route.
+set slew_buffer_cell BUFx4_ASAP7_75t_SL
+set fill {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill ${cell}_ASAP7_75t_$vt
+    }
+}
+if {[llength $slew_requests]} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $slew_buffer_cell]
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set fill_masters {}
+    foreach name $fill {
+        dict set fill_masters $name 1
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $fill_masters [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    set touched {}
+    set count 0
+    foreach request $slew_requests {
+        lassign $request net_name loads x y
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            puts "ERROR: slew net $net_name is not in the routed database"
+            exit 1
+        }
+        set buffer [odb::dbInst_create $block $master slew_buffer_$count]
+        set out_net [odb::dbNet_create $block slew_net_$count]
+        foreach load $loads {
+            lassign $load inst_name mterm_name
+            set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+            $iterm disconnect
+            $iterm connect $out_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend touched $net_name slew_net_$count
+        incr count
+    }
+    set_padding
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # The fill goes back before the route, as in route.tcl: the router
+    # then finds each cell among the neighbours that it was routed with.
+    filler_placement $fill
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $build/reports/finish_congestion.rpt
+
+    # The router may stop on a pin of an untouched net that has no access
+    # point (DRT-1231). That net loses its wires too and the route is
+    # tried again, up to ten times. The pin is read from this stage's log.
+    set log $build/logs/finish.log
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $build/reports/finish_drc.rpt \
+                         -droute_end_iter 40 -verbose 1} message]} break
+        if {$attempt >= 9 || $message ne "DRT-1231" || ![file exists $log]} {
+            puts "ERROR: detailed route of the ECO failed: $message"
+            exit 1
+        }
+        set channel [open $log]
+        set pins [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        set pin_name [lindex $pins end]
+        if {$pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
+            puts "ERROR: DRT-1231 without a pin name in $log"
+            exit 1
+        }
+        # The router prints the database name, escapes included.
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            puts "ERROR: no instance $inst_name in the database"
+            exit 1
+        }
+        set net [[$inst findITerm $mterm_name] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend touched [$net getName]
+        puts "finish: no access point at $pin_name, wires of [$net getName] removed, route again"
+    }
+    set drc_count [detailed_route_num_drvs]
+    puts "finish: $count slew buffers, nets $touched rerouted, $drc_count router violations left"
+}
 
 #------------------------------------------------------------------
 # Views
