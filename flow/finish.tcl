@@ -55,6 +55,13 @@ if {[llength $slew_requests]} {
             lappend locked $inst
         }
     }
+    # Every net that the ECO routes again keeps 0.072 um from other wires
+    # on M4 to M7, the spacing that the LEF asks next to the trunk's wide
+    # wires. On run r22's routed database the ECO route had left a 0.024
+    # um gap on M5 between slew_net_0 and clock_entry, with no router
+    # marker.
+    create_ndr -name eco_spacing -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.032} \
+        -spacing {M2:M3 0.018 M4:M7 0.072}
     global_route -start_incremental
     set touched {}
     set count 0
@@ -82,6 +89,9 @@ if {[llength $slew_requests]} {
         }
         lappend touched $net_name slew_net_$count
         incr count
+    }
+    foreach name $touched {
+        assign_ndr -ndr eco_spacing -net $name
     }
     set_padding
     detailed_placement
@@ -123,6 +133,7 @@ if {[llength $slew_requests]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        assign_ndr -ndr eco_spacing -net [$net getName]
         lappend touched [$net getName]
         puts "finish: no access point at $pin_name, wires of [$net getName] removed, route again"
     }
