@@ -66,3 +66,117 @@ SRAM views               typical only, so macro paths, macro power and the drop 
 Timing model derates     the models carry no derate; the top must apply its own
 Fetch-group workload     84.6% of responses lose a bank, 0.2% are confident
 =======================  ==================================================================
+
+2 Release 1.1
+=============
+
+Release 1.1 delivers the block as built by run r24, one ``make signoff``
+from a clean checkout of 1ca70cc (RTL of 87f384d, outline unchanged) into
+an empty build folder at 12 threads. It closes the core_clk insertion
+delay that release 1.0 missed, at its cause in the clock tree, and its
+timing models carry the block's derates. The sign-off command passes on that build once its figures are recorded, and every target of the specification is met, the core_clk insertion included (325.2 ps against 350 ps).
+
+2.1 Changes from release 1.0
+----------------------------
+
+- Pins: unchanged. core_clk stays on the south edge at x = 93.132 um,
+  beside the L1 bank 1 pair. A pin moved into the channel of the L1 bank 2
+  pair under the registers' centroid (x = 111.564 um) was built to global
+  route in run r17c and gained 4.4 ps at the first tree level, mostly on
+  a shorter port wire, which gave no reason to change the interface
+  (runs/r17_gate_copies.rst, section 3). The LEF, the pin order and the
+  integration notes' pin description are those of release 1.0.
+- Clock tree: each clock gate is copied once for each cluster of at most
+  20 of its registers within 30 um and placed at the cluster's centre
+  (flow/clock_gates.tcl), so every gated branch is one level deep and the
+  builder no longer delays the ungated registers to match deep branches
+  (46 gates became 601, delay buffers went from 39 to 4). The divider's
+  gate stays whole and is tapped from the trunk. The entry, root and
+  first-level nets carry a rule of 0.12 um wires on M4 and M5 and 0.16 um
+  on M6 and M7 with 0.072 um spacing; the router placed them on M4 and
+  M5, since it takes no layer range for single nets. The macro clock
+  pins stay tapped from the tree, with their taps moved to the trunk net
+  that brings them nearest the register mean.
+- ECO: threshold-voltage swaps for setup as before, slower twins for
+  hold on core_clk paths, and a buffer halfway along a net whose single
+  load stays over the slew limit, routed incrementally.
+- Timing models: the SS and FF models carry the functional SDC's
+  derates, and the views check compares them with the block's derated
+  timing (integration notes, section 1). A model written without the
+  derates fails that check (``make views-bad``).
+- Pictures: the clock tree and the placement by unit (``make pictures``).
+
+2.2 Delivered views
+-------------------
+
+The views in the table below were built from the r24 database by the
+``make views`` step of that run, and their check passed. The LEF and the
+two models are committed under views/ and compared by the sign-off
+command with the rebuilt ones.
+
+=====================  =========================  =====================================================
+View                   File                       Check
+=====================  =========================  =====================================================
+GDS                    6_final.gds                sign-off: drc, lvs, routing (GDS against the database)
+LEF                    views/vieste_vp.lef        views check: size, edges, pin order and layers
+Liberty, SS            views/vieste_vp_slow.lib   views check: 84 figures at 25 ports within 2.20 ps
+Liberty, FF            views/vieste_vp_fast.lib   views check: 84 figures at 25 ports within 2.09 ps
+Netlists               vieste_vp.v, _pg.v         views check: ports; sign-off: equiv, gatesim
+SPEF                   vieste_vp.spef             views check: design name
+SDC                    func.sdc, shift.sdc        views check: resolved, sources nothing
+Clock arrival report   reports/clock_sinks.txt    check-clocks; excerpt in runs/r24_closing_run.rst
+=====================  =========================  =====================================================
+
+2.3 Results
+-----------
+
+The sign-off run inside ``make signoff`` failed only rebuilt (the
+committed views were release 1.0's) and record (release 1.0's figures);
+every own check passed, check-clocks included. With the r24 views
+committed (ce58c07), ``signoff run signoff/vieste_vp.toml --record`` on
+the same build gave SIGNOFF PASS with 29 checks, and its figures are in
+runs/signoff.csv (118d97a). The ``--release`` run is recorded in
+runs/r24_closing_run.rst.
+
+The figures of r24 are given against release 1.0's r15 in the table
+below (SS with the SDC's derate on the extracted database; clock
+figures from scripts/check_clocks.tcl, the rest from the sign-off
+command).
+
+============================  ===============  ===============
+Figure                        r15 (1.0)        r24 (1.1)
+============================  ===============  ===============
+core_clk latest sink          440.8 ps         325.2 ps
+core_clk mean, flops          408.1 ps         301.4 ps
+core_clk skew (check_clocks)  73.0 ps          63.3 ps
+axi_clk latest flop           398.9 ps         321.3 ps
+First tree level (trunk)      191.0 ps         148.2 ps
+Delay buffers                 39               4
+Clock power (TT, workload)    6.12 mW          4.08 mW
+Setup at SS                   +12.8 ps         +14.0 ps
+Hold at FF                    +3.1 ps          +5.7 ps
+Worst slew at SS              310.8 ps         315.7 ps
+Port skew (sign-off)          29.6 ps          36.4 ps
+Placed cells                  48,164           49,158
+Cell area                     7,352 um2        7,516 um2
+Wire                          706,483 um       727,183 um
+Power                         103.1 mW         101.6 mW
+Static drop                   1.263%           1.205%
+Hold cells                    4.51%            6.44%
+SLVT cells                    5.25%            3.33%
+============================  ===============  ===============
+
+2.4 Open
+--------
+
+The items in the table below are open in this release.
+
+=======================  ==================================================================
+Item                     State
+=======================  ==================================================================
+DRC coverage             the deck ran on windows of the die, not on all of it, as in release 1.0
+SRAM views               typical only, so macro paths, macro power and the drop are estimates
+Trunk layers             the trunk rule's nets run on M4 and M5, not M6 and M7: the router
+                         takes no layer range for single nets
+Fetch-group workload     84.6% of responses lose a bank, 0.2% are confident
+=======================  ==================================================================

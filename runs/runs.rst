@@ -18,7 +18,8 @@ fast corner, and its DRC column counts the router's markers; so do the
 final rows of r14 to r17. The global-route hold of r15 to r17 comes
 from the flow's session with both corners loaded, where the AXI4-Lite
 read data registers show hold misses that the fast corner alone does
-not have.
+not have. The r22 final row gives the flow's finish report, since its
+sign-off run was cut off before its figures were read.
 
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -49,4 +50,8 @@ r17c  87f384d  groute  \-123.7   \-11.2    \-36.7     0         \-      \-      
 r17   87f384d  final   15.9      0.0       \-3.7      0         3       46,587  \-        r17_gate_copies.rst
 r18   87f384d  groute  \-205.5   \-17.5    \-92.7     0         \-      \-      \-        r18_closing_attempt.rst
 r18   87f384d  final   10.8      0.0       \-4.0      0         0       49,229  7,520     r18_closing_attempt.rst
+r22   87f384d  groute  \-195.8   \-19.0    \-60.5     0         \-      \-      \-        r22_insertion_met.rst
+r22   87f384d  final   14.1      0.0       \-        0         0       49,156  \-        r22_insertion_met.rst
+r24   87f384d  groute  \-195.8   \-19.0    \-60.5     0         \-      \-      \-        r24_closing_run.rst
+r24   87f384d  final   14.0      0.0       5.7       0         0       49,158  7,516     r24_closing_run.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
