@@ -83,10 +83,58 @@ separate the instructions of a group (pc[3:2]) never reach it, because
 histories, which are mostly zero while requests lose banks, the four
 requests of a group therefore meet in one L2 bank, and slots 1 to 3 lose
 it 85 to 90% of the time against 28% for slot 0. This is a weakness of
-the hash for grouped requests. The RTL is frozen, so it is recorded here
-and in the integration notes, and is not changed.
+the hash for grouped requests in release 1.1. Release 1.2 takes the bank
+from ``l2_hash[3:2]`` instead, by an engineering change reviewed in
+section 3.
 
 The trial placements changed the plan's floorplan. The four bank clusters
 in two rows left M6 as the only horizontal layer across a cluster, and
 global routing overflowed (run r03). The macros now stand in one row
 along the south edge, as the specification describes.
+
+3 Review of the L2 bank change
+==============================
+
+Release 1.2 takes the L2 bank from ``l2_hash[3:2]`` and the index from
+``{l2_hash[9:4], l2_hash[1:0]}`` (interface specification, section 4.4),
+as an engineering change on the 1.1 layout that trades the loads of the
+hash register bits. The change was reviewed like the plan, by a reviewer
+who had no part in it and got the requirements, the specification and
+the change. The faults it showed are listed in the table below.
+
+======  ======================================================  ========  ======================================================  ==============================
+Item    Failing case                                            Severity  Fix                                                     Covered by
+======  ======================================================  ========  ======================================================  ==============================
+E1      The first patch changed only the RTL. The model kept    High      Model, bench and RTL change in one patch. Bench         every bench run on the
+        the 1.1 selection, so every bench run failed, the                 helpers that build a history or address for a given     patched copy (``make
+        first in ``banks`` at cycle 293 where slots 1 and 3               bank use bits [3:2]                                     eco-function``)
+        (history 0) meet in bank 1 under 1.1 and not under
+        the change
+E2      Trading every load of the 24 register outputs also      High      Only functional loads move. Scan inputs and scan_out    scan shift simulation on the
+        moves the scan inputs they drive: 533 of 6,403 scan               stay on their nets, and the T3 registers trade their    ECO database, chain lengths
+        flops would fall into five closed loops and chains 2              data inputs instead                                     800 and 801
+        and 3 would trade tails
+E3      The goal of at least 0.014 confident grouped            Medium    None within an engineering change. The model reaches    bench ``fetchgroup``, the
+        responses is not reached. About half the responses                0.0067 even with no L2 bank lost, so the goal stays     ECO sign-off goals
+        still lose their L1 bank to training, and training's              open with the predicted 0.0015 (specification,
+        L2 writes rise from 0.64 to 1.11 a cycle, since the               section 9.1)
+        trained pair pc and pc+4 now meets two banks
+E4      Trading the loads of the T3 registers would leave       Low       The T3 registers trade their data inputs, so each       sign-off equiv and rtl on the
+        ``t3_bank[0]`` holding hash bit 0 where the patched               keeps the name of the bit it holds                      ECO database
+        RTL's synthesis names it after bit 2
+E5      The integration notes, this document and the README     Low       Updated with the release 1.2 figures                    the release run's bench
+        still gave the 1.1 fetch-group figures                                                                                    figures
+======  ======================================================  ========  ======================================================  ==============================
+
+Cases that showed no fault are these. Training computes the same bank
+and index as the prediction from trnN_pc and the context history (pc
+0x1238 with history 0x002 gives bank 3 and index 0x8E on both sides).
+No entry survives from the old mapping, since the sweep clears every
+address of the four banks after each core reset. The window, bypass and
+squash paths carry no bank or index bits. The two-cycle loop keeps its
+gates, with inputs traded. With equal histories an aligned group meets
+banks 1, 0, 3 and 2 (pc 0x1230 to 0x123C), a group across a 16-byte
+boundary meets four banks as well, and a group across a 4 KiB boundary
+(0x1FF8 to 0x2004) meets banks 3, 2, 2 and 3, as section 4.4 of the
+interface specification states.
+

@@ -249,11 +249,26 @@ value and a 32-bit tag word: [31] valid, [30:28] confidence, [27:0] tag.
    pc_fold(pc)  = pc[9:0] ^ pc[19:10] ^ pc[29:20] ^ pc[39:30] ^ {2'b0, pc[47:40]}
    h_fold(H)    = H[9:0] ^ H[19:10] ^ H[29:20] ^ H[39:30] ^ {8'b0, H[41:40]}
    l2_hash      = pc_fold(pc) ^ h_fold(H)                       (10 bits)
-   l2_bank      = l2_hash[1:0]
-   l2_index     = l2_hash[9:2]
+   l2_bank      = l2_hash[3:2]
+   l2_index     = {l2_hash[9:4], l2_hash[1:0]}
    l2_tag       = pc[27:0] ^ {pc[47:28], 8'b0} ^ H[41:14] ^ {H[13:0], 14'b0}
 
 An L2 entry hits when it is valid and its tag equals ``l2_tag``.
+
+The bank is taken from bits [3:2] of the hash, which carry pc[3:2]. For
+4-byte instructions pc[1:0] is 0, and the four instructions of an aligned
+16-byte fetch group differ only in pc[3:2]. With equal histories they
+therefore fall in four different L2 banks. A group that is not aligned
+keeps that property unless it crosses a 4 KiB boundary, where pc[13:12]
+also changes. Training computes the bank and index with the same
+functions from trnN_pc and the context history (section 6.2), so it
+finds the entry that the prediction read.
+
+Release 1.1 took the bank from ``l2_hash[1:0]`` and the index from
+``l2_hash[9:2]``. Release 1.2 changes only this selection, by an
+engineering change on the 1.1 layout. The hash, the tag and every other
+function are unchanged, and the sweep clears the whole table after reset
+in either release.
 
 4.5 Bank arbitration
 --------------------

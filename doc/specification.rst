@@ -401,3 +401,62 @@ VDD and 1.23% on VSS (3.06% and 2.56% with the old grid), the worst
 macro dropping 5.9 mV on VDD and 7.8 mV on VSS and the worst cells
 8.8 mV at the north edge, and its design rule check found no judged
 rule broken in the 55 windows it ran.
+
+9 Release 1.2 engineering change
+================================
+
+Release 1.2 changes the L2 bank selection for grouped requests. In
+release 1.1 the bank is ``l2_hash[1:0]``, whose address part folds
+pc[1:0] with pc[11:10] and the bits above. For 4-byte instructions
+pc[1:0] is 0, so the four requests of one fetch group with equal
+histories meet in one L2 bank. Release 1.2 takes the bank from
+``l2_hash[3:2]``, which carry pc[3:2], and the index from
+``{l2_hash[9:4], l2_hash[1:0]}`` (Vieste-VP interface and behaviour,
+section 4.4). The hash, the tag, the L1 selection and the arbitration are
+unchanged. The L1 bank already uses pc[3:2], so the L1 side needs no
+change.
+
+The change is a permutation of bits that are already registered, so it
+is made on the routed 1.1 database without new cells. In each request
+slot the functional loads of ``s3_l2_hash`` bits 0 and 1 trade places with
+those of bits 2 and 3. The T3 training registers are named after the bank
+and index they drive, so there the data inputs trade places, and every
+register keeps the name that synthesis of the patched RTL gives it. Scan
+inputs and scan outputs stay on their nets, so the chains are unchanged.
+The RTL, reference model and testbench change is eco/l2_bank_select.patch,
+and eco/bank_select.tcl makes the change on the database.
+
+9.1 Predicted figures
+---------------------
+
+The reference model alone (the testbench's model-only build, seed 1,
+2,000 measured cycles) predicted the figures in the table below before
+the patched RTL was run. The patched RTL then gave the same figures in
+every run of the testbench.
+
+================================  ========  ===========  ============
+Figure                            1.1       1.2 model    Goal of 1.2
+================================  ========  ===========  ============
+Workload, lost a bank             0.778     0.7764       at most 0.788
+Workload, confident               0.014     0.0135       at least 0.013
+Fetch group, lost a bank          0.846     0.5706       at most 0.778
+Fetch group, confident            0.002     0.0015       at least 0.014
+================================  ========  ===========  ============
+
+The grouped confident share is held down by bank losses, not by the
+workload's values. With no request losing a bank the model reaches
+0.0683 on the fetch-group run, but with only the L2 losses removed it
+reaches 0.0067, and with only the L1 losses removed 0.0049. About half of
+the grouped responses lose their L1 bank to training, which reads the
+L1 bank of its own address in every cycle. No L1 or L2 selection can
+change that, because the four requests of a group cover all four L1
+banks and each training read takes one of them. Training's L2 writes
+also rise from 0.64 to 1.11 a cycle, since a trained pair at pc and
+pc+4 now meets two banks and slot 1 no longer drops its write. A
+request whose predecessor lost a bank is incomplete, so one loss spoils
+the chain behind it.
+
+The goal of 0.014 confident grouped responses therefore needs a change
+of the training's L1 read or of the arbitration, with more read ports,
+which an engineering change on the 1.1 layout cannot make. It stays
+open in release 1.2 with the predicted figure.

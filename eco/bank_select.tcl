@@ -1,0 +1,208 @@
+#------------------------------------------------------------------
+# bank_select.tcl  L2 bank from hash bits [3:2] on 1.1's layout
+#------------------------------------------------------------------
+source flow/setup.tcl
+set start $::env(ECO_START)
+read_db $start/6_final.odb
+set ::clock_tree_built 1
+read_flow_constraints
+set_routing_model
+set block [ord::get_db_block]
+
+#------------------------------------------------------------------
+# Changed registers
+#------------------------------------------------------------------
+# Each request slot keeps its hash register, and the loads of bits 0
+# and 1 trade places with those of bits 2 and 3, so that bank and index
+# read the bits that the new selection names. The training stage's T3
+# registers are named after the bank and index they drive, so there the
+# data inputs trade places instead. Scan inputs stay where they are,
+# which keeps every chain as stitched.
+proc register {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        puts "ERROR: register $name is not in the database"
+        exit 1
+    }
+    return $inst
+}
+
+set load_pairs {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    foreach {low high} {0 2 1 3} {
+        lappend load_pairs \
+            [register "request_slot\\\[$slot\\\].u_slot.s3_l2_hash\\\[$low\\\]\$_DFF_P_"] \
+            [register "request_slot\\\[$slot\\\].u_slot.s3_l2_hash\\\[$high\\\]\$_DFF_P_"]
+    }
+}
+set data_pairs {}
+foreach {bank index} {0 0 1 1 2 8 3 9} {
+    lappend data_pairs [register "t3_bank\\\[$bank\\\]\$_DFF_P_"] [register "t3_index\\\[$index\\\]\$_DFF_P_"]
+}
+
+set touched {}
+foreach {first second} $load_pairs {
+    foreach inst [list $first $second] {
+        lappend touched [[$inst findITerm QN] getNet]
+    }
+}
+foreach {first second} $data_pairs {
+    foreach inst [list $first $second] {
+        lappend touched [[$inst findITerm D] getNet]
+    }
+}
+set touched_names [lmap net $touched {$net getName}]
+
+#------------------------------------------------------------------
+# Slack through the changed nets
+#------------------------------------------------------------------
+proc worst_through {net_name delay corner} {
+    set ends [find_timing_paths -through [get_nets $net_name] -path_delay $delay -corner $corner \
+                  -group_path_count 1]
+    if {![llength $ends]} {
+        return "-"
+    }
+    return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+proc report_changed {file} {
+    set channel [open $file w]
+    puts $channel [format "%-28s %10s %10s" net setup_ss hold_ff]
+    foreach name $::touched_names {
+        puts $channel [format "%-28s %10s %10s" $name [worst_through $name max slow] \
+                           [worst_through $name min fast]]
+    }
+    close $channel
+    puts [exec cat $file]
+}
+
+read_spef -corner slow $start/6_final.spef
+read_spef -corner fast $start/6_final.spef
+report_changed $build/reports/eco_changed_before.txt
+
+#------------------------------------------------------------------
+# Netlist change
+#------------------------------------------------------------------
+set moved 0
+foreach {first second} $load_pairs {
+    set first_net  [[$first findITerm QN] getNet]
+    set second_net [[$second findITerm QN] getNet]
+    set first_loads  {}
+    set second_loads {}
+    foreach iterm [$first_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            lappend first_loads $iterm
+        }
+    }
+    foreach iterm [$second_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+            lappend second_loads $iterm
+        }
+    }
+    foreach iterm $first_loads {
+        $iterm disconnect
+        $iterm connect $second_net
+    }
+    foreach iterm $second_loads {
+        $iterm disconnect
+        $iterm connect $first_net
+    }
+    incr moved [expr {[llength $first_loads] + [llength $second_loads]}]
+}
+foreach {first second} $data_pairs {
+    set first_pin  [$first findITerm D]
+    set second_pin [$second findITerm D]
+    set first_net  [$first_pin getNet]
+    set second_net [$second_pin getNet]
+    $first_pin disconnect
+    $second_pin disconnect
+    $first_pin connect $second_net
+    $second_pin connect $first_net
+    incr moved 2
+}
+puts "bank_select: $moved pins moved on [llength $touched] nets"
+
+#------------------------------------------------------------------
+# Route the changed nets
+#------------------------------------------------------------------
+# The same spacing rule as the 1.1 finish ECO keeps the new wires clear
+# of the trunk's wide wires. Every other wire stays as routed.
+create_ndr -name eco_spacing -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.032} \
+    -spacing {M2:M3 0.018 M4:M7 0.072}
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    assign_ndr -ndr eco_spacing -net [$net getName]
+}
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+# An untouched net whose pin has no access point (DRT-1231) loses its
+# wires too, and the route is tried again, up to ten times.
+set log $build/logs/eco.log
+set rerouted $touched_names
+for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 40 \
+                     -verbose 1} message]} break
+    if {$attempt >= 9 || $message ne "DRT-1231" || ![file exists $log]} {
+        puts "ERROR: detailed route of the ECO failed: $message"
+        exit 1
+    }
+    set channel [open $log]
+    set pins [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    set pin_name [lindex $pins end]
+    if {$pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
+        puts "ERROR: DRT-1231 without a pin name in $log"
+        exit 1
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        puts "ERROR: no instance $inst_name in the database"
+        exit 1
+    }
+    set net [[$inst findITerm $mterm_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    assign_ndr -ndr eco_spacing -net [$net getName]
+    lappend rerouted [$net getName]
+    puts "bank_select: no access point at $pin_name, wires of [$net getName] removed, route again"
+}
+set drc_count [detailed_route_num_drvs]
+puts "bank_select: [llength $rerouted] nets rerouted, $drc_count router violations left"
+if {$drc_count > 0} {
+    puts "ERROR: the ECO route left $drc_count violations"
+    exit 1
+}
+
+#------------------------------------------------------------------
+# Final database
+#------------------------------------------------------------------
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+#------------------------------------------------------------------
+# Timing from extracted parasitics
+#------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+report_changed $build/reports/eco_changed_after.txt
+
+set summary $build/reports/final_timing.txt
+report_worst_slack -max > $summary
+report_worst_slack -min >> $summary
+report_tns >> $summary
+report_check_types -max_slew -max_capacitance >> $summary
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $summary
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
+    -format end >> $summary
+puts [exec cat $summary]
