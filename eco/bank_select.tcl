@@ -125,10 +125,13 @@ puts "bank_select: $moved pins moved on [llength $touched] nets"
 #------------------------------------------------------------------
 # Route the changed nets
 #------------------------------------------------------------------
-# The same spacing rule as the 1.1 finish ECO keeps the new wires clear
-# of the trunk's wide wires. Every other wire stays as routed.
-create_ndr -name eco_spacing -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.032} \
-    -spacing {M2:M3 0.018 M4:M7 0.072}
+# The spacing rule of the 1.1 finish ECO, already in the database, keeps
+# the new wires clear of the trunk's wide wires. Every other wire stays
+# as routed.
+if {[$block findNonDefaultRule eco_spacing] eq "NULL"} {
+    puts "ERROR: the rule eco_spacing is not in the database"
+    exit 1
+}
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 foreach net $touched {

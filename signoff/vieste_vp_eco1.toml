@@ -22,11 +22,12 @@ gds   = "build/eco1/flow/6_final.gds"
 #------------------------------------------------------------------
 # Release 1.1's layout
 #------------------------------------------------------------------
-# The change only rewires the L2 hash registers, so the placement,
-# the clock tree and the pins must stay as release 1.1 left them.
+# The change only rewires the L2 hash registers and needs no repair, so
+# it is metal only: every cell, fill included, stays where release 1.1
+# placed it, and so do the clock tree and the pins.
 [frozen]
 start  = "build/flow/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 reason = "release 1.2 is an engineering change on release 1.1's routed database"
 
 #------------------------------------------------------------------
