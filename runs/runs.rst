@@ -51,7 +51,8 @@ r17   87f384d  final   15.9      0.0       \-3.7      0         3       46,587  
 r18   87f384d  groute  \-205.5   \-17.5    \-92.7     0         \-      \-      \-        r18_closing_attempt.rst
 r18   87f384d  final   10.8      0.0       \-4.0      0         0       49,229  7,520     r18_closing_attempt.rst
 r22   87f384d  groute  \-195.8   \-19.0    \-60.5     0         \-      \-      \-        r22_insertion_met.rst
-r22   87f384d  final   14.1      0.0       \-        0         0       49,156  \-        r22_insertion_met.rst
+r22   87f384d  final   14.1      0.0       \-         0         0       49,156  \-        r22_insertion_met.rst
 r24   87f384d  groute  \-195.8   \-19.0    \-60.5     0         \-      \-      \-        r24_closing_run.rst
-r24   87f384d  final   14.0      0.0       5.7       0         0       49,158  7,516     r24_closing_run.rst
+r24   87f384d  final   14.0      0.0       5.7        0         0       49,158  7,516     r24_closing_run.rst
+r25   87f384d  groute  \-139.5   \-15.5    \-80.3     0         \-      \-      \-        r25_trunk_layers.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
