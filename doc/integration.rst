@@ -12,9 +12,11 @@ Vieste-VP integration notes
 Vieste-VP is one flat hard block, ``vieste_vp``, placed once per core
 between rename/dispatch and retire. It is closed at 800 MHz (1.250 ns) at
 the slow corner (SS, 0.63 V, 100 C) and checked for hold at the fast
-corner (FF, 0.77 V, 0 C). The figures in this datasheet come from run
-r15, built by ``make signoff`` from a clean checkout of da5bf7c,
-unless another run is named.
+corner (FF, 0.77 V, 0 C). This datasheet describes release 1.1. Its
+figures come from run r24, built by ``make signoff`` at 12 threads from
+a clean checkout of 1ca70cc, unless another run is named. On the
+extracted layout of that run setup is met by 14.0 ps at SS and hold by
+5.7 ps at FF.
 
 The block is delivered as the views in the table below. ``make views``
 builds them in views/ of the build folder from the final database
@@ -45,21 +47,21 @@ would otherwise count into every arc. scan_en is left free in the
 models, so it carries setup and hold arcs.
 
 The models carry the block's own on-chip variation, given by the
-derates of the functional SDC (0.95 early and 1.05 late, 0.90 and 1.10
-on the SRAM cells). Setup and clock-to-output arcs take the late derate
-on the data and launching clock paths and the early derate on the
-capturing clock, and hold arcs the reverse, as the block itself is
-timed. write_timing_model drops the derates, so every arc is found again
-by a path search from or to its port, with the derates and without them.
-Without them the search must give each setup and hold arc of
-write_timing_model within 0.01 ps, or the model is not written, and the
-difference between the two searches is added to the arc. The load steps
-of a clock-to-output table are the driver's own delay and are scaled by
-its late derate. The clock tree path arcs are scaled by the global
-derates, because every cell and net of the tree takes them. On the
-database of run r15 the views check finds the models within 1.86 ps of
-the block's derated timing at SS and 1.61 ps at FF, at 23 ports and the
-clock insertion.
+derates of the functional SDC (0.95 early and 1.05 late on every cell
+and net, 0.90 and 1.10 on the SRAM cell delays). Setup and
+clock-to-output arcs take the late derate on the data and launching
+clock paths and the early derate on the capturing clock, and hold arcs
+the reverse, as the block itself is timed. write_timing_model drops the
+derates, so every arc is found again by a path search from or to its
+port, with the derates and without them. Without them the search must
+give each setup and hold arc of write_timing_model within 0.01 ps, or
+the model is not written, and the difference between the two searches
+is added to the arc. The load steps of a clock-to-output table are the
+driver's own delay and are scaled by its late derate. The clock tree
+path arcs are scaled by the global derates, because every cell and net
+of the tree takes them. On the database of run r24 the views check
+finds the models within 2.20 ps of the block's derated timing at SS and
+2.09 ps at FF, in 84 figures at 25 ports and the clock insertion.
 
 The split of the boundary timing between the models and the top is
 given in the table below.
@@ -72,6 +74,16 @@ Clock uncertainty       Left out                     Its own, on core_clk at the
 Clock latency to pin    Left out                     Its own tree to core_clk, with its derates
 Insertion in the block  In every arc                 Balanced against (section 3)
 ======================  ===========================  ===========================================
+
+Because every arc already holds the block's derates, the top must not
+derate the block's instance again. Its early and late derates, on cell
+delays and on timing checks alike, must be set to 1.0 on that instance,
+since a global ``set_timing_derate`` would otherwise scale the setup,
+hold, clock-to-output and clock tree path arcs a second time. The top's
+derates still apply to its own cells and wires up to the block's pins,
+its tree to core_clk included. The models of release 1.0 carried no
+derate, and the top was to derate them like a cell. A top set up that
+way must take the derate off the block's instance for release 1.1.
 
 Clock uncertainty is left out because it belongs to the clock, not to
 the block's paths. The top's uncertainty on core_clk already covers the
@@ -119,8 +131,42 @@ its pins.
 3 Clocks
 ========
 
-core_clk is the only clock input. It enters on the south edge and drives
-a buffer in the first rows above the macro row, which feeds the tree.
+core_clk is the only clock input. It enters on the south edge, crosses
+the macro row and drives an entry buffer in the first rows above it,
+which feeds the root of the tree. Every clock gate of the netlist but
+the divider's is copied once for each cluster of at most 20 of its
+registers within 30 um and placed at the cluster's centre, which gives
+601 gates in run r24. Every gate on core_clk is a leaf of the tree and
+drives its registers with no buffer below it. The divider's gate is
+tapped from the trunk and drives the copies of the AXI4-Lite gate
+without a tree. The 24 macro clock pins are taken off the clock net
+before the tree is built and are then tapped from it, each through a
+buffer of its own, at an arrival near the registers' mean.
+
+The nets driven by the entry buffer, the root and the first tree level
+carry a non-default rule of 0.12 um wires on M4 and M5 and 0.16 um wires
+on M6 and M7, with 0.072 um spacing. In release 1.1 these nets run on M4
+and M5. The global router gives every clock net that drives no register
+clock pin the clock layer range of flow/setup.tcl, M4 to M7, and chose
+the lower pair for them. With a range of M6 to M7 (run r25, global route
+only) the root and first-level nets ran on M6 and M7 and the first level
+came 11.8 ps earlier, but the entry net stayed on M5 and the hold
+estimate at global route got 19.9 ps worse, so the range is left for a
+release that rebuilds the block. The port net keeps the default rule and runs mostly on M6 and M7 (40.5 um
+of its length). The trunk stages of run r24 are given in the table
+below, on the final database at SS with the SDC's derate
+(flow/clock_report.tcl), each with the routed length of the net it
+drives.
+
+=============  ===========  ===========
+Stage          Net length   Arrival
+=============  ===========  ===========
+core_clk pin   53.5 um      \-
+Entry buffer   57.7 um      76.5 ps
+Root buffer    72.9 um      113.5 ps
+First level    44.2 um      148.2 ps
+=============  ===========  ===========
+
 axi_clk is not a port: it is core_clk divided by two inside the block by
 a clock gate, and clocks the AXI4-Lite register block. axi_phase is high
 in each core cycle that ends with an axi_clk edge. The AXI4-Lite master
@@ -134,24 +180,30 @@ must time the AXI4-Lite ports as two-cycle paths
 line with the sampling rule above.
 
 The clock insertion that the top's tree must balance against is given in
-the table below, at SS on the extracted database, latest rising arrival
-with the SDC's derate (scripts/check_clocks.tcl).
+the table below, at SS on the extracted database of run r24, latest
+rising arrival with the SDC's derate (scripts/check_clocks.tcl).
 
 ============================  ========  ========  ========  ======
 Sinks (ps)                    Min       Mean      Max       Count
 ============================  ========  ========  ========  ======
-Flops on core_clk             370.4     408.1     440.8     6,360
-Flops on axi_clk              396.6     397.8     398.9     43
-Macro clock pins              367.8     409.6     425.9     24
+Flops on core_clk             261.9     301.4     325.2     6,360
+Flops on axi_clk              300.3     313.9     321.3     43
+Macro clock pins              272.2     298.2     319.5     24
 ============================  ========  ========  ========  ======
 
 The per-sink report lists every flop and all 24 macro clock pins, and
 places each macro clock pin against the minimum, mean and maximum
-arrival of its own bank's flops. Its summary and macro pin tables for
-run r15 are kept in runs/r15_clock_sinks.txt.
+arrival of its own bank's flops. Its first 40 lines for run r24 are kept
+in runs/r24_clock_sinks.txt. Over the flops and the macro clock pins
+together the skew is 63.3 ps by that check. Sign-off's clock check
+gives 58.1 ps of skew, 36.4 ps of port skew and a worst clock slew of
+50.7 ps.
 
 The core_clk pin of each timing model carries the insertion as minimum
-and maximum clock tree path arcs. Port budgets count from the mean
+and maximum clock tree path arcs. They are timed from an ideal edge at
+the pin, without the SDC's BUFx2 driving cell that the table above
+includes, so they read lower: 183.9 ps and 275.1 ps for a rising edge at
+SS, 120.4 ps and 177.3 ps at FF. Port budgets count from the mean
 arrival at the registers (section 5).
 
 4 Resets
@@ -171,21 +223,22 @@ document, section 8).
 
 The port budgets of the specification are given in the table below,
 each counted from the mean clock arrival at the registers, with the worst
-setup slack of the port paths on the extracted database at SS. Hold is
-met at every port at FF in both modes (sign-off's slack check).
+setup slack of the port paths in the functional mode. The slacks are
+sign-off's, on the extracted database of run r24 at SS. Hold is met at
+every port at FF in both modes (sign-off's slack check).
 
 =====================  ========  ========  ========  ==============
 Interface              Clock     Outside   Inside    Setup slack
 =====================  ========  ========  ========  ==============
-Request inputs         core_clk  500 ps    750 ps    +292.6 ps
-Training inputs        core_clk  560 ps    690 ps    +183.4 ps
-Squash inputs          core_clk  500 ps    750 ps    +326.4 ps
-Response outputs       core_clk  625 ps    625 ps    +292.2 ps
-axi_phase              core_clk  625 ps    625 ps    +338.3 ps
-AXI4-Lite inputs       axi_clk   1,000 ps  1,500 ps  +616.9 ps
-AXI4-Lite outputs      axi_clk   1,000 ps  1,500 ps  +1,042.3 ps
-Scan inputs            core_clk  500 ps    750 ps    +163.3 ps
-Scan outputs           core_clk  625 ps    625 ps    +268.9 ps
+Request inputs         core_clk  500 ps    750 ps    +223.8 ps
+Training inputs        core_clk  560 ps    690 ps    +178.5 ps
+Squash inputs          core_clk  500 ps    750 ps    +360.1 ps
+Response outputs       core_clk  625 ps    625 ps    +235.1 ps
+axi_phase              core_clk  625 ps    625 ps    +322.9 ps
+AXI4-Lite inputs       axi_clk   1,000 ps  1,500 ps  +142.2 ps
+AXI4-Lite outputs      axi_clk   1,000 ps  1,500 ps  +1,055.8 ps
+Scan inputs            core_clk  500 ps    750 ps    +159.4 ps
+Scan outputs           core_clk  625 ps    625 ps    +232.2 ps
 =====================  ========  ========  ========  ==============
 
 Every request, training and squash input goes straight into a port
@@ -206,17 +259,20 @@ M8 straps                   1.6 um wide, 5.4 um pitch per rail
 Bump pitch                  40 um on each rail, VSS offset by 20 um in x and y
 Pad                         16 x 16 um
 Feed points                 135 per rail, on M9 under the pads
-Block power                 103.1 mW at TT on the workload run, 79.3 mW of it in the macros
-Static drop, block only     1.263% on VDD, 1.245% on VSS (8.8 mV)
+Block power, estimate       101.6 mW at TT on the workload run, 4.08 mW of it in the clock tree
+Static drop, estimate       1.205% on the worse rail (8.4 mV), block only
 ==========================  ==========================================
 
-The drop figure is the block's own, from the bumps to the cells and the
-macro pins, at 0.7 V with ideal bumps. The chip's grid and package add
-their drop above the bumps, and the total must stay within the chip's
-budget. The macro power is the macros' own Liberty power plus the
-specification's estimates (2.0 mW per fakeram_256x64, 1.2 mW per
-fakeram7_256x32, 1.5 mW per fakeregfile_128x64), so the drop is an
-estimate too.
+The power and drop figures are sign-off's on the database of run r24.
+The block power includes the macros, whose share was not read in that
+run. In run r13, with the same RTL and macros, it was 79.3 mW. The drop
+is the block's own, from the bumps to the cells and the macro pins, at
+0.7 V with ideal bumps. The chip's grid and package add their drop above
+the bumps, and the total must stay within the chip's budget. The macro
+power is the macros' own Liberty power plus the specification's
+estimates (2.0 mW per fakeram_256x64, 1.2 mW per fakeram7_256x32,
+1.5 mW per fakeregfile_128x64), so the block power and the drop are
+estimates.
 
 7 Scan
 ======
@@ -228,7 +284,7 @@ shift. scan_en must be held at 0 by case analysis in the top's functional
 mode. The kit's scan flop has only an inverted output, so a chain's
 polarity depends on the number of inversions along it. A shift simulation
 of the final netlist checks each chain's length and polarity
-(``make scan-shift``).
+(``make scan-shift``), and it passed on the database of run r24.
 
 ======  ==========  =============
 Chain   Length      Polarity
