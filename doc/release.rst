@@ -93,8 +93,9 @@ timing models carry the block's derates. The sign-off command passes on that bui
   (46 gates became 601, delay buffers went from 39 to 4). The divider's
   gate stays whole and is tapped from the trunk. The entry, root and
   first-level nets carry a rule of 0.12 um wires on M4 and M5 and 0.16 um
-  on M6 and M7 with 0.072 um spacing; the router placed them on M4 and
-  M5, since it takes no layer range for single nets. The macro clock
+  on M6 and M7 with 0.072 um spacing. The global router gives every
+  clock net that drives no register clock pin the clock layer range of
+  flow/setup.tcl (M4 to M7) and placed these nets on M4 and M5. The macro clock
   pins stay tapped from the tree, with their taps moved to the trunk net
   that brings them nearest the register mean.
 - ECO: threshold-voltage swaps for setup as before, slower twins for
@@ -103,7 +104,9 @@ timing models carry the block's derates. The sign-off command passes on that bui
 - Timing models: the SS and FF models carry the functional SDC's
   derates, and the views check compares them with the block's derated
   timing (integration notes, section 1). A model written without the
-  derates fails that check (``make views-bad``).
+  derates fails that check (``make views-bad``). Because the models
+  carry the block's derates, the top must set its own derates to 1.0 on
+  the block's instance.
 - Pictures: the clock tree and the placement by unit (``make pictures``).
 
 2.2 Delivered views
@@ -124,7 +127,7 @@ Liberty, FF            views/vieste_vp_fast.lib   views check: 84 figures at 25 
 Netlists               vieste_vp.v, _pg.v         views check: ports; sign-off: equiv, gatesim
 SPEF                   vieste_vp.spef             views check: design name
 SDC                    func.sdc, shift.sdc        views check: resolved, sources nothing
-Clock arrival report   reports/clock_sinks.txt    check-clocks; excerpt in runs/r24_closing_run.rst
+Clock arrival report   reports/clock_sinks.txt    check-clocks; excerpt in runs/r24_clock_sinks.txt
 =====================  =========================  =====================================================
 
 2.3 Results
@@ -166,7 +169,19 @@ Hold cells                    4.51%            6.44%
 SLVT cells                    5.25%            3.33%
 ============================  ===============  ===============
 
-2.4 Open
+2.4 Corrections after the release
+---------------------------------
+
+The integration notes of release 1.1 first kept release 1.0's figures
+(run r15). They were brought to run r24 at 8aca8b9, with the clock gate
+copies, the trunk and its layers, and the derates that the top must not
+apply again. The README picture, which was solid wire at its size, was
+replaced at 9cbc84b by a floorplan picture, with a congestion map by
+direction and two routed crops beside it, all drawn from the r24
+database. The build, the database and the views of release 1.1 are
+unchanged by either.
+
+2.5 Open
 --------
 
 The items in the table below are open in this release.
@@ -176,7 +191,9 @@ Item                     State
 =======================  ==================================================================
 DRC coverage             the deck ran on windows of the die, not on all of it, as in release 1.0
 SRAM views               typical only, so macro paths, macro power and the drop are estimates
-Trunk layers             the trunk rule's nets run on M4 and M5, not M6 and M7: the router
-                         takes no layer range for single nets
+Trunk layers             the trunk rule's nets run on M4 and M5. A clock range of M6 to M7
+                         (run r25, global route only) moved the root and first level up but
+                         not the entry net, and worsened the hold estimate by 19.9 ps, so it
+                         is left for a release that rebuilds the block
 Fetch-group workload     84.6% of responses lose a bank, 0.2% are confident
 =======================  ==================================================================
