@@ -126,60 +126,104 @@ puts "bank_select: $moved pins moved on [llength $touched] nets"
 # Route the changed nets
 #------------------------------------------------------------------
 # The spacing rule of the 1.1 finish ECO, already in the database, keeps
-# the new wires clear of the trunk's wide wires. Every other wire stays
-# as routed.
+# the new wires clear of the trunk's wide wires.
 if {[$block findNonDefaultRule eco_spacing] eq "NULL"} {
     puts "ERROR: the rule eco_spacing is not in the database"
     exit 1
 }
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    assign_ndr -ndr eco_spacing -net [$net getName]
-}
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+set log $build/logs/eco.log
+set rerouted $touched_names
 
 # An untouched net whose pin has no access point (DRT-1231) loses its
 # wires too, and the route is tried again, up to ten times.
-set log $build/logs/eco.log
-set rerouted $touched_names
-for {set attempt 0} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 40 \
-                     -verbose 1} message]} break
-    if {$attempt >= 9 || $message ne "DRT-1231" || ![file exists $log]} {
-        puts "ERROR: detailed route of the ECO failed: $message"
+proc route_detail {} {
+    global block build log
+    for {set attempt 0} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 40 \
+                         -verbose 1} message]} break
+        if {$attempt >= 9 || $message ne "DRT-1231" || ![file exists $log]} {
+            puts "ERROR: detailed route of the ECO failed: $message"
+            exit 1
+        }
+        set channel [open $log]
+        set pins [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        set pin_name [lindex $pins end]
+        if {$pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
+            puts "ERROR: DRT-1231 without a pin name in $log"
+            exit 1
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            puts "ERROR: no instance $inst_name in the database"
+            exit 1
+        }
+        set net [[$inst findITerm $mterm_name] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        assign_ndr -ndr eco_spacing -net [$net getName]
+        lappend ::rerouted [$net getName]
+        puts "bank_select: no access point at $pin_name, wires of [$net getName] removed, route again"
+    }
+    set count [detailed_route_num_drvs]
+    if {$count > 0} {
+        puts "ERROR: the ECO route left $count violations"
         exit 1
     }
-    set channel [open $log]
-    set pins [regexp -all -inline {ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set pin_name [lindex $pins end]
-    if {$pin_name eq "" || ![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name]} {
-        puts "ERROR: DRT-1231 without a pin name in $log"
-        exit 1
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        puts "ERROR: no instance $inst_name in the database"
-        exit 1
-    }
-    set net [[$inst findITerm $mterm_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    assign_ndr -ndr eco_spacing -net [$net getName]
-    lappend rerouted [$net getName]
-    puts "bank_select: no access point at $pin_name, wires of [$net getName] removed, route again"
 }
-set drc_count [detailed_route_num_drvs]
-puts "bank_select: [llength $rerouted] nets rerouted, $drc_count router violations left"
-if {$drc_count > 0} {
-    puts "ERROR: the ECO route left $drc_count violations"
-    exit 1
+
+proc route_again {nets} {
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        assign_ndr -ndr eco_spacing -net [$net getName]
+    }
+    global_route -end_incremental -congestion_report_file $::build/reports/eco_congestion.rpt
+    route_detail
 }
+
+route_again $touched
+
+# The router also rips up and reroutes neighbours of the changed nets,
+# with the default spacing. On the first run of this change one of them,
+# _33511_, came 0.024 um from clock_entry's wide M5 wire, which the LEF's
+# spacing table forbids. Every untouched net whose wiring now differs
+# from 1.1's DEF is therefore routed again under eco_spacing, until the
+# router moves no other net.
+for {set pass 1} {1} {incr pass} {
+    write_def $build/eco_route.def
+    set neighbours {}
+    # Split, not read as a list, so that escaped brackets stay in the names
+    set changed [exec python3 eco/changed_nets.py $start/6_final.def $build/eco_route.def]
+    foreach name [split [string trim $changed]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            puts "ERROR: changed net $name is not in the database"
+            exit 1
+        }
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} {
+            lappend neighbours $net
+        } elseif {[$rule getName] ne "eco_spacing"} {
+            puts "ERROR: the ECO route moved $name, which has the rule [$rule getName]"
+            exit 1
+        }
+    }
+    if {![llength $neighbours]} break
+    if {$pass > 4} {
+        puts "ERROR: the router still moves [llength $neighbours] untouched nets after four passes"
+        exit 1
+    }
+    puts "bank_select: pass $pass, [llength $neighbours] neighbours moved by the router, routed again"
+    lappend rerouted {*}[lmap net $neighbours {$net getName}]
+    route_again $neighbours
+}
+file delete $build/eco_route.def
+puts "bank_select: [llength $rerouted] nets rerouted, 0 router violations left"
 
 #------------------------------------------------------------------
 # Final database

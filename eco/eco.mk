@@ -52,8 +52,8 @@ eco-synth: $(ECO_JSON)
 eco-layout: $(ECO_FLOW)/6_final.odb
 
 $(ECO_FLOW)/eco.hash: FORCE $(B)/6_final.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/6_final.odb $(B)/6_final.spef $(SETUP_TCL) $(FUNC_SDC) \
-	    eco/bank_select.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.spef $(SETUP_TCL) \
+	    $(FUNC_SDC) eco/bank_select.tcl eco/changed_nets.py
 
 # The GDS and views of an earlier ECO database go with it. The inner
 # make leaves the rule out, since its own 6_final.odb is this file.
