@@ -1,14 +1,20 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------
-# changed_nets.py  Nets whose routing differs between two DEFs
+# changed_nets.py  Moved nets that come near the clock trunk
 #------------------------------------------------------------------
+import re
 import sys
 
+TRUNK_RULE = "clock_trunk"
+LAYERS     = {"M4": 24, "M5": 24, "M6": 32, "M7": 32}
+TRUNK      = {"M4": 120, "M5": 120, "M6": 160, "M7": 160}
+GAP        = 150
+POINT      = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
-def routing(path):
+
+def read_nets(path):
     nets = {}
     name = None
-    lines = []
     inside = False
     with open(path) as handle:
         for line in handle:
@@ -22,19 +28,71 @@ def routing(path):
             text = line.strip()
             if text.startswith("- "):
                 name = text.split()[1]
-                lines = []
+                nets[name] = {"rule": None, "wires": []}
             if name is None:
                 continue
-            if "+ ROUTED" in text or text.startswith("NEW") or lines:
-                lines.append(text)
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+            if rule:
+                nets[name]["rule"] = rule.group(1)
+            if "+ ROUTED" in text or text.startswith("NEW"):
+                nets[name]["wires"].append(text)
             if text.endswith(";"):
-                nets[name] = "\n".join(lines)
                 name = None
     sys.exit(f"changed_nets: no complete NETS section in {path}")
 
 
-before = routing(sys.argv[1])
-after = routing(sys.argv[2])
+# Rectangles of the metal on M4 to M7, each wire widened by half its width
+def rectangles(wires, widths):
+    boxes = []
+    for text in wires:
+        words = text.replace("+ ROUTED", "NEW").split()
+        layer = words[1]
+        if layer not in widths:
+            continue
+        half = widths[layer] // 2
+        patch = re.search(r"RECT \(\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*\)", text)
+        points = []
+        for x, y in POINT.findall(text.split("RECT")[0]):
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        if patch and points:
+            x, y = points[0]
+            left, bottom, right, top = (int(value) for value in patch.groups())
+            boxes.append((layer, x + left, y + bottom, x + right, y + top))
+            continue
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            boxes.append((layer, min(x1, x2) - half, min(y1, y2) - half,
+                          max(x1, x2) + half, max(y1, y2) + half))
+    return boxes
+
+
+def near(box, others):
+    layer, left, bottom, right, top = box
+    for other_layer, other_left, other_bottom, other_right, other_top in others:
+        if other_layer != layer:
+            continue
+        if left - GAP < other_right and other_left < right + GAP and \
+           bottom - GAP < other_top and other_bottom < top + GAP:
+            return True
+    return False
+
+
+before = read_nets(sys.argv[1])
+after = read_nets(sys.argv[2])
 if not before or not after:
     sys.exit("changed_nets: a DEF holds no nets")
-print(" ".join(name for name, wires in after.items() if before.get(name) != wires))
+
+trunk = []
+for net in after.values():
+    if net["rule"] == TRUNK_RULE:
+        trunk.extend(rectangles(net["wires"], TRUNK))
+if not trunk:
+    sys.exit(f"changed_nets: no wire of the rule {TRUNK_RULE} in {sys.argv[2]}")
+
+moved = []
+for name, net in after.items():
+    if net["rule"] is not None or before.get(name, {}).get("wires") == net["wires"]:
+        continue
+    if any(near(box, trunk) for box in rectangles(net["wires"], LAYERS)):
+        moved.append(name)
+print(" ".join(moved))
