@@ -83,19 +83,70 @@ report_changed $build/reports/eco_changed_before.txt
 #------------------------------------------------------------------
 # Netlist change
 #------------------------------------------------------------------
+# Hold buffers stand in front of some scan inputs. A load that reaches
+# only scan inputs and scan_out ports through buffers, inverters and
+# delay cells belongs to the chain and stays on its net. A buffer that
+# feeds both is not expected and stops the script.
+proc passes_through {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc scan_only {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {![passes_through $inst]} {
+        return 0
+    }
+    set scan 0
+    set logic 0
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                incr scan
+            } else {
+                incr logic
+            }
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {[scan_only $load]} {
+                incr scan
+            } else {
+                incr logic
+            }
+        }
+    }
+    if {$scan && $logic} {
+        puts "ERROR: [$inst getName] drives both scan inputs and logic"
+        exit 1
+    }
+    return [expr {$scan > 0}]
+}
+
 set moved 0
+set scan_kept 0
 foreach {first second} $load_pairs {
     set first_net  [[$first findITerm QN] getNet]
     set second_net [[$second findITerm QN] getNet]
     set first_loads  {}
     set second_loads {}
     foreach iterm [$first_net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        if {![$iterm isInputSignal]} continue
+        if {[scan_only $iterm]} {
+            incr scan_kept
+        } else {
             lappend first_loads $iterm
         }
     }
     foreach iterm [$second_net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        if {![$iterm isInputSignal]} continue
+        if {[scan_only $iterm]} {
+            incr scan_kept
+        } else {
             lappend second_loads $iterm
         }
     }
@@ -120,7 +171,7 @@ foreach {first second} $data_pairs {
     $second_pin connect $first_net
     incr moved 2
 }
-puts "bank_select: $moved pins moved on [llength $touched] nets"
+puts "bank_select: $moved pins moved on [llength $touched] nets, $scan_kept scan loads kept"
 
 #------------------------------------------------------------------
 # Route the changed nets
