@@ -86,70 +86,76 @@ report_changed $build/reports/eco_changed_before.txt
 # Hold buffers stand in front of some scan inputs. A load that reaches
 # only scan inputs and scan_out ports through buffers, inverters and
 # delay cells belongs to the chain and stays on its net. A buffer that
-# feeds both is not expected and stops the script.
+# feeds both stays too, and its logic loads move instead.
 proc passes_through {inst} {
     regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-proc scan_only {iterm} {
+proc load_kind {iterm} {
     if {[[$iterm getMTerm] getName] eq "SI"} {
-        return 1
+        return scan
     }
     set inst [$iterm getInst]
     if {![passes_through $inst]} {
-        return 0
+        return logic
     }
-    set scan 0
-    set logic 0
+    set kinds {}
     foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         set net [$output getNet]
         foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} {
-                incr scan
-            } else {
-                incr logic
-            }
+            dict set kinds [expr {[string match scan_out* [$bterm getName]] ? "scan" : "logic"}] 1
         }
         foreach load [$net getITerms] {
-            if {![$load isInputSignal]} continue
-            if {[scan_only $load]} {
-                incr scan
-            } else {
-                incr logic
+            if {[$load isInputSignal]} {
+                dict set kinds [load_kind $load] 1
             }
         }
     }
-    if {$scan && $logic} {
-        puts "ERROR: [$inst getName] drives both scan inputs and logic"
-        exit 1
+    if {[dict size $kinds] == 1} {
+        return [dict keys $kinds]
     }
-    return [expr {$scan > 0}]
+    return mixed
+}
+
+proc movable_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        switch [load_kind $iterm] {
+            scan {
+                incr ::scan_kept
+            }
+            logic {
+                lappend loads $iterm
+            }
+            mixed {
+                set inst [$iterm getInst]
+                if {[string match INV* [[$inst getMaster] getName]]} {
+                    puts "ERROR: inverter [$inst getName] drives both scan inputs and logic"
+                    exit 1
+                }
+                incr ::scan_kept
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend ::split_nets [$output getNet]
+                        lappend loads {*}[movable_loads [$output getNet]]
+                    }
+                }
+            }
+        }
+    }
+    return $loads
 }
 
 set moved 0
 set scan_kept 0
+set split_nets {}
 foreach {first second} $load_pairs {
     set first_net  [[$first findITerm QN] getNet]
     set second_net [[$second findITerm QN] getNet]
-    set first_loads  {}
-    set second_loads {}
-    foreach iterm [$first_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[scan_only $iterm]} {
-            incr scan_kept
-        } else {
-            lappend first_loads $iterm
-        }
-    }
-    foreach iterm [$second_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[scan_only $iterm]} {
-            incr scan_kept
-        } else {
-            lappend second_loads $iterm
-        }
-    }
+    set first_loads  [movable_loads $first_net]
+    set second_loads [movable_loads $second_net]
     foreach iterm $first_loads {
         $iterm disconnect
         $iterm connect $second_net
@@ -171,6 +177,11 @@ foreach {first second} $data_pairs {
     $second_pin connect $first_net
     incr moved 2
 }
+foreach net $split_nets {
+    if {$net ni $touched} {
+        lappend touched $net
+    }
+}
 puts "bank_select: $moved pins moved on [llength $touched] nets, $scan_kept scan loads kept"
 
 #------------------------------------------------------------------
@@ -184,7 +195,7 @@ if {[$block findNonDefaultRule eco_spacing] eq "NULL"} {
 }
 set_global_routing_layer_adjustment M2-M7 0.25
 set log $build/logs/eco.log
-set rerouted $touched_names
+set rerouted [lmap net $touched {$net getName}]
 
 # An untouched net whose pin has no access point (DRT-1231) loses its
 # wires too, and the route is tried again, up to ten times.
