@@ -100,7 +100,9 @@ Release 1.2 takes the L2 bank from ``l2_hash[3:2]`` and the index from
 as an engineering change on the 1.1 layout that trades the loads of the
 hash register bits. The change was reviewed like the plan, by a reviewer
 who had no part in it and got the requirements, the specification and
-the change. The faults it showed are listed in the table below.
+the change. The faults it showed are listed in the table below as E1 to
+E5. E6 was found later, by the scan shift check on the first ECO
+database.
 
 ======  ======================================================  ========  ======================================================  ==============================
 Item    Failing case                                            Severity  Fix                                                     Covered by
@@ -124,6 +126,10 @@ E4      Trading the loads of the T3 registers would leave       Low       The T3
         RTL's synthesis names it after bit 2
 E5      The integration notes, this document and the README     Low       Updated with the release 1.2 figures                    the release run's bench
         still gave the 1.1 fetch-group figures                                                                                    figures
+E6      Found on the first ECO database by the scan shift       High      A load that reaches only scan inputs through            scan shift simulation on the
+        check, not by the review: hold buffers in front of                buffers stays, and a buffer that feeds scan inputs      ECO database
+        scan inputs moved with the logic loads, so chains 2               and logic stays while its logic loads move
+        and 3 forked and 1,601 flops left the chains
 ======  ======================================================  ========  ======================================================  ==============================
 
 Cases that showed no fault are these. Training computes the same bank

@@ -308,19 +308,37 @@ every cycle, so requests often lose a bank and get no prediction from it.
 The bench measures this on two workloads, given in the table below (seed
 1, 2,000 measured cycles each).
 
-==========================================  ===========  ===============  ===============
-Workload                                    Responses    Lost-bank share  Confident share
-==========================================  ===========  ===============  ===============
-Independent requests (``workload``)         4.0 a cycle  0.778            0.014
-One fetch group a cycle (``fetchgroup``)    4.0 a cycle  0.846            0.002
-==========================================  ===========  ===============  ===============
+==========================================  ===========  ===============  ===============  ===============  ===============
+Workload                                    Responses    Lost, 1.1        Confident, 1.1   Lost, 1.2        Confident, 1.2
+==========================================  ===========  ===============  ===============  ===============  ===============
+Independent requests (``workload``)         4.0 a cycle  0.778            0.014            0.776            0.0135
+One fetch group a cycle (``fetchgroup``)    4.0 a cycle  0.846            0.002            0.571            0.0015
+==========================================  ===========  ===============  ===============  ===============  ===============
 
-With four consecutive instructions of one fetch group in each cycle, the
-L2 hash maps the whole group to one L2 bank whenever the histories are
-equal, since the address bits that separate the instructions do not
-reach the bank bits, and slots 1 to 3 then lose that bank most of the
-time. This is a known weakness of the frozen design (design review,
-section 2).
+In release 1.1, with four consecutive instructions of one fetch group in
+each cycle, the L2 hash maps the whole group to one L2 bank whenever the
+histories are equal, since the address bits that separate the
+instructions do not reach the bank bits, and slots 1 to 3 then lose that
+bank most of the time (design review, section 2). Release 1.2 takes the
+L2 bank from the hash bits that carry pc[3:2] (interface specification,
+section 4.4), so such a group meets four banks and the grouped lost-bank
+share falls from 0.846 to 0.571. The grouped confident share stays near
+0.002, because about half of the grouped requests still lose their L1
+bank to training (specification, section 9.1).
+
+8.1 Release 1.2 at the boundary
+-------------------------------
+
+Release 1.2 is an engineering change on the release 1.1 layout that
+rewires the L2 hash registers and adds, removes and moves no cell.
+Integration sees no change at the boundary. The LEF, the pins, the
+outline and the power grid are release 1.1's, and the scan chains keep
+their lengths and order. The timing models are rebuilt from the 1.2
+database (views/eco1/), and only the arcs of the rerouted nets' paths can
+differ from release 1.1's. The only change seen at the ports is which
+requests win an L2 bank and therefore the values, contexts and
+confident bits of the responses, as the interface specification states
+in section 4.4.
 
 9 Core rules
 ============
