@@ -197,3 +197,87 @@ Trunk layers             the trunk rule's nets run on M4 and M5. A clock range o
                          is left for a release that rebuilds the block
 Fetch-group workload     84.6% of responses lose a bank, 0.2% are confident
 =======================  ==================================================================
+
+3 Release 1.2
+=============
+
+Release 1.2 changes one function of release 1.1 as an engineering change
+on its routed database: the L2 bank is taken from ``l2_hash[3:2]`` and
+the index from ``{l2_hash[9:4], l2_hash[1:0]}`` (interface
+specification, section 4.4), so that the four requests of a fetch group
+with equal histories meet four L2 banks. It is built by run r26 from
+release 1.1's database, and ``make signoff`` builds both releases and
+runs both sign-off configurations (signoff/vieste_vp.toml and
+signoff/vieste_vp_eco1.toml) and the own checks on both databases.
+
+3.1 Changes from release 1.1
+----------------------------
+
+- Function: the L2 bank and index selection above. The RTL, reference
+  model and testbench change is eco/l2_bank_select.patch, which make
+  applies to a copy of the sources in build/eco1/src. The banks run of
+  the testbench now also checks that groups of one history win four L2
+  banks and that training hits the entries it wrote. The change was
+  reviewed (design review, section 3).
+- Layout: eco/bank_select.tcl moves 82 pins on 24 nets of r24's
+  database and routes them again. No cell is added, removed, resized or
+  moved, so the change is metal only. Moved nets that the router brings
+  near the clock trunk are routed again with the ECO's spacing rule.
+- Views: the LEF is release 1.1's, pins and outline being frozen. The
+  SS and FF models are written from the 1.2 database (views/eco1/).
+- Integration: nothing changes at the pins (integration notes, section
+  8.1).
+
+3.2 Results
+-----------
+
+Run r26 built release 1.2 at 12 threads on the rebuilt release 1.1
+database (runs/r26_release12.rst). Every own check passed on its
+database. The sign-off run of signoff/vieste_vp_eco1.toml passed 28
+checks, frozen, equivalence with the patched RTL, DRC and LVS among them,
+but failed routing on two M4 spacing markers between the trunk net
+clknet_1_0_0_core_clk and net11553, a net that the ECO routed again, and
+left the grouped confident share open. Release 1.2 is therefore **not
+signed off**. Its figures against release 1.1 are given in the table
+below.
+
+=================================  ====================  ====================
+Figure                             r24 (1.1)             r26 (1.2)
+=================================  ====================  ====================
+Setup at SS                        +14.0 ps              +14.0 ps
+Hold at FF                         +5.7 ps               +5.7 ps
+Worst slew at SS                   315.7 ps              315.7 ps
+core_clk insertion, latest         325.2 ps              325.2 ps
+core_clk skew (check_clocks)       63.3 ps               63.4 ps
+axi_clk insertion                  321.3 ps              321.3 ps
+Port skew (sign-off)               36.4 ps               36.4 ps
+Power, workload                    101.6 mW              101.6 mW
+Static drop                        1.205%                1.206%
+Wire                               727,183 um            727,316 um
+Router markers (sign-off)          0                     2 (M4 spacing)
+Cells added, removed, moved        \-                    0, 0, 0
+Nets rerouted (sign-off frozen)    \-                    111
+Grouped lost-bank share            0.846                 0.5706
+Grouped confident share            0.002                 0.0015
+Workload lost-bank share           0.778                 0.7764
+Workload confident share           0.014                 0.0135
+=================================  ====================  ====================
+
+3.3 Open
+--------
+
+The items in the table below are open in release 1.2.
+
+=========================  ==================================================================
+Item                       State
+=========================  ==================================================================
+Grouped confident share    0.0015 against the goal of 0.014. About half the grouped responses
+                           lose their L1 bank to training, and the model reaches only 0.0067
+                           with no L2 bank lost, so no bank selection meets it
+                           (specification, section 9.1); listed in signoff/pending
+DRC coverage               the deck ran on windows of the die, not on all of it
+SRAM views                 typical only, so macro paths, macro power and the drop are estimates
+Routing                    2 M4 spacing markers between clknet_1_0_0_core_clk and net11553,
+                           routed again by the ECO; cause not found (runs/r26_release12.rst)
+Trunk layers               as in release 1.1
+=========================  ==================================================================

@@ -11,41 +11,55 @@ is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
 
 ![Floorplan of run r24: cells, the macro row on the south edge, M8 and M9 straps and the pins by bus](doc/images/vieste_vp_routed.png)
 
-The closing run is r24: one `make signoff` from a clean checkout of
-1ca70cc into an empty build folder, at 12 threads, which took 105
-minutes from synthesis to the end of the own checks. Every own check
-passed, and the sign-off command, once the run's views and figures were
-committed, gave SIGNOFF PASS with `--release` (30 checks,
-runs/r24_signoff.txt). Every target of the specification below is met,
-the core_clk insertion delay included. Release 1.1 (doc/release.rst)
-delivers it; release 1.0 (run r15) missed that insertion.
+Two releases are kept. Release 1.1 is the block as built by run r24,
+one `make signoff` from a clean checkout of 1ca70cc at 12 threads, and is
+signed off: SIGNOFF PASS with `--release` (30 checks, runs/r24_signoff.txt),
+every own check passing, every target of the specification met. Release
+1.2 is an engineering change on 1.1's routed database that takes the L2
+bank from the hash bits carrying pc[3:2], so that the four requests of a
+fetch group meet four banks (doc/specification.rst, section 9). It moves
+no cell. Run r26 built it, and every own check passes on its database,
+but **release 1.2 is not signed off**. Its sign-off run passes 28 checks
+and fails routing on two M4 spacing markers between a trunk net and a
+net that the ECO routed again, and one goal of the change stays open:
+grouped requests are confident on 0.0015 of responses against 0.014,
+because about half of them lose their L1 bank to training, which no bank
+selection can change. Both stand in signoff/pending.
 
-| Target | Specification | Measured (run r24, 1ca70cc) |
+The table below gives each target against run r26 (release 1.2, built
+on run r24's database at 12 threads).
+
+| Target | Specification | Measured (run r26, release 1.2) |
 | --- | --- | --- |
 | Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle (sign-off bench) |
 | Latency | at most 6 cycles | 5 cycles |
 | Setup at SS, 1.250 ns | slack at least 0 | +14.0 ps extracted |
 | Hold at SS, TT and FF, both modes | slack at least 0 | +5.7 ps at FF |
 | Slew and capacitance | at most 320 ps, Liberty limits | 0 pins over, worst 315.7 ps |
-| Placed cells | about 48,000 | 49,158 |
+| Placed cells | about 48,000 | 49,158 (no cell added, removed or moved by the ECO) |
 | Macros | 16 | 16 |
-| Die area | at most 25,371 um2 | 25,370.6 um2 (206.064 x 123.12 um) |
+| Die area | at most 25,371 um2 | 25,370.6 um2 (206.064 x 123.12 um), frozen |
 | Final utilization | | 58.5% |
-| Routing | M1 to M7, no violation | no marker, 727,183 um of wire |
+| Routing | M1 to M7, no violation | no marker, **2 M4 spacing markers, open** (727,316 um of wire) |
 | DRC, LVS | pass | pass |
-| core_clk insertion | at most 350 ps | 325.2 ps latest, 301.4 ps mean |
-| core_clk skew, flops and 24 macro pins | at most 80 ps | 63.3 ps |
+| core_clk insertion | at most 350 ps | 325.2 ps latest |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 63.4 ps |
 | axi_clk insertion | at most 420 ps | 321.3 ps |
 | Port skew (sign-off) | at most 62.5 ps | 36.4 ps |
 | Hold buffers | under 10% of cell area | 6.44% |
 | SLVT cells | at most 35% | 3.33% |
 | Scan | eight chains | 8 chains, shift simulation passes on the final netlist |
-| Static IR drop | at most 2% per rail | 1.205% at 101.6 mW |
-| Views | LEF, Liberty per corner, netlist, SPEF, SDC | built and checked from the r24 database, committed at ce58c07 |
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks |
+| Static IR drop | at most 2% per rail | 1.206% at 101.6 mW |
+| Views | LEF, Liberty per corner, netlist, SPEF, SDC | LEF of 1.1; models of 1.2 in views/eco1/, within 0.33 ps of 1.1's |
+| Grouped lost-bank share (1.2 goal) | at most 0.778 | 0.5706 (1.1: 0.846) |
+| Grouped confident share (1.2 goal) | at least 0.014 | **0.0015, open** (1.1: 0.002) |
+| Workload lost-bank share (1.2 goal) | at most 0.788 | 0.7764 |
+| Workload confident share (1.2 goal) | at least 0.013 | 0.0135 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass; routing fails on 2 markers and one goal is open, both in signoff/pending |
 
-The RTL is frozen at 87f384d, and so is the outline, recorded in
-flow/outline.tcl.
+The RTL of release 1.1 is frozen at 87f384d, and so is the outline,
+recorded in flow/outline.tcl. Release 1.2's RTL is that RTL with
+eco/l2_bank_select.patch applied.
 
 ## Documents
 
@@ -55,8 +69,9 @@ flow/outline.tcl.
 | doc/interface.rst | Ports, registers and the behaviour seen at them, cycle by cycle |
 | doc/design_review.rst | Faults found in the plan, their fixes and the runs that cover them |
 | doc/integration.rst | Datasheet for chip integration: outline, pins, clocks, budgets, power, scan |
-| doc/release.rst | Release notes: releases 1.0 and 1.1, their views and what is open |
-| views/ | LEF abstract and derated SS and FF timing models of release 1.1, generated by `make views` |
+| doc/release.rst | Release notes: releases 1.0, 1.1 and 1.2, their views and what is open |
+| views/ | LEF abstract and derated SS and FF timing models of release 1.1 (`make views`), and release 1.2's models in views/eco1/ (`make eco-views`) |
+| eco/ | Release 1.2: the RTL, model and testbench patch, the ECO script on the routed database and its make targets |
 | doc/images/ | Floorplan, routed crops at the core_clk entry and slot 0, global-route congestion by direction, clock tree and placement by unit (run r24; `make picture`, `make pictures`) |
 | runs/ | Table of runs and a record of each run that decided something |
 | tb/README.md | Testbench runs |
@@ -74,9 +89,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 12 to 15 minutes at 4 threads (737 s on a clean clone of
-e605816). It runs the sign-off
-command's lock, design, bench, coverage and mutants checks on the RTL,
+It takes about 13 minutes at 3 threads (787 s on a clean clone of
+6005722, with an empty HOME). It runs the sign-off
+command's lock, design, bench, coverage and mutants checks on the RTL
+and, through the ECO's configuration, on the patched copy of release 1.2
+(`make eco-function`),
 builds the flow through global and detailed placement,
 holds the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`, which is also shown failing on a rotated
@@ -84,7 +101,11 @@ macro), runs `signoff run --early` on the placed database, and runs the
 four-state simulation in both reset release orders (also shown failing
 without a reset).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS and the
+`make signoff` rebuilds release 1.1 from a clean checkout to GDS and the
+hand-off views, then release 1.2 (`make eco-gds eco-views`: the patched
+copy of the sources in build/eco1/src, its synthesis, eco/bank_select.tcl
+on 1.1's final database, GDS and views), and runs both sign-off
+configurations and the own checks on both databases. For 1.1 it builds the
 hand-off views (`make views`: LEF, Liberty per corner, netlists, SPEF and
 resolved SDC, with their check), runs the full sign-off command and then
 the project's own checks of targets that the command does not measure:
@@ -103,8 +124,14 @@ under /var/cache.
 
 ## Open items
 
-No target of the specification is missed in run r24, and signoff/pending
-lists nothing. The trunk rule's nets run on M4 and M5: the global router
+Release 1.1 misses no target of the specification. Release 1.2 has two
+open items in signoff/pending: two M4 spacing markers that sign-off finds
+between the trunk net clknet_1_0_0_core_clk and net11553, which the ECO
+routed again under its spacing rule while the router reported no
+violation (runs/r26_release12.rst, section 4), and the grouped confident
+share (0.0015 against 0.014).
+
+The trunk rule's nets run on M4 and M5: the global router
 gives every clock net that drives no register clock pin the clock layer
 range of flow/setup.tcl (M4 to M7) and chose the lower pair. A range of
 M6 to M7 (run r25, global route only) moved the root and first-level
@@ -120,6 +147,7 @@ estimate.
 Weaknesses found so far are listed where they apply: the mutants that
 survive only add idle macro reads or register loads (tb/README.md); at
 the full rate 78% of the workload's responses lose a bank, so only 1.4%
-are confident; and when the four requests of a cycle are one fetch
-group, the L2 hash puts them in one bank, so 84.6% lose a bank and 0.2%
-are confident (doc/design_review.rst, section 2).
+are confident; with one fetch group a cycle, 57% of the responses still
+lose a bank in release 1.2 (85% in 1.1), mostly their L1 bank to
+training; and the group check of the banks run covers groups of one
+history only (tb/README.md).
