@@ -17,7 +17,7 @@ signed off: SIGNOFF PASS with `--release` (30 checks, runs/r24_signoff.txt),
 every own check passing, every target of the specification met. Release
 1.2 is an engineering change on 1.1's routed database that takes the L2
 bank from the hash bits carrying pc[3:2], so that the four requests of a
-fetch group meet four banks (doc/specification.rst, section 9). It moves
+fetch group meet four banks (Vieste-VP block specification, section 9). It moves
 no cell. Run r26 built it, and every own check passes on its database,
 but **release 1.2 is not signed off**. Its sign-off run passes 28 checks
 and fails routing on two M4 spacing markers between a trunk net and a
