@@ -248,15 +248,93 @@ proc route_again {nets} {
     route_detail
 }
 
+# The router reads a routed wire of a non-default rule at its layer's
+# default width: on run r26's database a probe wire that overlapped the
+# 0.12 um trunk wire on M4, but lay 14 nm off its default-width outline,
+# was reported as a spacing fault, not a short. It therefore routed
+# net11553 0.024 um from the trunk, which sign-off's routing check, from
+# the drawn outline, reported twice. Each wide segment of such a net gets
+# a patch of its drawn size before the route, so that the router sees
+# the metal as drawn. The patches lie inside metal that is already there.
+proc wide_patches {} {
+    global block
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set patches {}
+        set layer ""
+        set width 0
+        set last {}
+        while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                              $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE \
+                              $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+                set layer [$decoder getLayer]
+                set width [$layer getWidth]
+                set last {}
+            } elseif {$code == $odb::dbWireDecoder_RULE} {
+                set width [[$decoder getRule] getWidth]
+            } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                if {$code == $odb::dbWireDecoder_POINT} {
+                    lassign [$decoder getPoint] x y
+                    set ext [expr {$width / 2}]
+                } else {
+                    lassign [$decoder getPoint_ext] x y ext
+                }
+                if {[llength $last] && $width > [$layer getWidth]} {
+                    lassign $last last_x last_y last_ext
+                    set half [expr {$width / 2}]
+                    # The patch runs from the lower or left end
+                    set ends [lsort -integer -index 0 [list \
+                        [list [expr {$last_x == $x ? $last_y : $last_x}] $last_ext] \
+                        [list [expr {$last_x == $x ? $y : $x}] $ext]]]
+                    lassign [lindex $ends 0] low low_ext
+                    lassign [lindex $ends 1] high high_ext
+                    set length [expr {$high - $low + $high_ext}]
+                    if {$last_x == $x} {
+                        lappend patches [list $layer $x $low [expr {-$half}] [expr {-$low_ext}] $half $length]
+                    } else {
+                        lappend patches [list $layer $low $y [expr {-$low_ext}] [expr {-$half}] $length $half]
+                    }
+                }
+                set last [list $x $y $ext]
+            }
+        }
+        if {![llength $patches]} {
+            continue
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        foreach patch $patches {
+            lassign $patch layer x y left bottom right top
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect $left $bottom $right $top
+            incr added
+        }
+        $encoder end
+    }
+    if {!$added} {
+        puts "ERROR: no wide wire of a non-default rule in the database"
+        exit 1
+    }
+    puts "bank_select: $added wide segments patched at their drawn size"
+}
+
+wide_patches
 route_again $touched
 
-# The router also rips up and reroutes neighbours of the changed nets,
-# with the default spacing. On the first run of this change one of them,
-# _33511_, came 0.024 um from clock_entry's wide M5 wire, which the LEF's
-# spacing table forbids. Each untouched net whose wiring now differs from
-# 1.1's DEF and comes within 0.15 um of a trunk wire is therefore routed
-# again under eco_spacing, until no such net is left. Moved nets away
-# from the trunk keep the default rule, which the LEF holds them to.
+# The router also rips up and reroutes neighbours of the changed nets.
+# On the first run of this change one of them, _33511_, came 0.024 um
+# from clock_entry's wide M5 wire, which the LEF's spacing table forbids.
+# Each untouched net whose wiring now differs from 1.1's DEF and comes
+# within 0.15 um of a trunk wire is therefore routed again under
+# eco_spacing, until no such net is left. Moved nets away from the trunk
+# keep the default rule, which the LEF holds them to.
 for {set pass 1} {1} {incr pass} {
     write_def $build/eco_route.def
 
