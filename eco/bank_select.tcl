@@ -330,11 +330,13 @@ route_again $touched
 
 # The router also rips up and reroutes neighbours of the changed nets.
 # On the first run of this change one of them, _33511_, came 0.024 um
-# from clock_entry's wide M5 wire, which the LEF's spacing table forbids.
-# Each untouched net whose wiring now differs from 1.1's DEF and comes
-# within 0.15 um of a trunk wire is therefore routed again under
-# eco_spacing, until no such net is left. Moved nets away from the trunk
-# keep the default rule, which the LEF holds them to.
+# from clock_entry's wide M5 wire, and in r26 net11553 came 0.024 um from
+# clknet_1_0_0_core_clk's wide M4 wire, where the LEF's spacing tables
+# ask 0.072 um. Each net whose wiring now differs from 1.1's DEF and
+# comes closer than that to the drawn outline of a trunk wire
+# (eco/changed_nets.py, which names exactly those two nets on those two
+# databases) is routed again under eco_spacing, until no such net is
+# left.
 for {set pass 1} {1} {incr pass} {
     write_def $build/eco_route.def
 
@@ -351,10 +353,10 @@ for {set pass 1} {1} {incr pass} {
     }
     if {![llength $neighbours]} break
     if {$pass > 4} {
-        puts "ERROR: the router still moves [llength $neighbours] untouched nets to the trunk after four passes"
+        puts "ERROR: [llength $neighbours] moved nets still break the trunk spacing after four passes"
         exit 1
     }
-    puts "bank_select: pass $pass, [llength $neighbours] moved nets near the trunk, routed again"
+    puts "bank_select: pass $pass, [llength $neighbours] moved nets too close to the trunk, routed again: [lmap net $neighbours {$net getName}]"
     lappend rerouted {*}[lmap net $neighbours {$net getName}]
     route_again $neighbours
 }

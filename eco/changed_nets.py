@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 #------------------------------------------------------------------
-# changed_nets.py  Moved nets that come near the clock trunk
+# changed_nets.py  Moved nets that break the spacing to the clock trunk
 #------------------------------------------------------------------
 import re
 import sys
@@ -8,7 +8,9 @@ import sys
 TRUNK_RULE = "clock_trunk"
 LAYERS     = {"M4": 24, "M5": 24, "M6": 32, "M7": 32}
 TRUNK      = {"M4": 120, "M5": 120, "M6": 160, "M7": 160}
-GAP        = 150
+# The LEF's spacing tables ask 0.072 um next to a wire wider than 0.024
+# um on M4 and M5 and 0.032 um on M6 and M7, as the trunk's wires are
+GAP        = 72
 POINT      = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
@@ -91,7 +93,7 @@ if not trunk:
 
 moved = []
 for name, net in after.items():
-    if net["rule"] is not None or before.get(name, {}).get("wires") == net["wires"]:
+    if net["rule"] == TRUNK_RULE or before.get(name, {}).get("wires") == net["wires"]:
         continue
     if any(near(box, trunk) for box in rectangles(net["wires"], LAYERS)):
         moved.append(name)
