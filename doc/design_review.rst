@@ -101,8 +101,8 @@ as an engineering change on the 1.1 layout that trades the loads of the
 hash register bits. The change was reviewed like the plan, by a reviewer
 who had no part in it and got the requirements, the specification and
 the change. The faults it showed are listed in the table below as E1 to
-E5. E6 was found later, by the scan shift check on the first ECO
-database.
+E5. E6 and E7 were found later, on ECO databases, by the scan shift
+check and by sign-off's routing check.
 
 ======  ======================================================  ========  ======================================================  ==============================
 Item    Failing case                                            Severity  Fix                                                     Covered by
@@ -130,6 +130,13 @@ E6      Found on the first ECO database by the scan shift       High      A load
         check, not by the review: hold buffers in front of                buffers stays, and a buffer that feeds scan inputs      ECO database
         scan inputs moved with the logic loads, so chains 2               and logic stays while its logic loads move
         and 3 forked and 1,601 flops left the chains
+E7      Found on run r26's database by sign-off's routing       High      Before the route, each wide segment of a net with a     sign-off routing check on the
+        check, not by the review: the router reads a routed               non-default rule gets a patch of its drawn size, and    ECO database (run r28)
+        wire of a non-default rule at its layer's default                 a moved net closer than 0.072 um to a trunk wire's
+        width, so net11553, routed again under eco_spacing,               drawn outline is routed again (runs/r27_release12.rst)
+        came 0.024 um from the 0.12 um trunk wire on M4 (two
+        markers), where the LEF asks 0.072 um, and the router
+        reported none
 ======  ======================================================  ========  ======================================================  ==============================
 
 Cases that showed no fault are these. Training computes the same bank

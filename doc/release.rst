@@ -205,9 +205,10 @@ Release 1.2 changes one function of release 1.1 as an engineering change
 on its routed database: the L2 bank is taken from ``l2_hash[3:2]`` and
 the index from ``{l2_hash[9:4], l2_hash[1:0]}`` (interface
 specification, section 4.4), so that the four requests of a fetch group
-with equal histories meet four L2 banks. It is built by run r26 from
-release 1.1's database, and ``make signoff`` builds both releases and
-runs both sign-off configurations (signoff/vieste_vp.toml and
+with equal histories meet four L2 banks. It is built by run r28, one
+``make signoff`` from a clean checkout of 08fa994 at 12 threads, which
+rebuilds release 1.1, builds release 1.2 on its final database, and runs
+both sign-off configurations (signoff/vieste_vp.toml and
 signoff/vieste_vp_eco1.toml) and the own checks on both databases.
 
 3.1 Changes from release 1.1
@@ -219,10 +220,14 @@ signoff/vieste_vp_eco1.toml) and the own checks on both databases.
   the testbench now also checks that groups of one history win four L2
   banks and that training hits the entries it wrote. The change was
   reviewed (design review, section 3).
-- Layout: eco/bank_select.tcl moves 82 pins on 24 nets of r24's
-  database and routes them again. No cell is added, removed, resized or
-  moved, so the change is metal only. Moved nets that the router brings
-  near the clock trunk are routed again with the ECO's spacing rule.
+- Layout: eco/bank_select.tcl moves 75 pins on 26 nets of release 1.1's
+  database, keeps 18 loads that lead only to scan inputs, and routes the
+  26 nets again. No cell is added, removed, resized or moved, so the
+  change is metal only. Before the route, each wide segment of the
+  trunk's nets gets a patch of its drawn size, since the router reads
+  routed wires of a non-default rule at default width (design review,
+  E7); a moved net that still comes closer than 0.072 um to a trunk wire
+  would be routed again.
 - Views: the LEF is release 1.1's, pins and outline being frozen. The
   SS and FF models are written from the 1.2 database (views/eco1/).
 - Integration: nothing changes at the pins (integration notes, section
@@ -231,32 +236,35 @@ signoff/vieste_vp_eco1.toml) and the own checks on both databases.
 3.2 Results
 -----------
 
-Run r26 built release 1.2 at 12 threads on the rebuilt release 1.1
-database (runs/r26_release12.rst). Every own check passed on its
-database. The sign-off run of signoff/vieste_vp_eco1.toml passed 28
-checks, frozen, equivalence with the patched RTL, DRC and LVS among them,
-but failed routing on two M4 spacing markers between the trunk net
-clknet_1_0_0_core_clk and net11553, a net that the ECO routed again, and
-left the grouped confident share open. Release 1.2 is therefore **not
-signed off**. Its figures against release 1.1 are given in the table
-below.
+Run r28 rebuilt release 1.1 equal to run r24 (SIGNOFF PASS, 30 checks;
+views byte for byte equal) and built release 1.2 on it
+(runs/r28_release12.rst). Every own check passed on both databases. The
+sign-off run of signoff/vieste_vp_eco1.toml with ``--record`` gave
+SIGNOFF OPEN: 29 checks passed, frozen, equivalence with the patched RTL,
+routing, DRC, LVS and slack among them, and the grouped confident share
+stayed open. Release 1.2 is therefore **not signed off**. Run r26, the
+first build of the release, had failed routing on two M4 spacing
+markers next to the trunk (runs/r26_release12.rst); r28 routes clean.
+The figures against release 1.1 are given in the table below.
 
 =================================  ====================  ====================
-Figure                             r24 (1.1)             r26 (1.2)
+Figure                             r24 (1.1)             r28 (1.2)
 =================================  ====================  ====================
 Setup at SS                        +14.0 ps              +14.0 ps
 Hold at FF                         +5.7 ps               +5.7 ps
 Worst slew at SS                   315.7 ps              315.7 ps
 core_clk insertion, latest         325.2 ps              325.2 ps
-core_clk skew (check_clocks)       63.3 ps               63.4 ps
+core_clk skew (check_clocks)       63.3 ps               63.3 ps
 axi_clk insertion                  321.3 ps              321.3 ps
 Port skew (sign-off)               36.4 ps               36.4 ps
 Power, workload                    101.6 mW              101.6 mW
 Static drop                        1.205%                1.206%
-Wire                               727,183 um            727,316 um
-Router markers (sign-off)          0                     2 (M4 spacing)
+Wire                               727,183 um            727,317 um
+Router markers (sign-off)          0                     0
 Cells added, removed, moved        \-                    0, 0, 0
-Nets rerouted (sign-off frozen)    \-                    111
+Nets rerouted (sign-off frozen)    \-                    114
+Changed nets, worst setup at SS    +351.7 ps             +348.8 ps
+Changed nets, worst hold at FF     +22.2 ps              +18.3 ps
 Grouped lost-bank share            0.846                 0.5706
 Grouped confident share            0.002                 0.0015
 Workload lost-bank share           0.778                 0.7764
@@ -275,9 +283,12 @@ Grouped confident share    0.0015 against the goal of 0.014. About half the grou
                            lose their L1 bank to training, and the model reaches only 0.0067
                            with no L2 bank lost, so no bank selection meets it
                            (specification, section 9.1); listed in signoff/pending
+Release bars               ``--release`` on the ECO configuration fails while the goal above
+                           is open (runs/r28_signoff.txt)
+Finish stage of 1.1        flow/finish.tcl routes its slew buffers with the same reading of
+                           the trunk's wide wires; r24's database passed sign-off routing,
+                           but a rebuilding release should patch the wires there too
 DRC coverage               the deck ran on windows of the die, not on all of it
 SRAM views                 typical only, so macro paths, macro power and the drop are estimates
-Routing                    2 M4 spacing markers between clknet_1_0_0_core_clk and net11553,
-                           routed again by the ECO; cause not found (runs/r26_release12.rst)
 Trunk layers               as in release 1.1
 =========================  ==================================================================

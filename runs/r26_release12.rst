@@ -137,3 +137,6 @@ signoff/pending, and release 1.2 is not signed off. The sign-off routing
 check of the second ECO database had passed, so the markers come with
 the reroutes of the scan fix. The next attempt should read the two
 markers' shapes in the GDS against the rule.
+
+The cause was found afterwards, and run r28 routes the release clean
+(runs/r28_release12.rst, section 1).

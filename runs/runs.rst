@@ -19,9 +19,11 @@ final rows of r14 to r17. The global-route hold of r15 to r17 comes
 from the flow's session with both corners loaded, where the AXI4-Lite
 read data registers show hold misses that the fast corner alone does
 not have. The r22 final row gives the flow's finish report, since its
-sign-off run was cut off before its figures were read. The r26 row is
-release 1.2, whose RTL is that of a780b25's patch applied to 87f384d,
-with sign-off's figures and its routing markers.
+sign-off run was cut off before its figures were read. The r26 to r28
+rows are release 1.2, whose RTL is that of a780b25's patch applied to
+87f384d, with sign-off's figures and its routing markers; r27 is the
+ECO's route alone at 3 threads, judged by sign-off's routing and frozen
+checks only.
 
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -58,4 +60,6 @@ r24   87f384d  groute  \-195.8   \-19.0    \-60.5     0         \-      \-      
 r24   87f384d  final   14.0      0.0       5.7        0         0       49,158  7,516     r24_closing_run.rst
 r25   87f384d  groute  \-139.5   \-15.5    \-80.3     0         \-      \-      \-        r25_trunk_layers.rst
 r26   a780b25  final   14.0      0.0       5.7        0         2       49,158  7,516     r26_release12.rst
+r27   a780b25  route   \-        \-        \-         0         0       49,158  \-        r28_release12.rst
+r28   a780b25  final   14.0      0.0       5.7        0         0       49,158  7,516     r28_release12.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================

@@ -40,4 +40,4 @@ vieste_vp-eco1,power_mw,101.596
 vieste_vp-eco1,setup_slack_ns,0.014041
 vieste_vp-eco1,synth_cells,48850
 vieste_vp-eco1,timed_endpoints,30060
-vieste_vp-eco1,wire_length_um,727316
+vieste_vp-eco1,wire_length_um,727317

@@ -17,19 +17,21 @@ signed off: SIGNOFF PASS with `--release` (30 checks, runs/r24_signoff.txt),
 every own check passing, every target of the specification met. Release
 1.2 is an engineering change on 1.1's routed database that takes the L2
 bank from the hash bits carrying pc[3:2], so that the four requests of a
-fetch group meet four banks (Vieste-VP block specification, section 9). It moves
-no cell. Run r26 built it, and every own check passes on its database,
-but **release 1.2 is not signed off**. Its sign-off run passes 28 checks
-and fails routing on two M4 spacing markers between a trunk net and a
-net that the ECO routed again, and one goal of the change stays open:
-grouped requests are confident on 0.0015 of responses against 0.014,
-because about half of them lose their L1 bank to training, which no bank
-selection can change. Both stand in signoff/pending.
+fetch group meet four banks (Vieste-VP block specification, section 9).
+It moves no cell. Run r28, one `make signoff` from a clean checkout at 12
+threads, rebuilt release 1.1 equal to r24 (SIGNOFF PASS, 30 checks) and
+built release 1.2 on it. Every own check passes on 1.2's database, and
+every check of its sign-off configuration passes, routing, DRC, LVS,
+timing and frozen layout included, but **release 1.2 is not signed
+off**: one goal of the change stays open. Grouped requests are confident
+on 0.0015 of responses against 0.014, because about half of them lose
+their L1 bank to training, which no bank selection can change, so its
+sign-off verdict is SIGNOFF OPEN with that goal in signoff/pending.
 
-The table below gives each target against run r26 (release 1.2, built
-on run r24's database at 12 threads).
+The table below gives each target against run r28 (release 1.2, built
+on release 1.1's rebuilt database at 12 threads).
 
-| Target | Specification | Measured (run r26, release 1.2) |
+| Target | Specification | Measured (run r28, release 1.2) |
 | --- | --- | --- |
 | Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle (sign-off bench) |
 | Latency | at most 6 cycles | 5 cycles |
@@ -40,7 +42,7 @@ on run r24's database at 12 threads).
 | Macros | 16 | 16 |
 | Die area | at most 25,371 um2 | 25,370.6 um2 (206.064 x 123.12 um), frozen |
 | Final utilization | | 58.5% |
-| Routing | M1 to M7, no violation | no marker, **2 M4 spacing markers, open** (727,316 um of wire) |
+| Routing | M1 to M7, no violation | no marker (727,317 um of wire, 839,117 vias) |
 | DRC, LVS | pass | pass |
 | core_clk insertion | at most 350 ps | 325.2 ps latest |
 | core_clk skew, flops and 24 macro pins | at most 80 ps | 63.4 ps |
@@ -50,12 +52,12 @@ on run r24's database at 12 threads).
 | SLVT cells | at most 35% | 3.33% |
 | Scan | eight chains | 8 chains, shift simulation passes on the final netlist |
 | Static IR drop | at most 2% per rail | 1.206% at 101.6 mW |
-| Views | LEF, Liberty per corner, netlist, SPEF, SDC | LEF of 1.1; models of 1.2 in views/eco1/, within 0.33 ps of 1.1's |
+| Views | LEF, Liberty per corner, netlist, SPEF, SDC | LEF of 1.1; models of 1.2 from run r28 in views/eco1/, within 2.19 ps (SS) and 2.09 ps (FF) of the block |
 | Grouped lost-bank share (1.2 goal) | at most 0.778 | 0.5706 (1.1: 0.846) |
 | Grouped confident share (1.2 goal) | at least 0.014 | **0.0015, open** (1.1: 0.002) |
 | Workload lost-bank share (1.2 goal) | at most 0.788 | 0.7764 |
 | Workload confident share (1.2 goal) | at least 0.013 | 0.0135 |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass; routing fails on 2 markers and one goal is open, both in signoff/pending |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF OPEN** with `--record`: 29 checks pass and one goal is open, in signoff/pending; `--release` fails on that goal (runs/r28_signoff.txt) |
 
 The RTL of release 1.1 is frozen at 87f384d, and so is the outline,
 recorded in flow/outline.tcl. Release 1.2's RTL is that RTL with
@@ -124,12 +126,16 @@ under /var/cache.
 
 ## Open items
 
-Release 1.1 misses no target of the specification. Release 1.2 has two
-open items in signoff/pending: two M4 spacing markers that sign-off finds
-between the trunk net clknet_1_0_0_core_clk and net11553, which the ECO
-routed again under its spacing rule while the router reported no
-violation (runs/r26_release12.rst, section 4), and the grouped confident
-share (0.0015 against 0.014).
+Release 1.1 misses no target of the specification. Release 1.2 has one
+open item in signoff/pending, the grouped confident share (0.0015
+against 0.014), which needs a change of the training's L1 read or of
+the arbitration, with more L1 read ports, not a bank selection
+(specification, section 9.1). Run r26's two M4 spacing markers came from the detailed
+router reading the trunk's routed wide wires at default width; the ECO
+now patches those wires at their drawn size before it routes, and r28
+routes clean (runs/r28_release12.rst). Release 1.1's finish stage has the
+same blind spot, which its r24 database did not meet; a release that
+rebuilds the block should patch there too.
 
 The trunk rule's nets run on M4 and M5: the global router
 gives every clock net that drives no register clock pin the clock layer
