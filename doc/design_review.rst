@@ -133,7 +133,7 @@ E6      Found on the first ECO database by the scan shift       High      A load
 E7      Found on run r26's database by sign-off's routing       High      Before the route, each wide segment of a net with a     sign-off routing check on the
         check, not by the review: the router reads a routed               non-default rule gets a patch of its drawn size, and    ECO database (run r28)
         wire of a non-default rule at its layer's default                 a moved net closer than 0.072 um to a trunk wire's
-        width, so net11553, routed again under eco_spacing,               drawn outline is routed again (runs/r27_release12.rst)
+        width, so net11553, routed again under eco_spacing,               drawn outline is routed again (runs/r28_release12.rst)
         came 0.024 um from the 0.12 um trunk wire on M4 (two
         markers), where the LEF asks 0.072 um, and the router
         reported none

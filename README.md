@@ -21,9 +21,9 @@ fetch group meet four banks (Vieste-VP block specification, section 9).
 It moves no cell. Run r28, one `make signoff` from a clean checkout at 12
 threads, rebuilt release 1.1 equal to r24 (SIGNOFF PASS, 30 checks) and
 built release 1.2 on it. Every own check passes on 1.2's database, and
-every check of its sign-off configuration passes, routing, DRC, LVS,
-timing and frozen layout included, but **release 1.2 is not signed
-off**: one goal of the change stays open. Grouped requests are confident
+every check of its sign-off configuration but the goals passes, routing,
+DRC, LVS, timing and frozen layout included, but **release 1.2 is not
+signed off**: one goal of the change stays open. Grouped requests are confident
 on 0.0015 of responses against 0.014, because about half of them lose
 their L1 bank to training, which no bank selection can change, so its
 sign-off verdict is SIGNOFF OPEN with that goal in signoff/pending.
