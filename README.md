@@ -91,8 +91,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 13 minutes at 3 threads (787 s on a clean clone of
-6005722, with an empty HOME). It runs the sign-off
+It takes about 11 minutes at the default 8 threads (629 s on a clean
+clone of 82ba4e9, with an empty HOME). It runs the sign-off
 command's lock, design, bench, coverage and mutants checks on the RTL
 and, through the ECO's configuration, on the patched copy of release 1.2
 (`make eco-function`),
