@@ -249,26 +249,30 @@ value and a 32-bit tag word: [31] valid, [30:28] confidence, [27:0] tag.
    pc_fold(pc)  = pc[9:0] ^ pc[19:10] ^ pc[29:20] ^ pc[39:30] ^ {2'b0, pc[47:40]}
    h_fold(H)    = H[9:0] ^ H[19:10] ^ H[29:20] ^ H[39:30] ^ {8'b0, H[41:40]}
    l2_hash      = pc_fold(pc) ^ h_fold(H)                       (10 bits)
-   l2_bank      = l2_hash[3:2]
-   l2_index     = {l2_hash[9:4], l2_hash[1:0]}
+   l2_bank      = l1_bank(pc) = pc[1:0] ^ pc[3:2]
+   l2_index     = l2_hash[9:2]
    l2_tag       = pc[27:0] ^ {pc[47:28], 8'b0} ^ H[41:14] ^ {H[13:0], 14'b0}
 
 An L2 entry hits when it is valid and its tag equals ``l2_tag``.
 
-The bank is taken from bits [3:2] of the hash, which carry pc[3:2]. For
-4-byte instructions pc[1:0] is 0, and the four instructions of an aligned
-16-byte fetch group differ only in pc[3:2]. With equal histories they
-therefore fall in four different L2 banks. A group that is not aligned
-keeps that property unless it crosses a 4 KiB boundary, where pc[13:12]
-also changes. Training computes the bank and index with the same
-functions from trnN_pc and the context history (section 6.2), so it
-finds the entry that the prediction read.
+The L2 bank is the L1 bank of the address and does not depend on the
+history. For 4-byte instructions pc[1:0] is 0, so the four instructions
+of a 16-byte fetch group, aligned or not, differ in pc[3:2] and fall in
+four different L2 banks whatever their histories. Training computes the
+bank and index with the same functions from trnN_pc and the context
+history (section 6.2), so it finds the entry that the prediction read.
 
-Release 1.1 took the bank from ``l2_hash[1:0]`` and the index from
-``l2_hash[9:2]``. Release 1.2 changes only this selection, by an
-engineering change on the 1.1 layout. The hash, the tag and every other
-function are unchanged, and the sweep clears the whole table after reset
-in either release.
+The bank and index have changed between releases, as listed in the table
+below. The hash, the tag and every other function are the same in all of
+them, and the sweep clears the whole table after reset.
+
+=======  ===================  =============================
+Release  l2_bank              l2_index
+=======  ===================  =============================
+1.1      l2_hash[1:0]         l2_hash[9:2]
+1.2      l2_hash[3:2]         {l2_hash[9:4], l2_hash[1:0]}
+2.0      pc[1:0] ^ pc[3:2]    l2_hash[9:2]
+=======  ===================  =============================
 
 4.5 Bank arbitration
 --------------------
@@ -279,10 +283,13 @@ order:
 
 - L1, in cycle ``n+1`` of the requests: training slot 0 in its T1 cycle,
   then training slot 1 (section 6), then request slots 0 to 3 in S1.
-  Training slot 1 shares the read of training slot 0 when both address
-  the same bank and the same set. No other requesters share a read.
+  Only a training update whose set is not held by the training unit
+  reads the bank (section 6.1). Training slot 1 shares the read of
+  training slot 0 when both address the same bank and the same set. No
+  other requesters share a read.
 - L2, in S3: training slot 0 in its T3 cycle, then training slot 1, then
-  request slots 0 to 3. Only a training update that writes L2 takes part.
+  request slots 0 to 3. Only a training update that writes L2 takes part,
+  and a skipped write (section 6.2) takes no bank.
 
 Killed requests keep their place in the arbitration. Requests formed
 during the sweep and dropped training updates take no bank. A request that
@@ -397,11 +404,28 @@ whose T1 cycle falls in the sweep is dropped whole.
 6.1 First level
 ---------------
 
-In T1 the update reads its L1 set under the arbitration of section 4.5.
-In T2 it forms the new entry from the set as it stands after every write
-made at earlier edges, including the writes made at edge ``m+2``, which
-the read itself does not see. Training slot 1, when it shares the read of
-slot 0, sees the set after slot 0's update.
+The training unit holds the words of recently written L1 sets, so that
+an update of a set that is already at hand takes no read port from the
+requests. In T1 (cycle ``m+1``) the set of an update is held when any of
+these is true:
+
+- a training update writes it at edge ``m+2``,
+- a training update wrote it at edge ``m+1``,
+- it is in the record as it stands after edge ``m+1``.
+
+The record is a ring of 16 places. The sets written by training at an
+edge enter it at the next edge, training slot 0's set before slot 1's. A
+set that is already in the record keeps its place. Any other set takes
+the next place of the ring, and the set that held that place leaves the
+record. After a core reset the record is empty.
+
+An update whose set is not held reads it under the arbitration of
+section 4.5. Training slot 1 that addresses the same bank as slot 0 but
+another set leaves L1 unchanged, whether or not either set is held. In
+T2 the update forms the new entry from the set as it stands after every
+write made at earlier edges, including the writes made at edge ``m+2``.
+Training slot 1, when it addresses the same set as slot 0, sees the set
+after slot 0's update.
 
 - Hit in way ``w``: the entry becomes ``{1, tag, conf', shift(Hw, result)}``
   with ``conf'`` as in section 4.3.
@@ -409,8 +433,8 @@ slot 0, sees the set after slot 0's update.
 
 The entry is written at edge ``m+3``. When both slots write the same way,
 only slot 1's entry is written, since it already holds slot 0's update.
-Training slot 1 that loses its L1 bank leaves L1 unchanged. The L1 update
-does not depend on the context.
+Whether a set is held changes only which requests lose the L1 bank, never
+the entry written. The L1 update does not depend on the context.
 
 6.2 Second level
 ----------------
@@ -429,10 +453,17 @@ l2_hit = 1, predicted /= result                 ``{1, 0, tag}``, result
 l2_hit = 0                                      ``{1, 0, tag}``, result
 ==============================================  ==============================
 
-The write takes the bank in T3 under section 4.5. Training slot 1 that
-loses the bank to slot 0 drops its L2 write. Since the write is decided
-from the context, a write can replace an entry that changed after the
-prediction read it.
+The training unit keeps the last L2 write made to each bank, with its
+index, tag word and value. In T2 (cycle ``m+2``) a write whose index, tag
+word and value all equal those of the last write to its bank, counting
+the write made at edge ``m+3``, is skipped. The entry already holds that
+word and value, so the skip changes no entry. After a core reset no bank
+has a last write.
+
+A write that is not skipped takes the bank in T3 under section 4.5.
+Training slot 1 that loses the bank to slot 0 drops its L2 write. Since
+the write is decided from the context, a write can replace an entry that
+changed after the prediction read it.
 
 6.3 Limitation
 --------------
@@ -535,12 +566,14 @@ Case                                                  Outcome
 Same address in two slots of one cycle                The younger is incomplete and not confident
 Same address at distance 1                            The younger is incomplete and not confident
 Two requests on one L1 or L2 bank                     The lower slot wins, the other loses the bank
-Training and request on one L1 bank                   Training wins
+Training and request on one L1 bank                   Training wins, if its set is not held
+Training update of a held L1 set                      Takes no L1 bank (section 6.1)
 Training and request on one L2 bank                   Training wins, if it writes
 Two training updates on one L1 bank, same set         Both update, slot 1 after slot 0
 Two training updates on one L1 bank, other set        Slot 0 updates, slot 1 leaves L1 unchanged
 Two training updates on one L1 way                    Slot 1's entry, which includes slot 0's update
 Two training updates on one L2 bank                   Slot 0 writes, slot 1 drops its write
+Training L2 write equal to its bank's last write      Skipped, takes no bank (section 6.2)
 Training write and request read of one L1 entry       The read returns the old entry
 in one cycle
 Squash with requests in the same cycle                Those requests come after the squash

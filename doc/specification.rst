@@ -142,17 +142,22 @@ a write replaces the word and read data holds until the next read.
 4.2 Training and the L1 read
 ----------------------------
 
-Training reads the current L1 set through the bank's read port, shifts
-the actual result into the matching way's history, and writes it back.
-It takes the read port ahead of the requests. A request that loses the
-port is answered not confident. Writes made at the edge on which a read
-is sampled are forwarded to the update, and training slot 1 follows slot
-0 when both touch one set. The way is chosen from the current tags, so
-one address never occupies both ways of a set.
+Training shifts the actual result into the matching way's history of
+the current L1 set and writes the set back. It keeps the words of the
+last 16 sets that it wrote in a ring of registers, and reads the bank
+only for a set that is neither in the ring nor written in the last two
+cycles. Such a read takes the port ahead of the requests, and a request
+that loses the port is answered not confident. Writes made at the edge
+on which a read or a ring entry is sampled are forwarded to the update,
+and training slot 1 follows slot 0 when both touch one set. The way is
+chosen from the current tags, so one address never occupies both ways
+of a set.
 
 The L2 write is decided from the context alone, so the L2 read port is
 never used by training. A write that confirms a saturated entry is
-skipped, so that it takes no bank from a request.
+skipped, and so is a write equal to the last write of its bank, so that
+neither takes a bank from a request. The L2 bank is the L1 bank of the
+address, so the four requests of a fetch group never meet on an L2 bank.
 
 5 Clocks, resets and modes
 ==========================
@@ -460,3 +465,98 @@ The goal of 0.014 confident grouped responses therefore needs a change
 of the training's L1 read or of the arbitration, with more read ports,
 which an engineering change on the 1.1 layout cannot make. It stays
 open in release 1.2 with the predicted figure.
+
+10 Release 2.0
+==============
+
+Release 2.0 changes how training shares the banks with the requests, so
+that grouped requests keep the banks they need. It is a new base release,
+built from its RTL through sign-off, and stays a drop-in replacement for
+release 1.1 with the same outline, pins, pin order, macro placement and
+port budgets.
+
+Three changes are made together. None of them alters an L1 or L2 entry
+that training writes, so predictions differ from release 1.2 only
+through the banks that requests win.
+
+- L1 ring. The training unit keeps the words of the last 16 L1 sets that
+  it wrote. An update of a set in the ring, or of a set written at one of
+  the two edges before its read would be sampled, takes its words from
+  there and reads no bank. Most updates of a running loop find their
+  set, so training reads a bank for 0.29 updates a cycle instead of 1.78
+  in the fetch-group run.
+- L2 bank by address. The L2 bank is ``pc[1:0] ^ pc[3:2]``, the L1 bank,
+  and the index is ``l2_hash[9:2]``. The four requests of a group then
+  cover the four L2 banks whatever their histories, where release 1.2's
+  hash bits still put 8% of grouped responses on a bank taken by another
+  request.
+- L2 write skip. The unit keeps the last L2 write of each bank, and skips
+  a write equal to it in index, tag word and value. Instances of one loop
+  that are trained from the same stale context write the same word, and
+  the skip removes 0.08 writes a cycle in the fetch-group run.
+
+The cost is about 2,900 registers: 2,200 in the ring, 420 for the last L2
+writes and 256 that hold a ring entry from T1 to T2.
+
+10.1 Predicted figures
+----------------------
+
+The reference model alone (the testbench's model-only build, seed 1,
+2,000 measured cycles) predicted the figures in the table below before
+the RTL of release 2.0 was written. The workload and fetch-group runs
+are those of releases 1.1 and 1.2, unchanged.
+
+================================  ======  ======  ============  =============
+Figure                            1.1     1.2     2.0 model     Goal of 2.0
+================================  ======  ======  ============  =============
+Fetch group, confident            0.002   0.0015  0.0154        at least 0.014
+Fetch group, lost a bank          0.846   0.5706  0.3295        at most 0.5706
+Workload, confident               0.014   0.0135  0.0491        at least 0.014
+Workload, lost a bank             0.778   0.7764  0.5685        at most 0.7764
+Responses per cycle               4.0     4.0     4.0           4.0
+================================  ======  ======  ============  =============
+
+In the fetch-group run the grouped responses now lose a bank in three
+ways: 0.08 lose the L1 bank to a training read of a set not yet in the
+ring, 0.31 lose the L2 bank to a training write, and none lose a bank to
+another request. Training still writes L2 1.12 times a cycle, and 0.51
+of the responses win both banks but have a predecessor that is not
+usable, so the confident share stays low in absolute terms.
+
+10.2 Alternatives
+-----------------
+
+The alternatives below were run in the same model, on the same runs.
+Each figure is the fetch-group confident share.
+
+- L1 update formed from the context, with an L1 read only where the
+  request had lost its L1 bank: 0.0006. No request lost its L1 bank, but
+  the context holds the speculative history, which carries a zero for
+  every predecessor that was not usable. Written back to L1 it spoiled the
+  histories of later requests, and responses whose predecessor was not
+  usable rose from 0.37 to 0.53. It was left for the ring, which writes
+  exactly the entry of release 1.1.
+- A request served from a training write to its own L2 entry in the same
+  cycle: no gain. Such a meeting served 0.4% of the responses.
+- Each of the three changes of release 2.0 alone, or two of them: the
+  ring alone gives 0.0047, the ring and the skip 0.0053, the ring and the
+  L2 bank by address 0.0085, and the bank and the skip without the ring
+  0.0034. With no request losing an L1 bank at all, release 1.2's L2
+  selection gives 0.0049, so no change of the L1 side alone can reach the
+  goal. All three are needed.
+- A ring of 12 sets with the other two changes: 0.0121. The running loops
+  of the fetch-group run train up to about 16 sets, and rings of 24 and
+  32 sets gave the same 0.0154 as 16 did, since the updates that still
+  read a bank are of sets trained for the first time.
+
+10.3 Loop budget
+----------------
+
+The L2 bank now comes from ``pc`` bits that are registered at S1, so the
+S3 arbitration no longer waits for the hash. The loop of section 3.1
+keeps its path from the L2 read data through the shift and hash to the
+index, which is unchanged, and its arbitration term of 140 ps shrinks to
+the crossbar select of the index. The ring lookup adds a 9-bit compare
+against 20 sets to the T1 path from the training port registers to the
+L1 read address, which had 215 ps of slack in run r28 at the slow
+corner with ideal clocks.

@@ -15,6 +15,7 @@ package vieste_vp_model_pkg;
   localparam int REACH          = WINDOW_GROUPS + 2;
   localparam int RING           = 16;
   localparam int SWEEP_CYCLES   = 256;
+  localparam int L1_RECORD      = 16;
 
   localparam logic [11:0] ADDR_CONTROL    = 12'h000;
   localparam logic [11:0] ADDR_THRESHOLD  = 12'h004;
@@ -134,6 +135,13 @@ package vieste_vp_model_pkg;
     logic [31:0] l2_word;
   } update_t;
 
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  index;
+    logic [31:0] word;
+    logic [63:0] value;
+  } l2_last_t;
+
   //------------------------------------------------------------------
   // Hashes and history
   //------------------------------------------------------------------
@@ -162,6 +170,10 @@ package vieste_vp_model_pkg;
     return pc[10:4];
   endfunction
 
+  function automatic logic [8:0] l1_key(logic [47:0] pc);
+    return {l1_bank(pc), l1_set(pc)};
+  endfunction
+
   function automatic logic [18:0] l1_tag(logic [47:0] pc);
     return pc[29:11] ^ {1'b0, pc[47:30]};
   endfunction
@@ -176,6 +188,18 @@ package vieste_vp_model_pkg;
 
   function automatic logic [9:0] l2_hash(logic [47:0] pc, logic [41:0] h);
     return pc_fold(pc) ^ h_fold(h);
+  endfunction
+
+  // The L2 bank is the L1 bank of the address, so the four requests of a
+  // fetch group meet four L2 banks whatever their histories.
+  function automatic logic [1:0] l2_bank(logic [47:0] pc);
+    return l1_bank(pc);
+  endfunction
+
+  function automatic logic [7:0] l2_index(logic [47:0] pc, logic [41:0] h);
+    logic [9:0] hash;
+    hash = l2_hash(pc, h);
+    return hash[9:2];
   endfunction
 
   function automatic logic [27:0] l2_tag(logic [47:0] pc, logic [41:0] h);
@@ -203,6 +227,18 @@ package vieste_vp_model_pkg;
     update_t     stage_t1 [2];
     update_t     stage_t2 [2];
     update_t     stage_t3 [2];
+
+    // L1 sets held by the training unit, and the sets written in the last
+    // cycle, which enter the record at the end of this one
+    logic        record_valid [L1_RECORD];
+    logic [8:0]  record_key   [L1_RECORD];
+    int          record_next;
+    logic        pending_valid [2];
+    logic [8:0]  pending_key   [2];
+    logic [3:0]  training_reads;
+
+    // last L2 write of each bank
+    l2_last_t    l2_last [4];
     logic        squash_valid_q;
     logic [7:0]  squash_seq_q;
     response_t   rsp_q    [4];
@@ -231,6 +267,11 @@ package vieste_vp_model_pkg;
     // last core reset, for the bench's timing checks
     int unsigned reset_entry_cycle;
     int unsigned reset_exit_cycle;
+
+    // Set only in the bench's model-only runs. A request then never loses
+    // its L1 or its L2 bank, which bounds what arbitration costs.
+    logic        ideal_l1_banks = 1'b0;
+    logic        ideal_l2_banks = 1'b0;
 
     function new();
       power_up();
@@ -262,6 +303,15 @@ package vieste_vp_model_pkg;
         stage_t2[i] = '0;
         stage_t3[i] = '0;
       end
+      foreach (record_valid[i]) begin
+        record_valid[i] = 1'b0;
+        record_key[i]   = '0;
+      end
+      record_next    = 0;
+      pending_valid  = '{2{1'b0}};
+      pending_key    = '{2{9'b0}};
+      training_reads = '0;
+      foreach (l2_last[b]) l2_last[b] = '0;
       foreach (rsp_q[i]) begin
         rsp_q[i]     = '0;
         rsp_sweep[i] = 1'b0;
@@ -456,30 +506,29 @@ package vieste_vp_model_pkg;
         end
       end
 
-      // L1 arbitration, training first
+      // L1 arbitration, training reads first
       l1_busy = '0;
       if (sweep) begin
         stage_t1[0].valid = 1'b0;
         stage_t1[1].valid = 1'b0;
       end
-      if (stage_t1[0].valid) begin
-        l1_busy[l1_bank(stage_t1[0].pc)] = 1'b1;
-        stage_t1[0].l1_update = 1'b1;
-      end
+      if (stage_t1[0].valid) stage_t1[0].l1_update = 1'b1;
       if (stage_t1[1].valid) begin
         if (stage_t1[0].valid && l1_bank(stage_t1[1].pc) == l1_bank(stage_t1[0].pc))
           stage_t1[1].l1_update = (l1_set(stage_t1[1].pc) == l1_set(stage_t1[0].pc));
-        else begin
-          l1_busy[l1_bank(stage_t1[1].pc)] = 1'b1;
+        else
           stage_t1[1].l1_update = 1'b1;
-        end
       end
+      for (int i = 0; i < 2; i++)
+        if (stage_t1[i].l1_update && !set_held(l1_key(stage_t1[i].pc)))
+          l1_busy[l1_bank(stage_t1[i].pc)] = 1'b1;
+      training_reads = l1_busy;
 
       for (int s = 0; s < 4; s++) begin
         instance_t r;
         r = records[slot_of(c - 1)][s];
         r.sweep = sweep;
-        if (r.valid && !sweep && !l1_busy[l1_bank(r.pc)]) begin
+        if (r.valid && !sweep && (ideal_l1_banks || !l1_busy[l1_bank(r.pc)])) begin
           l1_busy[l1_bank(r.pc)] = 1'b1;
           read_l1_set(r);
         end
@@ -514,7 +563,7 @@ package vieste_vp_model_pkg;
       for (int s = 0; s < 4; s++) begin
         instance_t r;
         r = records[slot_of(c - 3)][s];
-        if (r.valid && !r.sweep && !l2_busy[r.l2_bank]) begin
+        if (r.valid && !r.sweep && (ideal_l2_banks || !l2_busy[r.l2_bank])) begin
           l2_busy[r.l2_bank] = 1'b1;
           r.l2_read = 1'b1;
           r.l2_hit  = l2_word[r.l2_bank][r.l2_index][31] &&
@@ -551,12 +600,34 @@ package vieste_vp_model_pkg;
       for (int i = 0; i < 2; i++)
         if (stage_t2[i].valid && stage_t2[i].l1_update) train_l1(stage_t2[i]);
 
+      // Last cycle's sets enter the record, this cycle's become pending
+      for (int i = 0; i < 2; i++)
+        if (pending_valid[i] && !in_record(pending_key[i])) begin
+          record_valid[record_next] = 1'b1;
+          record_key[record_next]   = pending_key[i];
+          record_next               = (record_next + 1) % L1_RECORD;
+        end
+      for (int i = 0; i < 2; i++) begin
+        pending_valid[i] = stage_t2[i].valid && stage_t2[i].l1_update;
+        pending_key[i]   = l1_key(stage_t2[i].pc);
+      end
+
       // T3 second-level write
       for (int i = 0; i < 2; i++) begin
         if (stage_t3[i].valid && stage_t3[i].l2_write) begin
           l2_word[stage_t3[i].l2_bank][stage_t3[i].l2_index]  = stage_t3[i].l2_word;
           l2_value[stage_t3[i].l2_bank][stage_t3[i].l2_index] = stage_t3[i].result;
+          l2_last[stage_t3[i].l2_bank] = {1'b1, stage_t3[i].l2_index, stage_t3[i].l2_word,
+                                          stage_t3[i].result};
         end
+      end
+
+      // T2 skips a write equal to the last one of its bank
+      for (int i = 0; i < 2; i++) begin
+        if (stage_t2[i].valid && stage_t2[i].l2_write &&
+            l2_last[stage_t2[i].l2_bank] == {1'b1, stage_t2[i].l2_index, stage_t2[i].l2_word,
+                                              stage_t2[i].result})
+          stage_t2[i].l2_write = 1'b0;
       end
 
       // T1 second-level decision
@@ -589,6 +660,22 @@ package vieste_vp_model_pkg;
     //----------------------------------------------------------------
     // Pipeline steps
     //----------------------------------------------------------------
+
+    function logic in_record(logic [8:0] key);
+      foreach (record_valid[i])
+        if (record_valid[i] && record_key[i] == key) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // A set written by training in this cycle or the last one, or held in
+    // the record, needs no read of the bank.
+    function logic set_held(logic [8:0] key);
+      for (int i = 0; i < 2; i++) begin
+        if (stage_t2[i].valid && stage_t2[i].l1_update && l1_key(stage_t2[i].pc) == key) return 1'b1;
+        if (pending_valid[i] && pending_key[i] == key) return 1'b1;
+      end
+      return in_record(key);
+    endfunction
 
     function void read_l1_set(ref instance_t r);
       logic [63:0] way0;
@@ -650,8 +737,8 @@ package vieste_vp_model_pkg;
         r.history     = shift_history(p.history, r.pred_usable ? p.value : 64'b0);
         r.complete    = r.pred_usable;
       end
-      r.l2_bank  = l2_hash(r.pc, r.history)[1:0];
-      r.l2_index = l2_hash(r.pc, r.history)[9:2];
+      r.l2_bank  = l2_bank(r.pc);
+      r.l2_index = l2_index(r.pc, r.history);
       r.l2_tag   = l2_tag(r.pc, r.history);
     endfunction
 
@@ -686,12 +773,10 @@ package vieste_vp_model_pkg;
     function void decide_l2(ref update_t u);
       logic [41:0] h;
       logic [2:0]  conf;
-      logic [9:0]  hash;
       h    = u.context_word[41:0];
       conf = u.context_word[51:49];
-      hash = l2_hash(u.pc, h);
-      u.l2_bank  = hash[1:0];
-      u.l2_index = hash[9:2];
+      u.l2_bank  = l2_bank(u.pc);
+      u.l2_index = l2_index(u.pc, h);
       u.l2_write = 1'b0;
       if (u.context_word[47]) begin
         if (u.context_word[48] && u.predicted == u.result) begin

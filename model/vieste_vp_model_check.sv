@@ -73,6 +73,15 @@ module vieste_vp_model_check;
     expect_equal("pc fold", 64'(pc_fold(48'h401)), 64'd0);
     expect_equal("pc fold top", 64'(pc_fold(48'hFF00_0000_0000)), 64'hFF);
     expect_equal("h fold", 64'(h_fold(42'h300_0000_0001)), 64'd2);
+    expect_equal("l2 bank", 64'(l2_bank(48'h1238)), 64'd2);
+    expect_equal("l2 bank low bits", 64'(l2_bank(48'h1239)), 64'd3);
+    expect_equal("l2 index", 64'(l2_index(48'h1238, 42'b0)), 64'h8F);
+    expect_equal("l2 index history", 64'(l2_index(48'h1238, 42'h300_0000_0001)), 64'h8F);
+    expect_equal("l2 index history low", 64'(l2_index(48'h1238, 42'h300_0000_0004)), 64'h8E);
+    for (int s = 0; s < 4; s++) begin
+      expect_equal($sformatf("group bank %0d", s), 64'(l2_bank(48'hA4 + 48'(4 * s))), 64'((s + 1) % 4));
+      expect_equal($sformatf("group index %0d", s), 64'(l2_index(48'hA4 + 48'(4 * s), 42'b0)), 64'(8'h29 + s));
+    end
     expect_equal("l2 tag", 64'(l2_tag(48'h1000_0000, 42'b0)), 64'h100);
     expect_equal("l2 tag history", 64'(l2_tag(48'h0, 42'h3)), 64'hC000);
     expect_equal("victim empty", 64'(l1_victim(64'h0, 64'h0)), 64'd0);
@@ -165,6 +174,28 @@ module vieste_vp_model_check;
     clock();
     r = out.rsp[1];
     expect_equal("chain history", 64'(r.context_word[41:0]), 64'(shift_history(h, 64'd6)));
+
+    //----------------------------------------------------------------
+    // Aligned group on four L2 banks
+    //----------------------------------------------------------------
+
+    for (int s = 0; s < 4; s++) request(s, 48'hA0 + 48'(4 * s), 8'(16 + s));
+    repeat (5) clock();
+    for (int s = 0; s < 4; s++) begin
+      r = out.rsp[s];
+      expect_equal($sformatf("group rsp %0d context", s), 64'(r.context_word), 64'h0_8400_0000_0000);
+    end
+
+    // both writes go ahead, since banks 1 and 2 differ
+    train(0, 48'hA4, 64'h77, 52'h0_8000_0000_0000, 64'd0);
+    train(1, 48'hA8, 64'h88, 52'h0_8000_0000_0000, 64'd0);
+    clock();
+    repeat (4) clock();
+    expect_equal("group write 0 tag", 64'(model.l2_word[1][8'h29]), 64'h8000_00A4);
+    expect_equal("group write 0 value", model.l2_value[1][8'h29], 64'h77);
+    expect_equal("group write 1 tag", 64'(model.l2_word[2][8'h2A]), 64'h8000_00A8);
+    expect_equal("group write 1 value", model.l2_value[2][8'h2A], 64'h88);
+    expect_equal("no write at 1.1 index", 64'(model.l2_word[0][8'h29]), 64'h0);
 
     //----------------------------------------------------------------
     // Core reset timing

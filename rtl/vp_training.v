@@ -372,8 +372,8 @@ module vp_training (
                 l2_value <= t2_value[slot*64 +: 64];
             end
 
-            assign t3_bank[slot*2 +: 2]    = l2_hash[1:0];
-            assign t3_index[slot*8 +: 8]   = l2_hash[9:2];
+            assign t3_bank[slot*2 +: 2]    = l2_hash[3:2];
+            assign t3_index[slot*8 +: 8]   = {l2_hash[9:4], l2_hash[1:0]};
             assign t3_tag[slot*32 +: 32]   = l2_tag;
             assign t3_value[slot*64 +: 64] = l2_value;
         end

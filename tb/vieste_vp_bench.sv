@@ -86,6 +86,7 @@ package vieste_vp_bench_pkg;
     logic           failed;
     logic           trace;
     int unsigned    checks;
+    logic           model_only;
 
     // window counts of the workload
     logic           measuring;
@@ -115,6 +116,7 @@ package vieste_vp_bench_pkg;
       failed             = 1'b0;
       trace              = $test$plusargs("trace");
       checks             = 0;
+      model_only         = 1'b0;
       measuring          = 1'b0;
       window_cycles      = 0;
       window_responses   = 0;
@@ -515,7 +517,7 @@ package vieste_vp_bench_pkg;
       r    = random64();
       h    = r[41:0];
       hash = l2_hash(pc, h);
-      h[1:0] = h[1:0] ^ hash[1:0] ^ bank;
+      h[3:2] = h[3:2] ^ hash[3:2] ^ bank;
       return h;
     endfunction
 
@@ -525,7 +527,7 @@ package vieste_vp_bench_pkg;
       do begin
         pc   = make_pc(KIND_STRIDE, l1);
         hash = l2_hash(pc, 42'b0);
-      end while (hash[1:0] != l2);
+      end while (hash[3:2] != l2);
       return pc;
     endfunction
 
@@ -582,6 +584,7 @@ package vieste_vp_bench_pkg;
       model.step(drive);
       expected = model.outputs();
       now      = model.cycle;
+      if (model_only) seen = expected;
       if (now >= 6) checking = 1'b1;
       if (now > MAX_CYCLES) fail("cycle limit");
       if (trace) show_responses();

@@ -36,6 +36,9 @@ module vieste_vp_tb;
   wire  [31:0] s_axi_rdata;
   wire  [1:0]  s_axi_rresp;
 
+  // With VIESTE_VP_MODEL_ONLY defined the model's outputs stand in for the
+  // design's, so that figures can be had without the RTL.
+`ifndef VIESTE_VP_MODEL_ONLY
   vieste_vp dut (
     .core_clk        (core_clk),
     .core_rst_n      (pins.core_rst_n),
@@ -113,6 +116,9 @@ module vieste_vp_tb;
                  axi_phase, axi_reset_out_n,
                  s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
                  s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+`else
+  assign seen = '0;
+`endif
 
   //------------------------------------------------------------------
   // Cycle engine
@@ -341,21 +347,20 @@ module vieste_vp_tb;
       if (t == warmup + cycles / 2) bench.axi_read(ADDR_REQUESTS);
       next_cycle();
 
-      // stage_t1 holds the training inputs of the cycle that just ended
-      training_banks[(bench.now - 1) % LOG] = '0;
-      for (int i = 0; i < 2; i++)
-        if (bench.model.stage_t1[i].valid)
-          training_banks[(bench.now - 1) % LOG][l1_bank(bench.model.stage_t1[i].pc)] = 1'b1;
+      // training_reads holds the banks that training read in the S1 cycle
+      // of the requests presented two cycles ago
+      training_banks[(bench.now - 2) % LOG] = bench.model.training_reads;
 
       // The four slots of a group sit in four L1 banks, so a request can
-      // lose its L1 bank only to a training update of its own cycle.
+      // lose its L1 bank only to a training read of its own S1 cycle.
       if (t >= 4) begin
         presented = bench.now - 5;
         for (int s = 0; s < 4; s++) begin
           bank = l1_bank(bench.issued_pc(presented, s));
           bench.require(bench.seen.rsp[s].valid, "fetch-group response missing");
-          if (bench.seen.rsp[s].context_word[42] !== !training_banks[presented % LOG][bank])
-            bench.fail($sformatf("L1 bank of cycle %0d slot %0d not decided by training alone",
+          if (bench.seen.rsp[s].context_word[42] !==
+              (bench.model.ideal_l1_banks || !training_banks[presented % LOG][bank]))
+            bench.fail($sformatf("L1 bank of cycle %0d slot %0d not decided by training reads alone",
                                  presented, s));
         end
       end
@@ -396,6 +401,154 @@ module vieste_vp_tb;
     $display("FIGURE group_confident_share %0.4f",
              real'(bench.window_confident) / real'(bench.window_responses));
     $display("FIGURE group_cycles %0d", bench.window_cycles);
+  endtask
+
+  //------------------------------------------------------------------
+  // L2 banks of one fetch group
+  //------------------------------------------------------------------
+
+  // The bank is worked out here from the hash as the interface states it,
+  // apart from the model's functions.
+  function automatic logic [1:0] spec_l2_bank(logic [47:0] pc, logic [41:0] h);
+    logic [9:0] hash;
+    hash = pc[9:0] ^ pc[19:10] ^ pc[29:20] ^ pc[39:30] ^ {2'b0, pc[47:40]}
+         ^ h[9:0] ^ h[19:10] ^ h[29:20] ^ h[39:30] ^ {8'b0, h[41:40]};
+    return hash[3:2];
+  endfunction
+
+  // Each value goes to slots 0 and 1, then 2 and 3. The empty context
+  // leaves L2 alone, so only the L1 histories move.
+  task automatic train_group_l1(logic [47:0] pcs [4], logic [63:0] values [4]);
+    for (int k = 0; k < 4; k++) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        bench.train(0, pcs[2 * pair], values[k], 52'b0, 64'b0);
+        bench.train(1, pcs[2 * pair + 1], values[k], 52'b0, 64'b0);
+        next_cycle();
+      end
+    end
+    run(3);
+  endtask
+
+  // one request per slot, answered five cycles later
+  task automatic request_group(logic [47:0] pcs [4], output int unsigned presented);
+    presented = bench.now;
+    for (int s = 0; s < 4; s++) bench.request(s, pcs[s], 0);
+    next_cycle();
+    run(5);
+  endtask
+
+  // L2 reads of one group against section 4.5, lower slot first
+  task automatic check_group(int group, string step, int unsigned presented, logic [47:0] pcs [4],
+                             logic [41:0] history, logic spread, logic [3:0] expect_hit,
+                             logic [63:0] results [4], output logic [3:0] won);
+    response_t  r;
+    logic [3:0] taken;
+    logic [1:0] bank;
+    taken = '0;
+    for (int s = 0; s < 4; s++) begin
+      r           = bench.response_of(presented, s);
+      bank        = spec_l2_bank(pcs[s], history);
+      won[s]      = !taken[bank];
+      taken[bank] = 1'b1;
+      bench.require(r.valid && r.context_word[42],
+                    $sformatf("group %0d %s slot %0d: no response or L1 bank lost", group, step, s));
+      bench.require(r.context_word[41:0] == history,
+                    $sformatf("group %0d %s slot %0d: history %h, not %h", group, step, s,
+                              r.context_word[41:0], history));
+      if (spread)
+        bench.require(r.context_word[47],
+                      $sformatf("group %0d %s slot %0d at pc %h lost its L2 bank", group, step, s, pcs[s]));
+      bench.require(r.context_word[47] == won[s],
+                    $sformatf("group %0d %s slot %0d: L2 read %0d, arbitration gives %0d", group, step, s,
+                              r.context_word[47], won[s]));
+      if (expect_hit[s])
+        bench.require(r.context_word[48] && r.value == results[s],
+                      $sformatf("group %0d %s slot %0d: entry written by training not hit", group, step, s));
+    end
+  endtask
+
+  // Groups of four 4-byte instructions with one history, aligned, unaligned
+  // within 4 KiB, and across a 4 KiB boundary, each asked for cold, after
+  // L1 training, and again after its own L2 training.
+  task automatic test_groupbanks();
+    logic [47:0] pcs [4];
+    logic [63:0] values [4];
+    logic [63:0] results [4];
+    logic [63:0] r;
+    logic [47:0] start;
+    logic [41:0] history;
+    logic [3:0]  won;
+    logic [3:0]  written;
+    logic        spread;
+    response_t   trained [4];
+    int unsigned presented;
+    int          groups;
+    int          conflicts;
+    int          found;
+    int          kind;
+
+    power_up(0);
+    configure(1'b1, 3'd3);
+    groups    = 96;
+    conflicts = 0;
+    found     = 0;
+
+    for (int g = 0; g < groups; g++) begin
+      // aligned, unaligned within 4 KiB, or across 4 KiB
+      r     = bench.random64();
+      start = {r[47:2], 2'b00};
+      kind  = g % 4;
+      case (kind)
+        0, 1: start[3:2] = 2'b00;
+        2: begin
+          start[3:2] = 2'(1 + (g / 4) % 3);
+          if (start[11:4] == 8'hFF) start[11:4] = 8'h00;
+        end
+        default: start[11:2] = 10'h3FC + 10'(1 + (g / 4) % 3);
+      endcase
+      for (int s = 0; s < 4; s++) pcs[s] = start + 48'(4 * s);
+      spread = pcs[0][47:12] == pcs[3][47:12];
+      bench.require(spread == (kind != 3), "group placement");
+
+      // every L1 read misses when cold, so the history is 0
+      request_group(pcs, presented);
+      check_group(g, "cold", presented, pcs, 42'b0, spread, 4'b0, results, won);
+
+      // one history for the four after four shared values
+      history = '0;
+      for (int k = 0; k < 4; k++) begin
+        values[k] = bench.random64();
+        history   = shift_history(history, values[k]);
+      end
+      train_group_l1(pcs, values);
+      request_group(pcs, presented);
+      check_group(g, "trained", presented, pcs, history, spread, 4'b0, results, won);
+      if (won != 4'hF) conflicts++;
+
+      // Train L2 from the responses, then replay the four values. Four shifts
+      // leave nothing of an older history, so L1 returns to the trained one.
+      written = won;
+      for (int s = 0; s < 4; s++) begin
+        trained[s] = bench.response_of(presented, s);
+        results[s] = bench.random64();
+        if (results[s] == trained[s].value) results[s] = ~results[s];
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int i = 0; i < 2; i++)
+          bench.train(i, pcs[2 * pair + i], results[2 * pair + i], trained[2 * pair + i].context_word,
+                      trained[2 * pair + i].value);
+        next_cycle();
+      end
+      run(2);
+      train_group_l1(pcs, values);
+      request_group(pcs, presented);
+      check_group(g, "retrained", presented, pcs, history, spread, written, results, won);
+      for (int s = 0; s < 4; s++) if (written[s]) found++;
+    end
+
+    $display("groupbanks groups %0d, %0d across 4 KiB with %0d in conflict, %0d trained entries found",
+             groups, groups / 4, conflicts, found);
+    bench.require(found >= 4 * (groups - groups / 4), "too few trained entries checked");
   endtask
 
   //------------------------------------------------------------------
@@ -924,7 +1077,7 @@ module vieste_vp_tb;
       drain_training();
       before_loss = bench.response_of(t, i);
       hash = l2_hash(pc, before_loss.context_word[41:0]);
-      bank = hash[1:0];
+      bank = hash[3:2];
       lost = bench.now;
       bench.request(0, pc, 1);
       for (int j = 0; j < 2; j++) begin
@@ -1458,6 +1611,13 @@ module vieste_vp_tb;
     if (!$value$plusargs("order=%d", order)) order = 0;
     bench = new(name, seed);
     pins  = bench.drive;
+`ifdef VIESTE_VP_MODEL_ONLY
+    bench.model_only           = 1'b1;
+    bench.model.ideal_l1_banks = $test$plusargs("ideal_banks") || $test$plusargs("ideal_l1_banks");
+    bench.model.ideal_l2_banks = $test$plusargs("ideal_banks") || $test$plusargs("ideal_l2_banks");
+    $display("model only, ideal L1 banks %0d, ideal L2 banks %0d", bench.model.ideal_l1_banks,
+             bench.model.ideal_l2_banks);
+`endif
 
     case (name)
       "workload":   test_workload();
@@ -1465,7 +1625,10 @@ module vieste_vp_tb;
       "distance":   test_distance();
       "squash":     test_squash();
       "resets":     test_resets(order);
-      "banks":      test_banks();
+      "banks": begin
+        test_banks();
+        test_groupbanks();
+      end
       "chain":      test_chain();
       "axi":        test_axi();
       "l1train":    test_l1train();
@@ -1476,7 +1639,10 @@ module vieste_vp_tb;
     $display("test=%s cycles %0d confident %0d checks %0d axi writes %0d reads %0d aborted %0d",
              name, bench.now, bench.confident_total, bench.checks, bench.writes_done,
              bench.reads_done, bench.axi_aborted);
-    if (!bench.failed) $display("BENCH PASS");
+    if (!bench.failed) begin
+      if (bench.model_only) $display("MODEL RUN PASS");
+      else $display("BENCH PASS");
+    end
     $finish;
   end
 
