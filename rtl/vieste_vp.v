@@ -322,7 +322,7 @@ module vieste_vp #(
     // Request slots, S2 to S4
     //------------------------------------------------------------------
     wire [3:0]   s3_active;
-    wire [39:0]  s3_l2_hash;
+    wire [39:0]  s3_l2_address;
     wire [111:0] s3_l2_tag;
     wire [15:0]  s3_l2_grant;
     wire [15:0]  s4_l2_grant;
@@ -385,7 +385,7 @@ module vieste_vp #(
                 .s3_candidate      (s3_candidate[slot]),
                 .s3_pc             (s3_pc[slot*48 +: 48]),
                 .s3_active         (s3_active[slot]),
-                .s3_l2_hash        (s3_l2_hash[slot*10 +: 10]),
+                .s3_l2_address     (s3_l2_address[slot*10 +: 10]),
                 .s3_l2_tag         (s3_l2_tag[slot*28 +: 28]),
                 .s3_l2_grant       (s3_l2_grant[slot*4 +: 4]),
                 .s4_l2_grant       (s4_l2_grant[slot*4 +: 4]),
@@ -424,7 +424,7 @@ module vieste_vp #(
         .sweep_active  (sweep_active),
         .sweep_count   (sweep_count),
         .s3_active     (s3_active),
-        .s3_hash       (s3_l2_hash),
+        .s3_address    (s3_l2_address),
         .s3_tag        (s3_l2_tag),
         .s3_grant      (s3_l2_grant),
         .t3_write      (t3_write),

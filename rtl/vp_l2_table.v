@@ -9,7 +9,7 @@ module vp_l2_table (
     input  wire [7:0]   sweep_count,
     // S3 requests
     input  wire [3:0]   s3_active,
-    input  wire [39:0]  s3_hash,
+    input  wire [39:0]  s3_address,
     input  wire [111:0] s3_tag,
     output wire [15:0]  s3_grant,
     // T3 training writes
@@ -52,7 +52,7 @@ module vp_l2_table (
             wire [3:0] grant;
 
             for (slot = 0; slot < 4; slot = slot + 1) begin : request_slot
-                assign want[slot]              = s3_active[slot] & (s3_hash[slot*10+2 +: 2] == bank);
+                assign want[slot]              = s3_active[slot] & (s3_address[slot*10 +: 2] == bank);
                 assign grant[slot]             = want[slot] & ~train0 & ~train1 & ~|(want << (4 - slot));
                 assign s3_grant[slot*4 + bank] = grant[slot];
             end
@@ -62,10 +62,10 @@ module vp_l2_table (
             assign write_enable[bank]        = train0 | train1 | sweep_active;
             assign address[bank*8 +: 8]      = ({8{train0}} & t3_index[7:0])
                                              | ({8{train1}} & t3_index[15:8])
-                                             | ({8{grant[0]}} & {s3_hash[9:4], s3_hash[1:0]})
-                                             | ({8{grant[1]}} & {s3_hash[19:14], s3_hash[11:10]})
-                                             | ({8{grant[2]}} & {s3_hash[29:24], s3_hash[21:20]})
-                                             | ({8{grant[3]}} & {s3_hash[39:34], s3_hash[31:30]})
+                                             | ({8{grant[0]}} & s3_address[9:2])
+                                             | ({8{grant[1]}} & s3_address[19:12])
+                                             | ({8{grant[2]}} & s3_address[29:22])
+                                             | ({8{grant[3]}} & s3_address[39:32])
                                              | ({8{sweep_active}} & sweep_count);
             assign write_value[bank*64 +: 64] = ({64{train0}} & t3_value[63:0]) | ({64{train1}} & t3_value[127:64]);
             assign write_tag[bank*32 +: 32]   = ({32{train0}} & t3_tag[31:0]) | ({32{train1}} & t3_tag[63:32]);

@@ -42,7 +42,7 @@ module vp_slot (
     output wire         s3_candidate,
     output reg  [47:0]  s3_pc,
     output reg          s3_active,
-    output reg  [9:0]   s3_l2_hash,
+    output reg  [9:0]   s3_l2_address,
     output reg  [27:0]  s3_l2_tag,
     input  wire [3:0]   s3_l2_grant,
     // S4
@@ -217,17 +217,18 @@ module vp_slot (
         .gated_clock (s3_clock)
     );
 
+    // Bank from the address, index from the hash
     always @(posedge s3_clock) begin
-        s3_pc       <= s2_pc;
-        s3_seq      <= s2_seq;
-        s3_history  <= history;
-        s3_l2_hash  <= s2_pc_index ^ history_index;
-        s3_l2_tag   <= s2_pc_tag ^ history_tag;
-        s3_complete <= complete;
-        s3_l1_read  <= l1_read;
-        s3_l1_hit   <= s2_l1_hit;
-        s3_l1_way   <= s2_l1_way;
-        s3_l1_conf  <= s2_l1_conf;
+        s3_pc         <= s2_pc;
+        s3_seq        <= s2_seq;
+        s3_history    <= history;
+        s3_l2_address <= {s2_pc_index[9:2] ^ history_index[9:2], s2_pc[1:0] ^ s2_pc[3:2]};
+        s3_l2_tag     <= s2_pc_tag ^ history_tag;
+        s3_complete   <= complete;
+        s3_l1_read    <= l1_read;
+        s3_l1_hit     <= s2_l1_hit;
+        s3_l1_way     <= s2_l1_way;
+        s3_l1_conf    <= s2_l1_conf;
     end
 
     wire [7:0] s3_age = s3_seq - squash_tag;

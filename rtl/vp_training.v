@@ -31,6 +31,7 @@ module vp_training (
 );
 
     genvar slot;
+    genvar place;
 
     //------------------------------------------------------------------
     // T1 address fields and L2 decision
@@ -40,7 +41,7 @@ module vp_training (
     wire [1:0]   t1_correct;
     wire [31:0]  t1_fold;
     wire [1:0]   t1_l2_write;
-    wire [19:0]  t1_l2_hash;
+    wire [19:0]  t1_l2_address;
     wire [63:0]  t1_l2_tag;
 
     generate
@@ -82,7 +83,8 @@ module vp_training (
             wire       confirmed = l2_hit & t1_correct[slot];
 
             assign t1_l2_write[slot]       = t1_active[slot] & l2_read & ~(confirmed & (l2_conf == 3'd7));
-            assign t1_l2_hash[slot*10 +: 10] = pc_index ^ history_index;
+            // Bank from the address, index from the hash
+            assign t1_l2_address[slot*10 +: 10] = {pc_index[9:2] ^ history_index[9:2], pc[1:0] ^ pc[3:2]};
             assign t1_l2_tag[slot*32 +: 32]  = {1'b1, confirmed ? l2_conf + 3'd1 : 3'd0, pc_tag ^ history_tag};
         end
     endgenerate
@@ -92,14 +94,16 @@ module vp_training (
     wire same_set  = t1_set[6:0] == t1_set[13:7];
     wire t1_share  = t1_active[0] & t1_active[1] & same_bank & same_set;
     wire t1_lost   = t1_active[0] & same_bank & ~same_set;
+    wire [1:0] t1_update = {t1_active[1] & ~t1_lost, t1_active[0]};
+    wire [1:0] t1_held;
 
-    assign t1_read = {t1_active[1] & ~t1_lost, t1_active[0]};
+    assign t1_read = t1_update & ~t1_held;
 
     //------------------------------------------------------------------
     // T2 registers
     //------------------------------------------------------------------
     reg  [1:0]   t2_active;
-    reg          t2_read;
+    reg          t2_update1;
     reg          t2_share;
     reg  [1:0]   t2_l2_write;
     wire [3:0]   t2_bank;
@@ -107,20 +111,21 @@ module vp_training (
     wire [37:0]  t2_tag;
     wire [1:0]   t2_correct;
     wire [31:0]  t2_fold;
-    wire [19:0]  t2_l2_hash;
+    wire [19:0]  t2_l2_address;
     wire [63:0]  t2_l2_tag;
     wire [127:0] t2_value;
-    wire [11:0]  t2_source;
+    wire [13:0]  t2_source;
+    wire [255:0] t2_held_words;
 
     always @(posedge clock) begin
         if (reset) begin
             t2_active   <= 2'b0;
-            t2_read     <= 1'b0;
+            t2_update1  <= 1'b0;
             t2_share    <= 1'b0;
             t2_l2_write <= 2'b0;
         end else begin
             t2_active   <= t1_active;
-            t2_read     <= t1_read[1];
+            t2_update1  <= t1_update[1];
             t2_share    <= t1_share;
             t2_l2_write <= t1_l2_write;
         end
@@ -129,7 +134,7 @@ module vp_training (
     // Both ways of the set are written, the untouched one with its current
     // word, so the write enables and addresses do not wait for the tag
     // compare. Slot 1 already holds slot 0's update when they share a set.
-    assign t2_write    = {t2_read, t2_active[0] & ~t2_share};
+    assign t2_write    = {t2_update1, t2_active[0] & ~t2_share};
     assign t2_bank_out = t2_bank;
     assign t2_set_out  = t2_set;
 
@@ -138,19 +143,52 @@ module vp_training (
     //------------------------------------------------------------------
     // The updates now in T2 write at the end of this cycle, the edge on
     // which this read is sampled, so a match takes their words in T2
-    // instead of the bank's. Bits 3:0 select a bank, 4 and 5 the words of
-    // training slot 0 and 1.
-    wire [11:0] t1_source;
+    // instead of the bank's. The sets written at the last edge are still
+    // pending and enter the ring at this edge, so their words and those of
+    // a ring entry are held over into T2, where the ring may have moved on.
+    // Bits 3:0 select a bank, 4 and 5 the words of training slot 0 and 1,
+    // and 6 the held words.
+    reg  [1:0]   pending_write;
+    reg  [3:0]   pending_bank;
+    reg  [13:0]  pending_set;
+    reg  [255:0] record_data;
+    wire [2047:0] ring_words;
+    wire [143:0]  ring_key;
+    reg  [15:0]  ring_valid;
+    wire [13:0]  t1_source;
+    wire [255:0] t1_held_words;
 
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : source_match
-            wire [1:0] bank  = t1_bank[slot*2 +: 2];
-            wire [6:0] set   = t1_set[slot*7 +: 7];
-            wire       from0 = t2_write[0] & (t2_bank[1:0] == bank) & (t2_set[6:0] == set);
-            wire       from1 = t2_write[1] & (t2_bank[3:2] == bank) & (t2_set[13:7] == set);
-            wire [3:0] banks = {bank == 2'd3, bank == 2'd2, bank == 2'd1, bank == 2'd0};
+            wire [1:0]  bank  = t1_bank[slot*2 +: 2];
+            wire [6:0]  set   = t1_set[slot*7 +: 7];
+            wire        from0 = t2_write[0] & (t2_bank[1:0] == bank) & (t2_set[6:0] == set);
+            wire        from1 = t2_write[1] & (t2_bank[3:2] == bank) & (t2_set[13:7] == set);
+            wire        pending0 = pending_write[0] & (pending_bank[1:0] == bank) & (pending_set[6:0] == set);
+            wire        pending1 = pending_write[1] & (pending_bank[3:2] == bank) & (pending_set[13:7] == set);
+            wire [15:0] ring_match;
+            wire [3:0]  banks = {bank == 2'd3, bank == 2'd2, bank == 2'd1, bank == 2'd0};
+            reg  [127:0] ring_entry;
+            integer     entry;
 
-            assign t1_source[slot*6 +: 6] = {from1, from0, banks & {4{~from0 & ~from1}}};
+            for (place = 0; place < 16; place = place + 1) begin : ring_compare
+                assign ring_match[place] = ring_valid[place] & (ring_key[place*9 +: 9] == {bank, set});
+            end
+
+            always @(*) begin
+                ring_entry = 128'b0;
+                for (entry = 0; entry < 16; entry = entry + 1)
+                    ring_entry = ring_entry | ({128{ring_match[entry]}} & ring_words[entry*128 +: 128]);
+            end
+
+            wire forward = from0 | from1;
+            wire held    = ~forward & (pending0 | pending1 | |ring_match);
+
+            assign t1_held[slot] = forward | held;
+            assign t1_source[slot*7 +: 7] = {held, from1, from0, banks & {4{~forward & ~held}}};
+            assign t1_held_words[slot*128 +: 128] = pending0 ? record_data[127:0]
+                                                  : pending1 ? record_data[255:128]
+                                                  : ring_entry;
         end
     endgenerate
 
@@ -162,10 +200,11 @@ module vp_training (
             reg  [18:0] tag;
             reg         correct;
             reg  [15:0] fold;
-            reg  [9:0]  l2_hash;
+            reg  [9:0]  l2_address;
             reg  [31:0] l2_tag;
             reg  [63:0] value;
-            reg  [5:0]  source;
+            reg  [6:0]  source;
+            reg  [127:0] held_words;
 
             vp_clock_gate u_gate (
                 .clock       (clock),
@@ -180,10 +219,11 @@ module vp_training (
                 tag     <= t1_tag[slot*19 +: 19];
                 correct <= t1_correct[slot];
                 fold    <= t1_fold[slot*16 +: 16];
-                l2_hash <= t1_l2_hash[slot*10 +: 10];
+                l2_address <= t1_l2_address[slot*10 +: 10];
                 l2_tag  <= t1_l2_tag[slot*32 +: 32];
                 value   <= t1_result[slot*64 +: 64];
-                source  <= t1_source[slot*6 +: 6];
+                source  <= t1_source[slot*7 +: 7];
+                held_words <= t1_held_words[slot*128 +: 128];
             end
 
             assign t2_bank[slot*2 +: 2]      = bank;
@@ -191,31 +231,32 @@ module vp_training (
             assign t2_tag[slot*19 +: 19]     = tag;
             assign t2_correct[slot]          = correct;
             assign t2_fold[slot*16 +: 16]    = fold;
-            assign t2_l2_hash[slot*10 +: 10] = l2_hash;
+            assign t2_l2_address[slot*10 +: 10] = l2_address;
             assign t2_l2_tag[slot*32 +: 32]  = l2_tag;
             assign t2_value[slot*64 +: 64]   = value;
-            assign t2_source[slot*6 +: 6]    = source;
+            assign t2_source[slot*7 +: 7]    = source;
+            assign t2_held_words[slot*128 +: 128] = held_words;
         end
     endgenerate
 
     //------------------------------------------------------------------
     // T2 set of each slot
     //------------------------------------------------------------------
-    reg  [255:0] record_data;
     wire [255:0] forwarded;
 
     // Index is training slot * 2 + way
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : forward
             localparam WAY  = slot % 2;
-            localparam BASE = (slot / 2) * 6;
+            localparam BASE = (slot / 2) * 7;
 
             assign forwarded[slot*64 +: 64] = ({64{t2_source[BASE]}} & t2_entries[WAY*64 +: 64])
                                             | ({64{t2_source[BASE + 1]}} & t2_entries[128 + WAY*64 +: 64])
                                             | ({64{t2_source[BASE + 2]}} & t2_entries[256 + WAY*64 +: 64])
                                             | ({64{t2_source[BASE + 3]}} & t2_entries[384 + WAY*64 +: 64])
                                             | ({64{t2_source[BASE + 4]}} & record_data[WAY*64 +: 64])
-                                            | ({64{t2_source[BASE + 5]}} & record_data[128 + WAY*64 +: 64]);
+                                            | ({64{t2_source[BASE + 5]}} & record_data[128 + WAY*64 +: 64])
+                                            | ({64{t2_source[BASE + 6]}} & t2_held_words[(slot / 2)*128 + WAY*64 +: 64]);
         end
     endgenerate
 
@@ -339,8 +380,139 @@ module vp_training (
     );
 
     always @(posedge record_clock) begin
-        record_data <= t2_set_data;
+        record_data  <= t2_set_data;
+        pending_bank <= t2_bank;
+        pending_set  <= t2_set;
     end
+
+    always @(posedge clock) begin
+        if (reset)
+            pending_write <= 2'b0;
+        else
+            pending_write <= t2_write;
+    end
+
+    //------------------------------------------------------------------
+    // Ring of written sets
+    //------------------------------------------------------------------
+    // The pending sets enter at this edge, slot 0 first. A set already in
+    // the ring is updated in place, a new one takes the next place. When
+    // slot 0 takes the place of slot 1's set, slot 1's set counts as new,
+    // and when slot 1 takes the place that slot 0 updated, slot 1 wins.
+    reg  [3:0]  ring_next;
+    wire [15:0] pending_match0;
+    wire [15:0] pending_match1;
+    wire [15:0] insert0;
+    wire [15:0] insert1;
+    wire [15:0] update1;
+    wire        new0 = pending_write[0] & ~|pending_match0;
+    wire        new1 = pending_write[1] & ~|update1;
+    wire [3:0]  next1 = ring_next + {3'b0, new0};
+
+    generate
+        for (place = 0; place < 16; place = place + 1) begin : ring
+            wire        place_clock;
+            wire        take0;
+            wire        take1;
+            reg  [8:0]  key;
+            reg  [127:0] words;
+
+            assign pending_match0[place] = ring_valid[place] & (key == {pending_bank[1:0], pending_set[6:0]});
+            assign pending_match1[place] = ring_valid[place] & (key == {pending_bank[3:2], pending_set[13:7]});
+            assign insert0[place]        = new0 & (ring_next == place);
+            assign update1[place]        = pending_write[1] & pending_match1[place] & ~insert0[place];
+            assign insert1[place]        = new1 & (next1 == place);
+            assign take0                 = (pending_write[0] & pending_match0[place]) | insert0[place];
+            assign take1                 = update1[place] | insert1[place];
+
+            vp_clock_gate u_gate (
+                .clock       (clock),
+                .enable      (take0 | take1 | reset),
+                .test_enable (scan_en),
+                .gated_clock (place_clock)
+            );
+
+            always @(posedge place_clock) begin
+                key   <= take1 ? {pending_bank[3:2], pending_set[13:7]} : {pending_bank[1:0], pending_set[6:0]};
+                words <= take1 ? record_data[255:128] : record_data[127:0];
+            end
+
+            assign ring_key[place*9 +: 9]         = key;
+            assign ring_words[place*128 +: 128]   = words;
+        end
+    endgenerate
+
+    always @(posedge clock) begin
+        if (reset) begin
+            ring_valid <= 16'b0;
+            ring_next  <= 4'd0;
+        end else begin
+            ring_valid <= ring_valid | insert0 | insert1;
+            ring_next  <= next1 + {3'b0, new1};
+        end
+    end
+
+    //------------------------------------------------------------------
+    // T2 skip of repeated L2 writes
+    //------------------------------------------------------------------
+    // Each bank keeps its last write. A T2 write equal to it, counting the
+    // T3 write made at this edge, would leave the entry as it is, so it
+    // takes no bank.
+    wire [1:0]  t3_done;
+    wire [3:0]  last_valid;
+    wire [31:0] last_index;
+    wire [127:0] last_tag;
+    wire [255:0] last_value;
+    wire [1:0]  t2_skip;
+
+    assign t3_done = {t3_write[1] & ~(t3_write[0] & (t3_bank[1:0] == t3_bank[3:2])), t3_write[0]};
+
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : skip
+            wire [1:0]   bank = t2_l2_address[slot*10 +: 2];
+            wire         by0  = t3_done[0] & (t3_bank[1:0] == bank);
+            wire         by1  = t3_done[1] & (t3_bank[3:2] == bank);
+            wire [104:0] latest = by0 ? {1'b1, t3_index[7:0], t3_tag[31:0], t3_value[63:0]}
+                                : by1 ? {1'b1, t3_index[15:8], t3_tag[63:32], t3_value[127:64]}
+                                : {last_valid[bank], last_index[bank*8 +: 8], last_tag[bank*32 +: 32],
+                                   last_value[bank*64 +: 64]};
+
+            assign t2_skip[slot] = latest == {1'b1, t2_l2_address[slot*10+2 +: 8], t2_l2_tag[slot*32 +: 32],
+                                              t2_value[slot*64 +: 64]};
+        end
+
+        for (place = 0; place < 4; place = place + 1) begin : last_write
+            wire        last_clock;
+            wire        by0 = t3_done[0] & (t3_bank[1:0] == place);
+            wire        by1 = t3_done[1] & (t3_bank[3:2] == place);
+            reg         valid;
+            reg  [7:0]  index;
+            reg  [31:0] tag;
+            reg  [63:0] value;
+
+            vp_clock_gate u_gate (
+                .clock       (clock),
+                .enable      (by0 | by1 | reset),
+                .test_enable (scan_en),
+                .gated_clock (last_clock)
+            );
+
+            always @(posedge last_clock) begin
+                if (reset)
+                    valid <= 1'b0;
+                else
+                    valid <= 1'b1;
+                index <= by1 ? t3_index[15:8] : t3_index[7:0];
+                tag   <= by1 ? t3_tag[63:32] : t3_tag[31:0];
+                value <= by1 ? t3_value[127:64] : t3_value[63:0];
+            end
+
+            assign last_valid[place]           = valid;
+            assign last_index[place*8 +: 8]    = index;
+            assign last_tag[place*32 +: 32]    = tag;
+            assign last_value[place*64 +: 64]  = value;
+        end
+    endgenerate
 
     //------------------------------------------------------------------
     // T3 L2 writes
@@ -349,13 +521,13 @@ module vp_training (
         if (reset)
             t3_write <= 2'b0;
         else
-            t3_write <= t2_l2_write;
+            t3_write <= t2_l2_write & ~t2_skip;
     end
 
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : t3_stage
             wire        t3_clock;
-            reg  [9:0]  l2_hash;
+            reg  [9:0]  l2_address;
             reg  [31:0] l2_tag;
             reg  [63:0] l2_value;
 
@@ -367,13 +539,13 @@ module vp_training (
             );
 
             always @(posedge t3_clock) begin
-                l2_hash  <= t2_l2_hash[slot*10 +: 10];
-                l2_tag   <= t2_l2_tag[slot*32 +: 32];
-                l2_value <= t2_value[slot*64 +: 64];
+                l2_address <= t2_l2_address[slot*10 +: 10];
+                l2_tag     <= t2_l2_tag[slot*32 +: 32];
+                l2_value   <= t2_value[slot*64 +: 64];
             end
 
-            assign t3_bank[slot*2 +: 2]    = l2_hash[3:2];
-            assign t3_index[slot*8 +: 8]   = {l2_hash[9:4], l2_hash[1:0]};
+            assign t3_bank[slot*2 +: 2]    = l2_address[1:0];
+            assign t3_index[slot*8 +: 8]   = l2_address[9:2];
             assign t3_tag[slot*32 +: 32]   = l2_tag;
             assign t3_value[slot*64 +: 64] = l2_value;
         end
