@@ -15,7 +15,7 @@ package vieste_vp_model_pkg;
   localparam int REACH          = WINDOW_GROUPS + 2;
   localparam int RING           = 16;
   localparam int SWEEP_CYCLES   = 256;
-  localparam int L1_RECORD      = 16;
+  localparam int RING_PLACES    = 4;
 
   localparam logic [11:0] ADDR_CONTROL    = 12'h000;
   localparam logic [11:0] ADDR_THRESHOLD  = 12'h004;
@@ -228,11 +228,11 @@ package vieste_vp_model_pkg;
     update_t     stage_t2 [2];
     update_t     stage_t3 [2];
 
-    // L1 sets held by the training unit, and the sets written in the last
-    // cycle, which enter the record at the end of this one
-    logic        record_valid [L1_RECORD];
-    logic [8:0]  record_key   [L1_RECORD];
-    int          record_next;
+    // Ring of the last sets written in each L1 bank, and the sets written
+    // in the last cycle, which enter their ring at the end of this one
+    logic        ring_valid [4][RING_PLACES];
+    logic [6:0]  ring_set   [4][RING_PLACES];
+    int          ring_next  [4];
     logic        pending_valid [2];
     logic [8:0]  pending_key   [2];
     logic [3:0]  training_reads;
@@ -303,11 +303,11 @@ package vieste_vp_model_pkg;
         stage_t2[i] = '0;
         stage_t3[i] = '0;
       end
-      foreach (record_valid[i]) begin
-        record_valid[i] = 1'b0;
-        record_key[i]   = '0;
+      foreach (ring_valid[b, p]) begin
+        ring_valid[b][p] = 1'b0;
+        ring_set[b][p]   = '0;
       end
-      record_next    = 0;
+      foreach (ring_next[b]) ring_next[b] = 0;
       pending_valid  = '{2{1'b0}};
       pending_key    = '{2{9'b0}};
       training_reads = '0;
@@ -600,13 +600,10 @@ package vieste_vp_model_pkg;
       for (int i = 0; i < 2; i++)
         if (stage_t2[i].valid && stage_t2[i].l1_update) train_l1(stage_t2[i]);
 
-      // Last cycle's sets enter the record, this cycle's become pending
+      // Last cycle's sets enter their rings, this cycle's become pending
       for (int i = 0; i < 2; i++)
-        if (pending_valid[i] && !in_record(pending_key[i])) begin
-          record_valid[record_next] = 1'b1;
-          record_key[record_next]   = pending_key[i];
-          record_next               = (record_next + 1) % L1_RECORD;
-        end
+        if (pending_valid[i] && !(i == 1 && pending_valid[0] && pending_key[0] == pending_key[1]))
+          enter_ring(pending_key[i]);
       for (int i = 0; i < 2; i++) begin
         pending_valid[i] = stage_t2[i].valid && stage_t2[i].l1_update;
         pending_key[i]   = l1_key(stage_t2[i].pc);
@@ -661,20 +658,34 @@ package vieste_vp_model_pkg;
     // Pipeline steps
     //----------------------------------------------------------------
 
-    function logic in_record(logic [8:0] key);
-      foreach (record_valid[i])
-        if (record_valid[i] && record_key[i] == key) return 1'b1;
-      return 1'b0;
+    // The set takes the next place of its bank's ring, and an older copy
+    // of it leaves the ring.
+    function void enter_ring(logic [8:0] key);
+      logic [1:0] bank;
+      bank = key[8:7];
+      for (int p = 0; p < RING_PLACES; p++)
+        if (ring_set[bank][p] == key[6:0]) ring_valid[bank][p] = 1'b0;
+      ring_valid[bank][ring_next[bank]] = 1'b1;
+      ring_set[bank][ring_next[bank]]   = key[6:0];
+      ring_next[bank]                   = (ring_next[bank] + 1) % RING_PLACES;
     endfunction
 
-    // A set written by training in this cycle or the last one, or held in
-    // the record, needs no read of the bank.
+    // A set written by training at the end of this cycle, or held in its
+    // ring as it will stand after that edge, needs no read of the bank.
     function logic set_held(logic [8:0] key);
+      logic [1:0] bank;
+      logic       entering;
+      bank     = key[8:7];
+      entering = 1'b0;
       for (int i = 0; i < 2; i++) begin
         if (stage_t2[i].valid && stage_t2[i].l1_update && l1_key(stage_t2[i].pc) == key) return 1'b1;
         if (pending_valid[i] && pending_key[i] == key) return 1'b1;
+        if (pending_valid[i] && pending_key[i][8:7] == bank) entering = 1'b1;
       end
-      return in_record(key);
+      for (int p = 0; p < RING_PLACES; p++)
+        if (ring_valid[bank][p] && ring_set[bank][p] == key[6:0] && !(entering && p == ring_next[bank]))
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     function void read_l1_set(ref instance_t r);

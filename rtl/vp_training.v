@@ -31,6 +31,7 @@ module vp_training (
 );
 
     genvar slot;
+    genvar ring;
     genvar place;
 
     //------------------------------------------------------------------
@@ -115,7 +116,7 @@ module vp_training (
     wire [63:0]  t2_l2_tag;
     wire [127:0] t2_value;
     wire [13:0]  t2_source;
-    wire [255:0] t2_held_words;
+    wire [7:0]   t2_place;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -143,52 +144,58 @@ module vp_training (
     //------------------------------------------------------------------
     // The updates now in T2 write at the end of this cycle, the edge on
     // which this read is sampled, so a match takes their words in T2
-    // instead of the bank's. The sets written at the last edge are still
-    // pending and enter the ring at this edge, so their words and those of
-    // a ring entry are held over into T2, where the ring may have moved on.
-    // Bits 3:0 select a bank, 4 and 5 the words of training slot 0 and 1,
-    // and 6 the held words.
-    reg  [1:0]   pending_write;
-    reg  [3:0]   pending_bank;
-    reg  [13:0]  pending_set;
-    reg  [255:0] record_data;
+    // instead of the bank's. Each bank's ring is matched as it will stand
+    // after this edge: the pending set enters it, and the place it enters
+    // no longer counts. Bits 3:0 select a bank, 4 and 5 the words of
+    // training slot 0 and 1, and 6 the ring.
+    reg  [1:0]    pending_write;
+    reg  [3:0]    pending_bank;
+    reg  [13:0]   pending_set;
+    reg  [255:0]  record_data;
+    reg  [15:0]   ring_valid;
+    reg  [7:0]    ring_next;
+    wire [111:0]  ring_set;
     wire [2047:0] ring_words;
-    wire [143:0]  ring_key;
-    reg  [15:0]  ring_valid;
-    wire [13:0]  t1_source;
-    wire [255:0] t1_held_words;
+    wire [3:0]    entering;
+    wire [15:0]   displaced;
+    wire [13:0]   t1_source;
+    wire [7:0]    t1_place;
 
     generate
+        for (place = 0; place < 16; place = place + 1) begin : ring_displaced
+            assign displaced[place] = entering[place / 4] & (ring_next[(place / 4)*2 +: 2] == 2'(place % 4));
+        end
+
         for (slot = 0; slot < 2; slot = slot + 1) begin : source_match
-            wire [1:0]  bank  = t1_bank[slot*2 +: 2];
-            wire [6:0]  set   = t1_set[slot*7 +: 7];
-            wire        from0 = t2_write[0] & (t2_bank[1:0] == bank) & (t2_set[6:0] == set);
-            wire        from1 = t2_write[1] & (t2_bank[3:2] == bank) & (t2_set[13:7] == set);
+            wire [1:0]  bank     = t1_bank[slot*2 +: 2];
+            wire [6:0]  set      = t1_set[slot*7 +: 7];
+            wire        from0    = t2_write[0] & (t2_bank[1:0] == bank) & (t2_set[6:0] == set);
+            wire        from1    = t2_write[1] & (t2_bank[3:2] == bank) & (t2_set[13:7] == set);
             wire        pending0 = pending_write[0] & (pending_bank[1:0] == bank) & (pending_set[6:0] == set);
             wire        pending1 = pending_write[1] & (pending_bank[3:2] == bank) & (pending_set[13:7] == set);
             wire [15:0] ring_match;
-            wire [3:0]  banks = {bank == 2'd3, bank == 2'd2, bank == 2'd1, bank == 2'd0};
-            reg  [127:0] ring_entry;
-            integer     entry;
+            wire [3:0]  place_match;
+            wire [3:0]  next_place;
+            wire [3:0]  banks    = {bank == 2'd3, bank == 2'd2, bank == 2'd1, bank == 2'd0};
 
             for (place = 0; place < 16; place = place + 1) begin : ring_compare
-                assign ring_match[place] = ring_valid[place] & (ring_key[place*9 +: 9] == {bank, set});
+                assign ring_match[place] = banks[place / 4] & ring_valid[place] & ~displaced[place]
+                                         & (ring_set[place*7 +: 7] == set);
             end
 
-            always @(*) begin
-                ring_entry = 128'b0;
-                for (entry = 0; entry < 16; entry = entry + 1)
-                    ring_entry = ring_entry | ({128{ring_match[entry]}} & ring_words[entry*128 +: 128]);
+            for (place = 0; place < 4; place = place + 1) begin : ring_place
+                assign place_match[place] = ring_match[place] | ring_match[4 + place]
+                                          | ring_match[8 + place] | ring_match[12 + place];
+                assign next_place[place]  = ring_next[bank*2 +: 2] == 2'(place);
             end
 
             wire forward = from0 | from1;
-            wire held    = ~forward & (pending0 | pending1 | |ring_match);
+            wire entered = pending0 | pending1;
+            wire held    = ~forward & (entered | |ring_match);
 
-            assign t1_held[slot] = forward | held;
-            assign t1_source[slot*7 +: 7] = {held, from1, from0, banks & {4{~forward & ~held}}};
-            assign t1_held_words[slot*128 +: 128] = pending0 ? record_data[127:0]
-                                                  : pending1 ? record_data[255:128]
-                                                  : ring_entry;
+            assign t1_held[slot]            = forward | held;
+            assign t1_source[slot*7 +: 7]   = {held, from1, from0, banks & {4{~forward & ~held}}};
+            assign t1_place[slot*4 +: 4]    = entered ? next_place : place_match;
         end
     endgenerate
 
@@ -204,7 +211,7 @@ module vp_training (
             reg  [31:0] l2_tag;
             reg  [63:0] value;
             reg  [6:0]  source;
-            reg  [127:0] held_words;
+            reg  [3:0]  ring_place;
 
             vp_clock_gate u_gate (
                 .clock       (clock),
@@ -223,7 +230,7 @@ module vp_training (
                 l2_tag  <= t1_l2_tag[slot*32 +: 32];
                 value   <= t1_result[slot*64 +: 64];
                 source  <= t1_source[slot*7 +: 7];
-                held_words <= t1_held_words[slot*128 +: 128];
+                ring_place <= t1_place[slot*4 +: 4];
             end
 
             assign t2_bank[slot*2 +: 2]      = bank;
@@ -235,7 +242,33 @@ module vp_training (
             assign t2_l2_tag[slot*32 +: 32]  = l2_tag;
             assign t2_value[slot*64 +: 64]   = value;
             assign t2_source[slot*7 +: 7]    = source;
-            assign t2_held_words[slot*128 +: 128] = held_words;
+            assign t2_place[slot*4 +: 4]     = ring_place;
+        end
+    endgenerate
+
+    //------------------------------------------------------------------
+    // T2 ring read
+    //------------------------------------------------------------------
+    // At most one updating slot in T2 takes words from a bank's ring, since
+    // two slots on one bank share a set or the second leaves L1 unchanged.
+    // An idle or refused slot keeps stale select bits, so it is masked.
+    wire [511:0] ring_out;
+    wire [255:0] t2_ring_words;
+
+    generate
+        for (ring = 0; ring < 4; ring = ring + 1) begin : ring_read
+            wire [3:0]   select = ({4{t2_active[0] & t2_source[6] & (t2_bank[1:0] == ring)}} & t2_place[3:0])
+                                | ({4{t2_update1 & t2_source[13] & (t2_bank[3:2] == ring)}} & t2_place[7:4]);
+            wire [511:0] words  = ring_words[ring*512 +: 512];
+
+            assign ring_out[ring*128 +: 128] = ({128{select[0]}} & words[127:0])
+                                              | ({128{select[1]}} & words[255:128])
+                                              | ({128{select[2]}} & words[383:256])
+                                              | ({128{select[3]}} & words[511:384]);
+        end
+
+        for (slot = 0; slot < 2; slot = slot + 1) begin : ring_slot
+            assign t2_ring_words[slot*128 +: 128] = ring_out[t2_bank[slot*2 +: 2]*128 +: 128];
         end
     endgenerate
 
@@ -256,7 +289,7 @@ module vp_training (
                                             | ({64{t2_source[BASE + 3]}} & t2_entries[384 + WAY*64 +: 64])
                                             | ({64{t2_source[BASE + 4]}} & record_data[WAY*64 +: 64])
                                             | ({64{t2_source[BASE + 5]}} & record_data[128 + WAY*64 +: 64])
-                                            | ({64{t2_source[BASE + 6]}} & t2_held_words[(slot / 2)*128 + WAY*64 +: 64]);
+                                            | ({64{t2_source[BASE + 6]}} & t2_ring_words[(slot / 2)*128 + WAY*64 +: 64]);
         end
     endgenerate
 
@@ -393,64 +426,58 @@ module vp_training (
     end
 
     //------------------------------------------------------------------
-    // Ring of written sets
+    // Rings of written sets
     //------------------------------------------------------------------
-    // The pending sets enter at this edge, slot 0 first. A set already in
-    // the ring is updated in place, a new one takes the next place. When
-    // slot 0 takes the place of slot 1's set, slot 1's set counts as new,
-    // and when slot 1 takes the place that slot 0 updated, slot 1 wins.
-    reg  [3:0]  ring_next;
-    wire [15:0] pending_match0;
-    wire [15:0] pending_match1;
-    wire [15:0] insert0;
-    wire [15:0] insert1;
-    wire [15:0] update1;
-    wire        new0 = pending_write[0] & ~|pending_match0;
-    wire        new1 = pending_write[1] & ~|update1;
-    wire [3:0]  next1 = ring_next + {3'b0, new0};
-
+    // A pending set takes the next place of its bank's ring, and an older
+    // copy of it leaves the ring. Only one slot writes a bank at an edge.
     generate
-        for (place = 0; place < 16; place = place + 1) begin : ring
-            wire        place_clock;
-            wire        take0;
-            wire        take1;
-            reg  [8:0]  key;
-            reg  [127:0] words;
+        for (ring = 0; ring < 4; ring = ring + 1) begin : ring_bank
+            wire        from0 = pending_write[0] & (pending_bank[1:0] == ring);
+            wire [6:0]  set   = from0 ? pending_set[6:0] : pending_set[13:7];
+            wire [127:0] words = from0 ? record_data[127:0] : record_data[255:128];
 
-            assign pending_match0[place] = ring_valid[place] & (key == {pending_bank[1:0], pending_set[6:0]});
-            assign pending_match1[place] = ring_valid[place] & (key == {pending_bank[3:2], pending_set[13:7]});
-            assign insert0[place]        = new0 & (ring_next == place);
-            assign update1[place]        = pending_write[1] & pending_match1[place] & ~insert0[place];
-            assign insert1[place]        = new1 & (next1 == place);
-            assign take0                 = (pending_write[0] & pending_match0[place]) | insert0[place];
-            assign take1                 = update1[place] | insert1[place];
+            assign entering[ring] = from0 | (pending_write[1] & (pending_bank[3:2] == ring));
 
-            vp_clock_gate u_gate (
-                .clock       (clock),
-                .enable      (take0 | take1 | reset),
-                .test_enable (scan_en),
-                .gated_clock (place_clock)
-            );
+            for (place = 0; place < 4; place = place + 1) begin : entry
+                localparam INDEX = ring*4 + place;
+                wire        entry_clock;
+                wire        load = entering[ring] & (ring_next[ring*2 +: 2] == place);
+                reg  [6:0]  entry_set;
+                reg  [127:0] entry_words;
 
-            always @(posedge place_clock) begin
-                key   <= take1 ? {pending_bank[3:2], pending_set[13:7]} : {pending_bank[1:0], pending_set[6:0]};
-                words <= take1 ? record_data[255:128] : record_data[127:0];
+                vp_clock_gate u_gate (
+                    .clock       (clock),
+                    .enable      (load | reset),
+                    .test_enable (scan_en),
+                    .gated_clock (entry_clock)
+                );
+
+                always @(posedge entry_clock) begin
+                    entry_set   <= set;
+                    entry_words <= words;
+                end
+
+                always @(posedge clock) begin
+                    if (reset)
+                        ring_valid[INDEX] <= 1'b0;
+                    else if (load)
+                        ring_valid[INDEX] <= 1'b1;
+                    else if (entering[ring] & (entry_set == set))
+                        ring_valid[INDEX] <= 1'b0;
+                end
+
+                assign ring_set[INDEX*7 +: 7]       = entry_set;
+                assign ring_words[INDEX*128 +: 128] = entry_words;
             end
 
-            assign ring_key[place*9 +: 9]         = key;
-            assign ring_words[place*128 +: 128]   = words;
+            always @(posedge clock) begin
+                if (reset)
+                    ring_next[ring*2 +: 2] <= 2'd0;
+                else
+                    ring_next[ring*2 +: 2] <= ring_next[ring*2 +: 2] + {1'b0, entering[ring]};
+            end
         end
     endgenerate
-
-    always @(posedge clock) begin
-        if (reset) begin
-            ring_valid <= 16'b0;
-            ring_next  <= 4'd0;
-        end else begin
-            ring_valid <= ring_valid | insert0 | insert1;
-            ring_next  <= next1 + {3'b0, new1};
-        end
-    end
 
     //------------------------------------------------------------------
     // T2 skip of repeated L2 writes
