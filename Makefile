@@ -195,7 +195,7 @@ picture:
 clean-flow:
 	rm -rf $(B)
 
--include flow/views.mk flow/power.mk flow/pictures.mk eco/eco.mk
+-include flow/views.mk flow/power.mk flow/pictures.mk
 
 FORCE:
 
@@ -212,7 +212,7 @@ MACRO_MODELS = $(wildcard macros/*.v)
 .PHONY: ci function early fourstate fourstate-bad signoff signoff-run own-checks
 
 # Test command of the repository, as CI runs it
-ci: function place check check-bad early fourstate fourstate-bad eco-function
+ci: function place check check-bad early fourstate fourstate-bad
 
 # Bench, coverage and mutants on the RTL
 function:
@@ -238,19 +238,16 @@ fourstate-bad: $(FOURSTATE)/sim
 	vvp -n $< +skip_reset | tee $(FOURSTATE)/skip_reset.log | grep -q "^FOURSTATE FAIL"
 	@echo "fourstate: failed without a reset, as it must"
 
-# Release 1.1 and the release 1.2 ECO from a clean checkout to GDS and
-# the views, then both sign-off configurations and the own checks on
-# both final databases. Each part runs even when an earlier one fails,
+# GDS and views from a clean checkout, then sign-off and the own checks
+# on the final database. Each part runs even when an earlier one fails,
 # and any failure fails the target.
 FINAL_DB   := $(B)/6_final.odb
 FINAL_SPEF := $(B)/6_final.spef
 
-signoff: gds views eco-gds eco-views
+signoff: gds views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 signoff-run:

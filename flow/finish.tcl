@@ -35,6 +35,81 @@ foreach vt {R L SL} {
         lappend fill ${cell}_ASAP7_75t_$vt
     }
 }
+
+# The detailed router reads a routed wire of a non-default rule at its
+# layer's default width, so it can place a new wire 0.024 um from the
+# drawn trunk metal. Each wide segment of such a net gets a patch of its
+# drawn size before the route. The patches lie inside metal already drawn.
+proc wide_patches {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set patches {}
+        set layer ""
+        set width 0
+        set last {}
+        while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                              $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE \
+                              $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+                set layer [$decoder getLayer]
+                set width [$layer getWidth]
+                set last {}
+            } elseif {$code == $odb::dbWireDecoder_RULE} {
+                set width [[$decoder getRule] getWidth]
+            } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                if {$code == $odb::dbWireDecoder_POINT} {
+                    lassign [$decoder getPoint] x y
+                    set ext [expr {$width / 2}]
+                } else {
+                    lassign [$decoder getPoint_ext] x y ext
+                }
+                if {[llength $last] && $width > [$layer getWidth]} {
+                    lassign $last last_x last_y last_ext
+                    set half [expr {$width / 2}]
+
+                    # Patch from the lower or left end
+                    set ends [lsort -integer -index 0 [list \
+                        [list [expr {$last_x == $x ? $last_y : $last_x}] $last_ext] \
+                        [list [expr {$last_x == $x ? $y : $x}] $ext]]]
+                    lassign [lindex $ends 0] low low_ext
+                    lassign [lindex $ends 1] high high_ext
+                    set length [expr {$high - $low + $high_ext}]
+                    if {$last_x == $x} {
+                        lappend patches [list $layer $x $low [expr {-$half}] [expr {-$low_ext}] $half $length]
+                    } else {
+                        lappend patches [list $layer $low $y [expr {-$low_ext}] [expr {-$half}] $length $half]
+                    }
+                }
+                set last [list $x $y $ext]
+            }
+        }
+        if {![llength $patches]} {
+            continue
+        }
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        foreach patch $patches {
+            lassign $patch layer x y left bottom right top
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $x $y
+            $encoder addRect $left $bottom $right $top
+            incr added
+        }
+        $encoder end
+    }
+    if {!$added} {
+        puts "ERROR: no wide wire of a non-default rule in the database"
+        exit 1
+    }
+    puts "finish: $added wide segments patched at their drawn size"
+}
+
 if {[llength $slew_requests]} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $slew_buffer_cell]
@@ -62,6 +137,7 @@ if {[llength $slew_requests]} {
     # marker.
     create_ndr -name eco_spacing -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.032} \
         -spacing {M2:M3 0.018 M4:M7 0.072}
+    wide_patches
     global_route -start_incremental
     set touched {}
     set count 0
