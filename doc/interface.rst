@@ -404,20 +404,18 @@ whose T1 cycle falls in the sweep is dropped whole.
 6.1 First level
 ---------------
 
-The training unit holds the words of recently written L1 sets, so that
-an update of a set that is already at hand takes no read port from the
-requests. In T1 (cycle ``m+1``) the set of an update is held when any of
-these is true:
+The training unit keeps a ring of four places for each L1 bank, holding
+the words of the last sets that training wrote in that bank, so that an
+update of a set already at hand takes no read port from the requests. A
+set written at an edge enters its bank's ring at the next edge. It takes
+the ring's next place and displaces the set there, the following place
+becomes the next one, and an older copy of the same set leaves the ring.
+After a core reset every ring is empty and its next place is place 0.
 
-- a training update writes it at edge ``m+2``,
-- a training update wrote it at edge ``m+1``,
-- it is in the record as it stands after edge ``m+1``.
-
-The record is a ring of 16 places. The sets written by training at an
-edge enter it at the next edge, training slot 0's set before slot 1's. A
-set that is already in the record keeps its place. Any other set takes
-the next place of the ring, and the set that held that place leaves the
-record. After a core reset the record is empty.
+In T1 (cycle ``m+1``) the set of an update is held when a training update
+writes it at edge ``m+2``, or when it is in its bank's ring as the ring
+stands after edge ``m+2``. That ring holds the set written at edge
+``m+1`` and no longer holds the set that it displaces at edge ``m+2``.
 
 An update whose set is not held reads it under the arbitration of
 section 4.5. Training slot 1 that addresses the same bank as slot 0 but

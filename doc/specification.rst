@@ -144,12 +144,12 @@ a write replaces the word and read data holds until the next read.
 
 Training shifts the actual result into the matching way's history of
 the current L1 set and writes the set back. It keeps the words of the
-last 16 sets that it wrote in a ring of registers, and reads the bank
-only for a set that is neither in the ring nor written in the last two
-cycles. Such a read takes the port ahead of the requests, and a request
-that loses the port is answered not confident. Writes made at the edge
-on which a read or a ring entry is sampled are forwarded to the update,
-and training slot 1 follows slot 0 when both touch one set. The way is
+last four sets that it wrote in each bank in a ring of registers, and
+reads the bank only for a set that is not in its ring. Such a read takes
+the port ahead of the requests, and a request that loses the port is
+answered not confident. Writes made at the edge on which a read is
+sampled are forwarded to the update, and training slot 1 follows slot 0
+when both touch one set. The way is
 chosen from the current tags, so one address never occupies both ways
 of a set.
 
@@ -479,12 +479,12 @@ Three changes are made together. None of them alters an L1 or L2 entry
 that training writes, so predictions differ from release 1.2 only
 through the banks that requests win.
 
-- L1 ring. The training unit keeps the words of the last 16 L1 sets that
-  it wrote. An update of a set in the ring, or of a set written at one of
-  the two edges before its read would be sampled, takes its words from
-  there and reads no bank. Most updates of a running loop find their
-  set, so training reads a bank for 0.29 updates a cycle instead of 1.78
-  in the fetch-group run.
+- L1 rings. The training unit keeps the words of the last four sets that
+  it wrote in each L1 bank, in a ring of four places a bank. An update of
+  a set in its ring, or of a set that training writes at the edge that
+  ends its read cycle, takes its words from there and reads no bank. Most
+  updates of a running loop find their set, and grouped responses lose
+  their L1 bank 0.09 of the time instead of 0.49 in the fetch-group run.
 - L2 bank by address. The L2 bank is ``pc[1:0] ^ pc[3:2]``, the L1 bank,
   and the index is ``l2_hash[9:2]``. The four requests of a group then
   cover the four L2 banks whatever their histories, where release 1.2's
@@ -495,8 +495,11 @@ through the banks that requests win.
   that are trained from the same stale context write the same word, and
   the skip removes 0.08 writes a cycle in the fetch-group run.
 
-The cost is about 2,900 registers: 2,200 in the ring, 420 for the last L2
-writes and 256 that hold a ring entry from T1 to T2.
+The cost is about 2,600 registers: 2,160 for the words and sets of the
+rings, 420 for the last L2 writes, and valid bits, pointers and the ring
+place carried from T1 to T2. A ring has one write port, since two
+training slots never write one bank at one edge, and one read port in T2
+for the same reason, so its entries load from a decoded pointer.
 
 10.1 Predicted figures
 ----------------------
@@ -510,18 +513,18 @@ are those of releases 1.1 and 1.2, unchanged.
 Figure                            1.1     1.2     2.0 model     Goal of 2.0
 ================================  ======  ======  ============  =============
 Fetch group, confident            0.002   0.0015  0.0154        at least 0.014
-Fetch group, lost a bank          0.846   0.5706  0.3295        at most 0.5706
-Workload, confident               0.014   0.0135  0.0491        at least 0.014
-Workload, lost a bank             0.778   0.7764  0.5685        at most 0.7764
+Fetch group, lost a bank          0.846   0.5706  0.3342        at most 0.5706
+Workload, confident               0.014   0.0135  0.0485        at least 0.014
+Workload, lost a bank             0.778   0.7764  0.5783        at most 0.7764
 Responses per cycle               4.0     4.0     4.0           4.0
 ================================  ======  ======  ============  =============
 
-In the fetch-group run the grouped responses now lose a bank in three
-ways: 0.08 lose the L1 bank to a training read of a set not yet in the
-ring, 0.31 lose the L2 bank to a training write, and none lose a bank to
-another request. Training still writes L2 1.12 times a cycle, and 0.51
-of the responses win both banks but have a predecessor that is not
-usable, so the confident share stays low in absolute terms.
+In the fetch-group run no grouped request loses a bank to another
+request. 0.09 of the responses lose the L1 bank to a training read of a
+set not in its ring, and 0.30 lose the L2 bank to a training write, which
+training still makes 1.12 times a cycle. 0.50 of the responses win both
+banks but have a predecessor that is not usable, so the confident share
+stays low in absolute terms.
 
 10.2 Alternatives
 -----------------
@@ -544,10 +547,18 @@ Each figure is the fetch-group confident share.
   0.0034. With no request losing an L1 bank at all, release 1.2's L2
   selection gives 0.0049, so no change of the L1 side alone can reach the
   goal. All three are needed.
-- A ring of 12 sets with the other two changes: 0.0121. The running loops
-  of the fetch-group run train up to about 16 sets, and rings of 24 and
-  32 sets gave the same 0.0154 as 16 did, since the updates that still
+- Ring sizes, with the other two changes: one ring of 12 sets for all
+  banks gave 0.0121, and one ring of 16, 24 or 32 sets gave 0.0154, as do
+  rings of three, four or eight places a bank. The running loops of the
+  fetch-group run train up to about 16 sets, and the updates that still
   read a bank are of sets trained for the first time.
+- One ring of 16 sets for all banks, in which a set kept its place when
+  written again: the same figures, but 68,883 cells at synthesis against
+  49,148 for release 1.1, since each place could take either slot's words
+  and either slot could read any place. Its clock-gate enables waited for
+  the match of the pending sets against every place and missed by 330 ps
+  after the clock tree in a trial build. The rings per bank fill in order
+  of writing, so an enable decodes a pointer alone.
 
 10.3 Loop budget
 ----------------
@@ -556,7 +567,7 @@ The L2 bank now comes from ``pc`` bits that are registered at S1, so the
 S3 arbitration no longer waits for the hash. The loop of section 3.1
 keeps its path from the L2 read data through the shift and hash to the
 index, which is unchanged, and its arbitration term of 140 ps shrinks to
-the crossbar select of the index. The ring lookup adds a 9-bit compare
-against 20 sets to the T1 path from the training port registers to the
-L1 read address, which had 215 ps of slack in run r28 at the slow
-corner with ideal clocks.
+the crossbar select of the index. The ring lookup adds a 7-bit compare
+against the 16 places and the pending sets to the T1 path from the
+training port registers to the L1 read address, which had 215 ps of
+slack in run r28 at the slow corner with ideal clocks.

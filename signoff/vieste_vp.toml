@@ -31,3 +31,25 @@ built     = "build/flow/views/vieste_vp_slow.lib"
 [[rebuilt]]
 committed = "views/vieste_vp_fast.lib"
 built     = "build/flow/views/vieste_vp_fast.lib"
+
+#------------------------------------------------------------------
+# Goals of release 2.0
+#------------------------------------------------------------------
+# Derived in the Vieste-VP block specification, section 10.1: grouped
+# requests reach the confident share that scattered ones had in release
+# 1.1, and neither run loses banks more often than in release 1.2.
+[[goal]]
+figure = "bench_group_confident_share"
+min    = 0.014
+
+[[goal]]
+figure = "bench_confident_share"
+min    = 0.014
+
+[[goal]]
+figure = "bench_group_lost_bank_share"
+max    = 0.5706
+
+[[goal]]
+figure = "bench_lost_bank_share"
+max    = 0.7764
