@@ -404,13 +404,14 @@ whose T1 cycle falls in the sweep is dropped whole.
 6.1 First level
 ---------------
 
-The training unit keeps a ring of four places for each L1 bank, holding
+The training unit keeps a ring of three places for each L1 bank, holding
 the words of the last sets that training wrote in that bank, so that an
 update of a set already at hand takes no read port from the requests. A
 set written at an edge enters its bank's ring at the next edge. It takes
 the ring's next place and displaces the set there, the following place
-becomes the next one, and an older copy of the same set leaves the ring.
-After a core reset every ring is empty and its next place is place 0.
+(place 0 after place 2) becomes the next one, and an older copy of the
+same set leaves the ring. After a core reset every ring is empty and its
+next place is place 0.
 
 In T1 (cycle ``m+1``) the set of an update is held when a training update
 writes it at edge ``m+2``, or when it is in its bank's ring as the ring

@@ -144,7 +144,7 @@ a write replaces the word and read data holds until the next read.
 
 Training shifts the actual result into the matching way's history of
 the current L1 set and writes the set back. It keeps the words of the
-last four sets that it wrote in each bank in a ring of registers, and
+last three sets that it wrote in each bank in a ring of registers, and
 reads the bank only for a set that is not in its ring. Such a read takes
 the port ahead of the requests, and a request that loses the port is
 answered not confident. Writes made at the edge on which a read is
@@ -479,12 +479,12 @@ Three changes are made together. None of them alters an L1 or L2 entry
 that training writes, so predictions differ from release 1.2 only
 through the banks that requests win.
 
-- L1 rings. The training unit keeps the words of the last four sets that
-  it wrote in each L1 bank, in a ring of four places a bank. An update of
-  a set in its ring, or of a set that training writes at the edge that
+- L1 rings. The training unit keeps the words of the last three sets that
+  it wrote in each L1 bank, in a ring of three places a bank. An update
+  of a set in its ring, or of a set that training writes at the edge that
   ends its read cycle, takes its words from there and reads no bank. Most
   updates of a running loop find their set, and grouped responses lose
-  their L1 bank 0.09 of the time instead of 0.49 in the fetch-group run.
+  their L1 bank 0.13 of the time instead of 0.49 in the fetch-group run.
 - L2 bank by address. The L2 bank is ``pc[1:0] ^ pc[3:2]``, the L1 bank,
   and the index is ``l2_hash[9:2]``. The four requests of a group then
   cover the four L2 banks whatever their histories, where release 1.2's
@@ -495,7 +495,7 @@ through the banks that requests win.
   that are trained from the same stale context write the same word, and
   the skip removes 0.08 writes a cycle in the fetch-group run.
 
-The cost is about 2,600 registers: 2,160 for the words and sets of the
+The cost is about 2,070 registers: 1,620 for the words and sets of the
 rings, 420 for the last L2 writes, and valid bits, pointers and the ring
 place carried from T1 to T2. A ring has one write port, since two
 training slots never write one bank at one edge, and one read port in T2
@@ -512,17 +512,17 @@ are those of releases 1.1 and 1.2, unchanged.
 ================================  ======  ======  ============  =============
 Figure                            1.1     1.2     2.0 model     Goal of 2.0
 ================================  ======  ======  ============  =============
-Fetch group, confident            0.002   0.0015  0.0154        at least 0.014
-Fetch group, lost a bank          0.846   0.5706  0.3342        at most 0.5706
-Workload, confident               0.014   0.0135  0.0485        at least 0.014
-Workload, lost a bank             0.778   0.7764  0.5783        at most 0.7764
+Fetch group, confident            0.002   0.0015  0.0150        at least 0.014
+Fetch group, lost a bank          0.846   0.5706  0.3474        at most 0.5706
+Workload, confident               0.014   0.0135  0.0478        at least 0.014
+Workload, lost a bank             0.778   0.7764  0.5847        at most 0.7764
 Responses per cycle               4.0     4.0     4.0           4.0
 ================================  ======  ======  ============  =============
 
 In the fetch-group run no grouped request loses a bank to another
-request. 0.09 of the responses lose the L1 bank to a training read of a
+request. 0.13 of the responses lose the L1 bank to a training read of a
 set not in its ring, and 0.30 lose the L2 bank to a training write, which
-training still makes 1.12 times a cycle. 0.50 of the responses win both
+training still makes about 1.1 times a cycle. 0.49 of the responses win both
 banks but have a predecessor that is not usable, so the confident share
 stays low in absolute terms.
 
@@ -548,10 +548,11 @@ Each figure is the fetch-group confident share.
   selection gives 0.0049, so no change of the L1 side alone can reach the
   goal. All three are needed.
 - Ring sizes, with the other two changes: one ring of 12 sets for all
-  banks gave 0.0121, and one ring of 16, 24 or 32 sets gave 0.0154, as do
-  rings of three, four or eight places a bank. The running loops of the
-  fetch-group run train up to about 16 sets, and the updates that still
-  read a bank are of sets trained for the first time.
+  banks gave 0.0121, and one ring of 16, 24 or 32 sets gave 0.0154. Rings
+  of four places a bank gave 0.0154 and 0.3342 for a third more ring
+  registers, and three places were taken for area. The running loops of
+  the fetch-group run train up to about 16 sets, and most updates that
+  still read a bank are of sets trained for the first time.
 - One ring of 16 sets for all banks, in which a set kept its place when
   written again: the same figures, but 68,883 cells at synthesis against
   49,148 for release 1.1, since each place could take either slot's words

@@ -15,7 +15,7 @@ package vieste_vp_model_pkg;
   localparam int REACH          = WINDOW_GROUPS + 2;
   localparam int RING           = 16;
   localparam int SWEEP_CYCLES   = 256;
-  localparam int RING_PLACES    = 4;
+  localparam int RING_PLACES    = 3;
 
   localparam logic [11:0] ADDR_CONTROL    = 12'h000;
   localparam logic [11:0] ADDR_THRESHOLD  = 12'h004;

@@ -116,7 +116,7 @@ module vp_training (
     wire [63:0]  t2_l2_tag;
     wire [127:0] t2_value;
     wire [13:0]  t2_source;
-    wire [7:0]   t2_place;
+    wire [5:0]   t2_place;
 
     always @(posedge clock) begin
         if (reset) begin
@@ -152,18 +152,18 @@ module vp_training (
     reg  [3:0]    pending_bank;
     reg  [13:0]   pending_set;
     reg  [255:0]  record_data;
-    reg  [15:0]   ring_valid;
+    reg  [11:0]   ring_valid;
     reg  [7:0]    ring_next;
-    wire [111:0]  ring_set;
-    wire [2047:0] ring_words;
+    wire [83:0]   ring_set;
+    wire [1535:0] ring_words;
     wire [3:0]    entering;
-    wire [15:0]   displaced;
+    wire [11:0]   displaced;
     wire [13:0]   t1_source;
-    wire [7:0]    t1_place;
+    wire [5:0]    t1_place;
 
     generate
-        for (place = 0; place < 16; place = place + 1) begin : ring_displaced
-            assign displaced[place] = entering[place / 4] & (ring_next[(place / 4)*2 +: 2] == 2'(place % 4));
+        for (place = 0; place < 12; place = place + 1) begin : ring_displaced
+            assign displaced[place] = entering[place / 3] & (ring_next[(place / 3)*2 +: 2] == 2'(place % 3));
         end
 
         for (slot = 0; slot < 2; slot = slot + 1) begin : source_match
@@ -173,19 +173,19 @@ module vp_training (
             wire        from1    = t2_write[1] & (t2_bank[3:2] == bank) & (t2_set[13:7] == set);
             wire        pending0 = pending_write[0] & (pending_bank[1:0] == bank) & (pending_set[6:0] == set);
             wire        pending1 = pending_write[1] & (pending_bank[3:2] == bank) & (pending_set[13:7] == set);
-            wire [15:0] ring_match;
-            wire [3:0]  place_match;
-            wire [3:0]  next_place;
+            wire [11:0] ring_match;
+            wire [2:0]  place_match;
+            wire [2:0]  next_place;
             wire [3:0]  banks    = {bank == 2'd3, bank == 2'd2, bank == 2'd1, bank == 2'd0};
 
-            for (place = 0; place < 16; place = place + 1) begin : ring_compare
-                assign ring_match[place] = banks[place / 4] & ring_valid[place] & ~displaced[place]
+            for (place = 0; place < 12; place = place + 1) begin : ring_compare
+                assign ring_match[place] = banks[place / 3] & ring_valid[place] & ~displaced[place]
                                          & (ring_set[place*7 +: 7] == set);
             end
 
-            for (place = 0; place < 4; place = place + 1) begin : ring_place
-                assign place_match[place] = ring_match[place] | ring_match[4 + place]
-                                          | ring_match[8 + place] | ring_match[12 + place];
+            for (place = 0; place < 3; place = place + 1) begin : ring_place
+                assign place_match[place] = ring_match[place] | ring_match[3 + place]
+                                          | ring_match[6 + place] | ring_match[9 + place];
                 assign next_place[place]  = ring_next[bank*2 +: 2] == 2'(place);
             end
 
@@ -195,7 +195,7 @@ module vp_training (
 
             assign t1_held[slot]            = forward | held;
             assign t1_source[slot*7 +: 7]   = {held, from1, from0, banks & {4{~forward & ~held}}};
-            assign t1_place[slot*4 +: 4]    = entered ? next_place : place_match;
+            assign t1_place[slot*3 +: 3]    = entered ? next_place : place_match;
         end
     endgenerate
 
@@ -211,7 +211,7 @@ module vp_training (
             reg  [31:0] l2_tag;
             reg  [63:0] value;
             reg  [6:0]  source;
-            reg  [3:0]  ring_place;
+            reg  [2:0]  ring_place;
 
             vp_clock_gate u_gate (
                 .clock       (clock),
@@ -230,7 +230,7 @@ module vp_training (
                 l2_tag  <= t1_l2_tag[slot*32 +: 32];
                 value   <= t1_result[slot*64 +: 64];
                 source  <= t1_source[slot*7 +: 7];
-                ring_place <= t1_place[slot*4 +: 4];
+                ring_place <= t1_place[slot*3 +: 3];
             end
 
             assign t2_bank[slot*2 +: 2]      = bank;
@@ -242,7 +242,7 @@ module vp_training (
             assign t2_l2_tag[slot*32 +: 32]  = l2_tag;
             assign t2_value[slot*64 +: 64]   = value;
             assign t2_source[slot*7 +: 7]    = source;
-            assign t2_place[slot*4 +: 4]     = ring_place;
+            assign t2_place[slot*3 +: 3]     = ring_place;
         end
     endgenerate
 
@@ -257,14 +257,13 @@ module vp_training (
 
     generate
         for (ring = 0; ring < 4; ring = ring + 1) begin : ring_read
-            wire [3:0]   select = ({4{t2_active[0] & t2_source[6] & (t2_bank[1:0] == ring)}} & t2_place[3:0])
-                                | ({4{t2_update1 & t2_source[13] & (t2_bank[3:2] == ring)}} & t2_place[7:4]);
-            wire [511:0] words  = ring_words[ring*512 +: 512];
+            wire [2:0]   select = ({3{t2_active[0] & t2_source[6] & (t2_bank[1:0] == ring)}} & t2_place[2:0])
+                                | ({3{t2_update1 & t2_source[13] & (t2_bank[3:2] == ring)}} & t2_place[5:3]);
+            wire [383:0] words  = ring_words[ring*384 +: 384];
 
             assign ring_out[ring*128 +: 128] = ({128{select[0]}} & words[127:0])
                                               | ({128{select[1]}} & words[255:128])
-                                              | ({128{select[2]}} & words[383:256])
-                                              | ({128{select[3]}} & words[511:384]);
+                                              | ({128{select[2]}} & words[383:256]);
         end
 
         for (slot = 0; slot < 2; slot = slot + 1) begin : ring_slot
@@ -428,8 +427,9 @@ module vp_training (
     //------------------------------------------------------------------
     // Rings of written sets
     //------------------------------------------------------------------
-    // A pending set takes the next place of its bank's ring, and an older
-    // copy of it leaves the ring. Only one slot writes a bank at an edge.
+    // A pending set takes the next of the three places of its bank's ring,
+    // and an older copy of it leaves the ring. Only one slot writes a bank
+    // at an edge.
     generate
         for (ring = 0; ring < 4; ring = ring + 1) begin : ring_bank
             wire        from0 = pending_write[0] & (pending_bank[1:0] == ring);
@@ -438,8 +438,8 @@ module vp_training (
 
             assign entering[ring] = from0 | (pending_write[1] & (pending_bank[3:2] == ring));
 
-            for (place = 0; place < 4; place = place + 1) begin : entry
-                localparam INDEX = ring*4 + place;
+            for (place = 0; place < 3; place = place + 1) begin : entry
+                localparam INDEX = ring*3 + place;
                 wire        entry_clock;
                 wire        load = entering[ring] & (ring_next[ring*2 +: 2] == place);
                 reg  [6:0]  entry_set;
@@ -474,7 +474,9 @@ module vp_training (
                 if (reset)
                     ring_next[ring*2 +: 2] <= 2'd0;
                 else
-                    ring_next[ring*2 +: 2] <= ring_next[ring*2 +: 2] + {1'b0, entering[ring]};
+                    ring_next[ring*2 +: 2] <= ~entering[ring] ? ring_next[ring*2 +: 2]
+                                            : (ring_next[ring*2 +: 2] == 2'd2) ? 2'd0
+                                            : ring_next[ring*2 +: 2] + 2'd1;
             end
         end
     endgenerate
