@@ -40,6 +40,50 @@ package vieste_vp_bench_pkg;
   localparam int M_MOVED   = 3;
   localparam int M_RESPOND = 4;
 
+  //------------------------------------------------------------------
+  // Functions and bank use as the interface states them
+  //------------------------------------------------------------------
+
+  // These are written apart from the model's functions, so that the direct
+  // checks do not share a fault with it.
+  localparam int BANK_RING_PLACES = 3;
+
+  function automatic logic [1:0] spec_bank(logic [47:0] pc);
+    return pc[1:0] ^ pc[3:2];
+  endfunction
+
+  function automatic logic [8:0] spec_set_key(logic [47:0] pc);
+    return {pc[1:0] ^ pc[3:2], pc[10:4]};
+  endfunction
+
+  function automatic logic [7:0] spec_l2_index(logic [47:0] pc, logic [41:0] h);
+    logic [9:0] hash;
+    hash = pc[9:0] ^ pc[19:10] ^ pc[29:20] ^ pc[39:30] ^ {2'b0, pc[47:40]}
+         ^ h[9:0] ^ h[19:10] ^ h[29:20] ^ h[39:30] ^ {8'b0, h[41:40]};
+    return hash[9:2];
+  endfunction
+
+  function automatic logic [27:0] spec_l2_tag(logic [47:0] pc, logic [41:0] h);
+    return pc[27:0] ^ {pc[47:28], 8'b0} ^ h[41:14] ^ {h[13:0], 14'b0};
+  endfunction
+
+  typedef struct packed {
+    logic        valid;
+    logic [47:0] pc;
+    logic [63:0] result;
+    logic        l1_write;
+    logic        l2_write;
+    logic [7:0]  l2_index;
+    logic [31:0] l2_word;
+  } spec_update_t;
+
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  index;
+    logic [31:0] word;
+    logic [63:0] value;
+  } spec_write_t;
+
   typedef struct {
     logic [11:0] addr;
     logic [31:0] data;
@@ -88,6 +132,29 @@ package vieste_vp_bench_pkg;
     int unsigned    checks;
     logic           model_only;
 
+    // training and bank use followed from the interface, by cycle
+    spec_update_t   spec_t1 [2];
+    spec_update_t   spec_t2 [2];
+    spec_update_t   spec_t3 [2];
+    logic           ring_valid [4][BANK_RING_PLACES];
+    logic [6:0]     ring_set   [4][BANK_RING_PLACES];
+    int             ring_next  [4];
+    logic           entering_valid [2];
+    logic [8:0]     entering_key   [2];
+    spec_write_t    last_write [4];
+    request_t       spec_request [LOG][4];
+    logic           spec_sweep   [LOG][4];
+    logic           spec_l1_read [LOG][4];
+    logic           spec_l2_read [LOG][4];
+    int unsigned    spec_stamp   [LOG];
+    logic [3:0]     spec_reads   [LOG];
+    logic [3:0]     spec_writes  [LOG];
+    logic           trained_sets [logic [8:0]];
+    int unsigned    held_updates;
+    int unsigned    training_reads;
+    int unsigned    skipped_writes;
+    int unsigned    dropped_writes;
+
     // window counts of the workload
     logic           measuring;
     int unsigned    window_cycles;
@@ -135,6 +202,11 @@ package vieste_vp_bench_pkg;
         issued_seq[p][s] = '0;
       end
       foreach (rsp_stamp[p]) rsp_stamp[p] = '1;
+      held_updates       = 0;
+      training_reads     = 0;
+      skipped_writes     = 0;
+      dropped_writes     = 0;
+      clear_banks();
     endfunction
 
     //------------------------------------------------------------------
@@ -196,6 +268,18 @@ package vieste_vp_bench_pkg;
       other[10:0]  = pc[10:0];
       other[15:14] = pc[15:14];
       return other;
+    endfunction
+
+    // No training has named the L1 set of such an address since the last core
+    // reset, so the set is not held.
+    function logic [47:0] untrained_pc(int kind, int bank);
+      logic [47:0] pc;
+      for (int tries = 0; tries < 2000; tries++) begin
+        pc = make_pc(kind, bank);
+        if (!trained_sets.exists(spec_set_key(pc))) return pc;
+      end
+      fail($sformatf("no untrained L1 set left in bank %0d", bank));
+      return pc;
     endfunction
 
     function logic [63:0] pattern(logic [47:0] pc, int k);
@@ -509,26 +593,209 @@ package vieste_vp_bench_pkg;
       end
     endfunction
 
-    // a history that puts an update of pc on the given L2 bank
-    function logic [41:0] history_for_bank(logic [47:0] pc, logic [1:0] bank);
-      logic [63:0] r;
-      logic [41:0] h;
-      logic [9:0]  hash;
-      r    = random64();
-      h    = r[41:0];
-      hash = l2_hash(pc, h);
-      h[3:2] = h[3:2] ^ hash[3:2] ^ bank;
-      return h;
+    //------------------------------------------------------------------
+    // Bank use as the interface states it
+    //------------------------------------------------------------------
+
+    function void clear_banks();
+      foreach (spec_t1[i]) begin
+        spec_t1[i]        = '0;
+        spec_t2[i]        = '0;
+        spec_t3[i]        = '0;
+        entering_valid[i] = 1'b0;
+        entering_key[i]   = '0;
+      end
+      foreach (ring_valid[b, p]) begin
+        ring_valid[b][p] = 1'b0;
+        ring_set[b][p]   = '0;
+      end
+      foreach (ring_next[b]) ring_next[b] = 0;
+      foreach (last_write[b]) last_write[b] = '0;
+      foreach (spec_stamp[p]) begin
+        spec_stamp[p]  = '1;
+        spec_reads[p]  = '0;
+        spec_writes[p] = '0;
+        for (int s = 0; s < 4; s++) begin
+          spec_request[p][s] = '0;
+          spec_sweep[p][s]   = 1'b0;
+          spec_l1_read[p][s] = 1'b0;
+          spec_l2_read[p][s] = 1'b0;
+        end
+      end
+      trained_sets.delete();
     endfunction
 
-    function logic [47:0] pc_on_l2_bank(int l1, logic [1:0] l2);
-      logic [47:0] pc;
-      logic [9:0]  hash;
-      do begin
-        pc   = make_pc(KIND_STRIDE, l1);
-        hash = l2_hash(pc, 42'b0);
-      end while (hash[3:2] != l2);
-      return pc;
+    function logic in_ring(logic [8:0] key);
+      for (int p = 0; p < BANK_RING_PLACES; p++)
+        if (ring_valid[key[8:7]][p] && ring_set[key[8:7]][p] == key[6:0]) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // The set takes the next place of its bank's ring and displaces the set
+    // there, and an older copy of it leaves the ring.
+    function void enter_ring(logic [8:0] key);
+      logic [1:0] bank;
+      bank = key[8:7];
+      for (int p = 0; p < BANK_RING_PLACES; p++)
+        if (ring_set[bank][p] == key[6:0]) ring_valid[bank][p] = 1'b0;
+      ring_valid[bank][ring_next[bank]] = 1'b1;
+      ring_set[bank][ring_next[bank]]   = key[6:0];
+      ring_next[bank]                   = (ring_next[bank] + 1) % BANK_RING_PLACES;
+    endfunction
+
+    // held in T1: written at the next edge, or in the ring as it stands after it
+    function logic spec_held(logic [8:0] key);
+      for (int i = 0; i < 2; i++)
+        if (spec_t2[i].valid && spec_t2[i].l1_write && spec_set_key(spec_t2[i].pc) == key) return 1'b1;
+      return in_ring(key);
+    endfunction
+
+    // L2 write of an update, decided from its context
+    function spec_update_t spec_update(training_t t);
+      spec_update_t u;
+      logic [41:0]  h;
+      logic [2:0]   conf;
+      h          = t.context_word[41:0];
+      conf       = t.context_word[51:49];
+      u          = '0;
+      u.valid    = t.valid;
+      u.pc       = t.pc;
+      u.result   = t.result;
+      u.l2_index = spec_l2_index(t.pc, h);
+      if (t.context_word[47]) begin
+        if (!t.context_word[48] || t.predicted != t.result) begin
+          u.l2_write = 1'b1;
+          u.l2_word  = {1'b1, 3'd0, spec_l2_tag(t.pc, h)};
+        end else if (conf != 3'd7) begin
+          u.l2_write = 1'b1;
+          u.l2_word  = {1'b1, conf + 3'd1, spec_l2_tag(t.pc, h)};
+        end
+      end
+      return u;
+    endfunction
+
+    // One cycle c of the training unit and the bank arbitration, with the
+    // inputs presented in it. Reset and sweep timing come from the model,
+    // whose own checks cover them.
+    function void follow_banks(inputs_t in, int unsigned c, logic in_reset, logic sweep);
+      logic [3:0]  l1_busy;
+      logic [3:0]  l2_busy;
+      logic [1:0]  bank;
+      request_t    q;
+      int unsigned p;
+
+      if (in_reset) begin
+        clear_banks();
+        return;
+      end
+
+      // Sets written at edge c enter their rings at edge c+1, and T1 of
+      // cycle c matches the rings as they stand after that edge. A set that
+      // both slots wrote enters once.
+      for (int i = 0; i < 2; i++)
+        if (entering_valid[i] && !(i == 1 && entering_valid[0] && entering_key[0] == entering_key[1]))
+          enter_ring(entering_key[i]);
+
+      // L1 in cycle c, training reads of sets not held first
+      if (sweep) begin
+        spec_t1[0].valid = 1'b0;
+        spec_t1[1].valid = 1'b0;
+      end
+      spec_t1[0].l1_write = spec_t1[0].valid;
+      spec_t1[1].l1_write = spec_t1[1].valid &&
+                            !(spec_t1[0].valid && spec_bank(spec_t1[1].pc) == spec_bank(spec_t1[0].pc) &&
+                              spec_set_key(spec_t1[1].pc) != spec_set_key(spec_t1[0].pc));
+      l1_busy = '0;
+      for (int i = 0; i < 2; i++) begin
+        if (spec_t1[i].l1_write && spec_held(spec_set_key(spec_t1[i].pc))) held_updates++;
+        else if (spec_t1[i].l1_write) begin
+          l1_busy[spec_bank(spec_t1[i].pc)] = 1'b1;
+          training_reads++;
+        end
+      end
+      spec_reads[c % LOG] = l1_busy;
+      p = (c - 1) % LOG;
+      for (int s = 0; s < 4; s++) begin
+        q                  = spec_request[p][s];
+        spec_sweep[p][s]   = sweep;
+        spec_l1_read[p][s] = 1'b0;
+        if (q.valid && !sweep) begin
+          bank               = spec_bank(q.pc);
+          spec_l1_read[p][s] = !l1_busy[bank];
+          l1_busy[bank]      = 1'b1;
+        end
+      end
+
+      // L2 in cycle c, training writes first, slot 1 dropped on slot 0's bank
+      l2_busy = '0;
+      for (int i = 0; i < 2; i++) begin
+        if (spec_t3[i].valid && spec_t3[i].l2_write) begin
+          bank = spec_bank(spec_t3[i].pc);
+          if (!l2_busy[bank]) begin
+            l2_busy[bank]    = 1'b1;
+            last_write[bank] = {1'b1, spec_t3[i].l2_index, spec_t3[i].l2_word, spec_t3[i].result};
+          end else dropped_writes++;
+        end
+      end
+      spec_writes[c % LOG] = l2_busy;
+      p = (c - 3) % LOG;
+      for (int s = 0; s < 4; s++) begin
+        q                  = spec_request[p][s];
+        spec_l2_read[p][s] = 1'b0;
+        if (q.valid && !spec_sweep[p][s]) begin
+          bank               = spec_bank(q.pc);
+          spec_l2_read[p][s] = !l2_busy[bank];
+          l2_busy[bank]      = 1'b1;
+        end
+      end
+
+      // T2 skip, counting the writes just made
+      for (int i = 0; i < 2; i++) begin
+        bank = spec_bank(spec_t2[i].pc);
+        if (spec_t2[i].valid && spec_t2[i].l2_write &&
+            last_write[bank] == {1'b1, spec_t2[i].l2_index, spec_t2[i].l2_word, spec_t2[i].result}) begin
+          spec_t2[i].l2_write = 1'b0;
+          skipped_writes++;
+        end
+      end
+
+      // sets of T2, written at edge c+1
+      for (int i = 0; i < 2; i++) begin
+        entering_valid[i] = spec_t2[i].valid && spec_t2[i].l1_write;
+        entering_key[i]   = spec_set_key(spec_t2[i].pc);
+      end
+
+      // advance
+      spec_t3 = spec_t2;
+      spec_t2 = spec_t1;
+      for (int i = 0; i < 2; i++) begin
+        spec_t1[i] = spec_update(in.trn[i]);
+        if (in.trn[i].valid) trained_sets[spec_set_key(in.trn[i].pc)] = 1'b1;
+      end
+      for (int s = 0; s < 4; s++) spec_request[c % LOG][s] = in.req[s];
+      spec_stamp[c % LOG] = c;
+    endfunction
+
+    // l1_read and l2_read of every response against section 4.5
+    function void check_banks(int unsigned presented);
+      int unsigned p;
+      logic        l1_read;
+      logic        l2_read;
+      p = presented % LOG;
+      if (spec_stamp[p] != presented) return;
+      for (int s = 0; s < 4; s++) begin
+        if (seen.rsp[s].valid && spec_request[p][s].valid && !spec_sweep[p][s]) begin
+          l1_read = model.ideal_l1_banks || spec_l1_read[p][s];
+          l2_read = model.ideal_l2_banks || spec_l2_read[p][s];
+          checks++;
+          if (seen.rsp[s].context_word[42] !== l1_read)
+            fail($sformatf("request of cycle %0d slot %0d: l1_read %b, bank arbitration gives %b",
+                           presented, s, seen.rsp[s].context_word[42], l1_read));
+          if (seen.rsp[s].context_word[47] !== l2_read)
+            fail($sformatf("request of cycle %0d slot %0d: l2_read %b, bank arbitration gives %b",
+                           presented, s, seen.rsp[s].context_word[47], l2_read));
+        end
+      end
     endfunction
 
     //------------------------------------------------------------------
@@ -581,6 +848,7 @@ package vieste_vp_bench_pkg;
       seen = observed;
       if (trace) show_inputs();
       ending   = expected;
+      follow_banks(drive, model.cycle, model.core_reset_asserted(), model.sweep_active());
       model.step(drive);
       expected = model.outputs();
       now      = model.cycle;
@@ -596,6 +864,7 @@ package vieste_vp_bench_pkg;
 
       // responses of the requests presented five cycles ago
       presented = now - 5;
+      check_banks(presented);
       rsp_stamp[presented % LOG] = presented;
       for (int s = 0; s < 4; s++) begin
         rsp_log[presented % LOG][s] = expected.rsp[s];

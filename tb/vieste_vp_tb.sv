@@ -207,6 +207,86 @@ module vieste_vp_tb;
     axi_wait();
   endtask
 
+  // core reset alone, then the sweep
+  task automatic reset_core();
+    bench.drive.core_rst_n = 1'b0;
+    run(6);
+    bench.drive.core_rst_n = 1'b1;
+    run(2);
+    bench.require(bench.now == bench.model.reset_exit_cycle, "core reset exit");
+    while (bench.model.sweep_active()) next_cycle();
+  endtask
+
+  //------------------------------------------------------------------
+  // Bank probes
+  //------------------------------------------------------------------
+
+  typedef struct {
+    int unsigned presented;
+    int          bit_index;
+    logic        value;
+    string       what;
+  } probe_t;
+
+  probe_t      probes [$];
+  logic [47:0] probe_pcs [4];
+
+  task automatic choose_probes();
+    for (int b = 0; b < 4; b++) probe_pcs[b] = bench.make_pc(KIND_STRIDE, b);
+  endtask
+
+  // A request of slot 0 on the given bank, presented now, whose context bit
+  // 42 or 47 must show the given outcome for that bank.
+  function automatic void probe(logic [1:0] bank, int bit_index, logic value, string what);
+    if (!bench.drive.req[0].valid) bench.request(0, probe_pcs[bank], 0);
+    else if (spec_bank(bench.drive.req[0].pc) != bank) bench.fail("two probes on two banks in one cycle");
+    probes.push_back('{bench.now, bit_index, value, what});
+  endfunction
+
+  task automatic check_probes();
+    probe_t    p;
+    response_t r;
+    while (probes.size() != 0 && bench.now < probes[$].presented + 6) next_cycle();
+    while (probes.size() != 0) begin
+      p = probes.pop_front();
+      r = bench.response_of(p.presented, 0);
+      bench.require(r.valid && r.context_word[p.bit_index] == p.value,
+                    $sformatf("%s: request of cycle %0d has %s %0d, not %0d", p.what, p.presented,
+                              (p.bit_index == 42) ? "l1_read" : "l2_read", r.context_word[p.bit_index],
+                              p.value));
+    end
+  endtask
+
+  // The probe keeps its L1 bank exactly when the set of pc is held.
+  function automatic void train_beside_probe(int slot, logic [47:0] pc, logic held, string what);
+    bench.train(slot, pc, bench.random64(), 52'b0, 64'h0);
+    probe(spec_bank(pc), 42, held, what);
+  endfunction
+
+  // The probe keeps its L2 bank exactly when the write is skipped.
+  function automatic void write_beside_probe(int slot, logic [47:0] pc, logic [51:0] context_word,
+                                             logic [63:0] result, logic [63:0] predicted, logic skipped,
+                                             string what);
+    bench.train(slot, pc, result, context_word, predicted);
+    probe(spec_bank(pc), 47, skipped, what);
+  endfunction
+
+  // an untrained set of the bank, trained from slot 0 in a cycle of its own
+  task automatic enter_set(int bank, output logic [47:0] pc);
+    pc = bench.untrained_pc(KIND_STRIDE, bank);
+    bench.train(0, pc, bench.random64(), 52'b0, 64'h0);
+    next_cycle();
+  endtask
+
+  // A set trained in cycle m enters its ring at edge m+4, and a training
+  // presented in cycle p matches the ring as it stands after edge p+2. Two
+  // idle cycles after the last set leave a spare edge before a probe.
+  task automatic enter_sets(int bank, int count);
+    logic [47:0] pc;
+    repeat (count) enter_set(bank, pc);
+    run(2);
+  endtask
+
   //------------------------------------------------------------------
   // Workload
   //------------------------------------------------------------------
@@ -289,7 +369,6 @@ module vieste_vp_tb;
   task automatic test_fetchgroup();
     loop_t       loops [$];
     loop_t       loop;
-    logic [3:0]  training_banks [LOG];
     logic [63:0] r;
     logic [63:0] value;
     logic [47:0] cursor;
@@ -347,20 +426,22 @@ module vieste_vp_tb;
       if (t == warmup + cycles / 2) bench.axi_read(ADDR_REQUESTS);
       next_cycle();
 
-      // training_reads holds the banks that training read in the S1 cycle
-      // of the requests presented two cycles ago
-      training_banks[(bench.now - 2) % LOG] = bench.model.training_reads;
-
-      // The four slots of a group sit in four L1 banks, so a request can
-      // lose its L1 bank only to a training read of its own S1 cycle.
+      // The four slots of a group sit in four banks of either level, so a
+      // request can lose its L1 bank only to a training read of its S1 cycle
+      // and its L2 bank only to a training write of its S3 cycle. The bench
+      // follows both from the interface, apart from the model.
       if (t >= 4) begin
         presented = bench.now - 5;
         for (int s = 0; s < 4; s++) begin
-          bank = l1_bank(bench.issued_pc(presented, s));
+          bank = spec_bank(bench.issued_pc(presented, s));
           bench.require(bench.seen.rsp[s].valid, "fetch-group response missing");
           if (bench.seen.rsp[s].context_word[42] !==
-              (bench.model.ideal_l1_banks || !training_banks[presented % LOG][bank]))
+              (bench.model.ideal_l1_banks || !bench.spec_reads[(presented + 1) % LOG][bank]))
             bench.fail($sformatf("L1 bank of cycle %0d slot %0d not decided by training reads alone",
+                                 presented, s));
+          if (bench.seen.rsp[s].context_word[47] !==
+              (bench.model.ideal_l2_banks || !bench.spec_writes[(presented + 3) % LOG][bank]))
+            bench.fail($sformatf("L2 bank of cycle %0d slot %0d not decided by training writes alone",
                                  presented, s));
         end
       end
@@ -407,22 +488,13 @@ module vieste_vp_tb;
   // L2 banks of one fetch group
   //------------------------------------------------------------------
 
-  // The bank is worked out here from the hash as the interface states it,
-  // apart from the model's functions.
-  function automatic logic [1:0] spec_l2_bank(logic [47:0] pc, logic [41:0] h);
-    logic [9:0] hash;
-    hash = pc[9:0] ^ pc[19:10] ^ pc[29:20] ^ pc[39:30] ^ {2'b0, pc[47:40]}
-         ^ h[9:0] ^ h[19:10] ^ h[29:20] ^ h[39:30] ^ {8'b0, h[41:40]};
-    return hash[3:2];
-  endfunction
-
-  // Each value goes to slots 0 and 1, then 2 and 3. The empty context
-  // leaves L2 alone, so only the L1 histories move.
-  task automatic train_group_l1(logic [47:0] pcs [4], logic [63:0] values [4]);
+  // Slots 0 and 1 are trained together, then 2 and 3, each with its own four
+  // values. The empty context leaves L2 alone, so only the L1 histories move.
+  task automatic train_group_l1(logic [47:0] pcs [4], logic [63:0] values [4][4]);
     for (int k = 0; k < 4; k++) begin
       for (int pair = 0; pair < 2; pair++) begin
-        bench.train(0, pcs[2 * pair], values[k], 52'b0, 64'b0);
-        bench.train(1, pcs[2 * pair + 1], values[k], 52'b0, 64'b0);
+        bench.train(0, pcs[2 * pair], values[2 * pair][k], 52'b0, 64'b0);
+        bench.train(1, pcs[2 * pair + 1], values[2 * pair + 1][k], 52'b0, 64'b0);
         next_cycle();
       end
     end
@@ -437,61 +509,51 @@ module vieste_vp_tb;
     run(5);
   endtask
 
-  // L2 reads of one group against section 4.5, lower slot first
+  // The L2 bank of each request is its own L1 bank, so no request of the
+  // group takes another's L2 bank, whatever the histories.
   task automatic check_group(int group, string step, int unsigned presented, logic [47:0] pcs [4],
-                             logic [41:0] history, logic spread, logic [3:0] expect_hit,
-                             logic [63:0] results [4], output logic [3:0] won);
-    response_t  r;
-    logic [3:0] taken;
-    logic [1:0] bank;
-    taken = '0;
+                             logic [41:0] histories [4], logic [3:0] expect_hit, logic [63:0] results [4]);
+    response_t r;
     for (int s = 0; s < 4; s++) begin
-      r           = bench.response_of(presented, s);
-      bank        = spec_l2_bank(pcs[s], history);
-      won[s]      = !taken[bank];
-      taken[bank] = 1'b1;
+      r = bench.response_of(presented, s);
       bench.require(r.valid && r.context_word[42],
                     $sformatf("group %0d %s slot %0d: no response or L1 bank lost", group, step, s));
-      bench.require(r.context_word[41:0] == history,
+      bench.require(r.context_word[41:0] == histories[s],
                     $sformatf("group %0d %s slot %0d: history %h, not %h", group, step, s,
-                              r.context_word[41:0], history));
-      if (spread)
-        bench.require(r.context_word[47],
-                      $sformatf("group %0d %s slot %0d at pc %h lost its L2 bank", group, step, s, pcs[s]));
-      bench.require(r.context_word[47] == won[s],
-                    $sformatf("group %0d %s slot %0d: L2 read %0d, arbitration gives %0d", group, step, s,
-                              r.context_word[47], won[s]));
+                              r.context_word[41:0], histories[s]));
+      bench.require(r.context_word[47],
+                    $sformatf("group %0d %s slot %0d at pc %h lost L2 bank %0d", group, step, s, pcs[s],
+                              spec_bank(pcs[s])));
       if (expect_hit[s])
         bench.require(r.context_word[48] && r.value == results[s],
                       $sformatf("group %0d %s slot %0d: entry written by training not hit", group, step, s));
     end
   endtask
 
-  // Groups of four 4-byte instructions with one history, aligned, unaligned
-  // within 4 KiB, and across a 4 KiB boundary, each asked for cold, after
-  // L1 training, and again after its own L2 training.
+  // Groups of four 4-byte instructions, aligned, unaligned within 4 KiB and
+  // across a 4 KiB boundary, with one history for the four or one each. Each
+  // group is asked for cold, after L1 training, and again after its own L2
+  // training.
   task automatic test_groupbanks();
     logic [47:0] pcs [4];
-    logic [63:0] values [4];
+    logic [63:0] values [4][4];
     logic [63:0] results [4];
+    logic [41:0] histories [4];
+    logic [41:0] cold [4];
     logic [63:0] r;
     logic [47:0] start;
-    logic [41:0] history;
-    logic [3:0]  won;
-    logic [3:0]  written;
-    logic        spread;
+    logic        shared;
     response_t   trained [4];
     int unsigned presented;
     int          groups;
-    int          conflicts;
     int          found;
     int          kind;
 
     power_up(0);
     configure(1'b1, 3'd3);
-    groups    = 96;
-    conflicts = 0;
-    found     = 0;
+    groups = 96;
+    found  = 0;
+    foreach (cold[s]) cold[s] = '0;
 
     for (int g = 0; g < groups; g++) begin
       // aligned, unaligned within 4 KiB, or across 4 KiB
@@ -507,27 +569,27 @@ module vieste_vp_tb;
         default: start[11:2] = 10'h3FC + 10'(1 + (g / 4) % 3);
       endcase
       for (int s = 0; s < 4; s++) pcs[s] = start + 48'(4 * s);
-      spread = pcs[0][47:12] == pcs[3][47:12];
-      bench.require(spread == (kind != 3), "group placement");
+      bench.require((pcs[0][47:12] == pcs[3][47:12]) == (kind != 3), "group placement");
+      shared = (g / 4) % 2 == 0;
 
       // every L1 read misses when cold, so the history is 0
       request_group(pcs, presented);
-      check_group(g, "cold", presented, pcs, 42'b0, spread, 4'b0, results, won);
+      check_group(g, "cold", presented, pcs, cold, 4'b0, results);
 
-      // one history for the four after four shared values
-      history = '0;
-      for (int k = 0; k < 4; k++) begin
-        values[k] = bench.random64();
-        history   = shift_history(history, values[k]);
+      // four values per slot, the same for the four when shared
+      for (int s = 0; s < 4; s++) begin
+        histories[s] = '0;
+        for (int k = 0; k < 4; k++) begin
+          values[s][k] = (shared && s > 0) ? values[0][k] : bench.random64();
+          histories[s] = shift_history(histories[s], values[s][k]);
+        end
       end
       train_group_l1(pcs, values);
       request_group(pcs, presented);
-      check_group(g, "trained", presented, pcs, history, spread, 4'b0, results, won);
-      if (won != 4'hF) conflicts++;
+      check_group(g, "trained", presented, pcs, histories, 4'b0, results);
 
-      // Train L2 from the responses, then replay the four values. Four shifts
+      // Train L2 from the responses, then replay the values. Four shifts
       // leave nothing of an older history, so L1 returns to the trained one.
-      written = won;
       for (int s = 0; s < 4; s++) begin
         trained[s] = bench.response_of(presented, s);
         results[s] = bench.random64();
@@ -542,13 +604,12 @@ module vieste_vp_tb;
       run(2);
       train_group_l1(pcs, values);
       request_group(pcs, presented);
-      check_group(g, "retrained", presented, pcs, history, spread, written, results, won);
-      for (int s = 0; s < 4; s++) if (written[s]) found++;
+      check_group(g, "retrained", presented, pcs, histories, 4'hF, results);
+      found += 4;
     end
 
-    $display("groupbanks groups %0d, %0d across 4 KiB with %0d in conflict, %0d trained entries found",
-             groups, groups / 4, conflicts, found);
-    bench.require(found >= 4 * (groups - groups / 4), "too few trained entries checked");
+    $display("groupbanks groups %0d, %0d across 4 KiB, %0d with one history, %0d trained entries found",
+             groups, groups / 4, groups / 2, found);
   endtask
 
   //------------------------------------------------------------------
@@ -1053,12 +1114,20 @@ module vieste_vp_tb;
     logic [47:0] steady [$];
     logic [47:0] pc;
     logic [47:0] other;
+    logic [47:0] writers [3];
+    logic [51:0] contexts [3];
+    logic [63:0] values [3];
     logic [47:0] junk [4];
-    logic [9:0]  hash;
-    logic [1:0]  bank;
+    logic [63:0] draw;
+    logic [63:0] value;
+    logic [41:0] history;
+    logic [41:0] changed;
+    logic [51:0] context_word;
     logic [2:0]  conf;
     int unsigned t;
     int unsigned lost;
+    int          gap;
+    string       label;
     response_t   r;
     response_t   before_loss;
 
@@ -1067,7 +1136,9 @@ module vieste_vp_tb;
     for (int i = 0; i < 8; i++) steady.push_back(bench.make_pc(KIND_CONSTANT, i % 4));
     warm(steady, 13);
 
-    // L2 bank taken by two training writes in the request's S3, then trained
+    // L2 bank taken by two training writes in the request's S3, then trained.
+    // The writers share the request's L1 bank, so their sets are trained
+    // first and held, and the request keeps its L1 bank.
     for (int i = 0; i < 4; i++) begin
       pc = steady[i];
       t  = bench.now;
@@ -1076,19 +1147,27 @@ module vieste_vp_tb;
       run(8);
       drain_training();
       before_loss = bench.response_of(t, i);
-      hash = l2_hash(pc, before_loss.context_word[41:0]);
-      bank = hash[3:2];
+      for (int j = 0; j < 2; j++) begin
+        writers[j] = bench.untrained_pc(KIND_STRIDE, int'(spec_bank(pc)));
+        bench.train(0, writers[j], 64'(j), 52'b0, 64'h0);
+        next_cycle();
+      end
+      run(2);
       lost = bench.now;
       bench.request(0, pc, 1);
       for (int j = 0; j < 2; j++) begin
-        other = bench.make_pc(KIND_STRIDE, (l1_bank(pc) + 1 + j) % 4);
-        bench.train(j, other, 64'(j), {5'b00001, 5'b0, bench.history_for_bank(other, bank)}, 64'h0);
+        do begin
+          draw    = bench.random64();
+          history = draw[41:0];
+        end while (spec_l2_index(writers[j], history) == spec_l2_index(pc, before_loss.context_word[41:0]));
+        bench.train(j, writers[j], 64'(j), {5'b00001, 5'b0, history}, 64'h0);
       end
       next_cycle();
       run(8);
       drain_training();
       r = bench.response_of(lost, 0);
       bench.require(!r.context_word[47] && r.value == 0 && !r.confident, "L2 bank not lost to training");
+      bench.require(r.context_word[42], "L1 bank lost to the training of held sets");
       t = bench.now;
       bench.request(0, pc, 0);
       next_cycle();
@@ -1107,7 +1186,7 @@ module vieste_vp_tb;
       t     = bench.now;
       bench.request(0, other, 0);
       bench.request(1 + i % 3, pc, 1);
-      if (i >= 2) bench.train(0, bench.make_pc(KIND_STRIDE, l1_bank(pc)), 64'h5, 52'b0, 64'h5);
+      if (i >= 2) bench.train(0, bench.untrained_pc(KIND_STRIDE, int'(spec_bank(pc))), 64'h5, 52'b0, 64'h5);
       next_cycle();
       run(8);
       r = bench.response_of(t, 1 + i % 3);
@@ -1124,7 +1203,7 @@ module vieste_vp_tb;
       t = bench.now;
       for (int s = 0; s < 4; s++) bench.request(s, junk[s], 1);
       next_cycle();
-      bench.train(0, bench.make_pc(KIND_STRIDE, i), 64'h11, 52'b0, 64'h0);
+      bench.train(0, bench.untrained_pc(KIND_STRIDE, i), 64'h11, 52'b0, 64'h0);
       bench.train(1, bench.make_pc(KIND_STRIDE, i), 64'h12, 52'b0, 64'h0);
       for (int s = 0; s < 4; s++) bench.request(s, junk[s], 1);
       next_cycle();
@@ -1134,15 +1213,16 @@ module vieste_vp_tb;
     end
     drain_training();
 
-    // every request on one L2 bank, then with both training writes there
+    // every request on one L2 bank, which is also their L1 bank, then with
+    // both training writes there
     for (int i = 0; i < 4; i++) begin
-      for (int s = 0; s < 4; s++) junk[s] = bench.pc_on_l2_bank(s, 2'(i));
+      for (int s = 0; s < 4; s++) junk[s] = bench.make_pc(KIND_STRIDE, i);
       t = bench.now;
       for (int s = 0; s < 4; s++) bench.request(s, junk[s], 0);
       if (i % 2 == 1) begin
         for (int j = 0; j < 2; j++) begin
-          other = bench.make_pc(KIND_STRIDE, j);
-          bench.train(j, other, 64'h7, {5'b00001, 5'b0, bench.history_for_bank(other, 2'(i))}, 64'h7);
+          draw = bench.random64();
+          bench.train(j, bench.make_pc(KIND_STRIDE, i), 64'h7, {5'b00001, 5'b0, draw[41:0]}, 64'h7);
         end
       end
       next_cycle();
@@ -1175,12 +1255,13 @@ module vieste_vp_tb;
       if (i == 1) bench.require(!bench.response_of(t + 1, 1).context_word[43], "other-set slot 1 training written");
     end
 
-    // two training writes on one L2 bank
+    // Two training writes on one L2 bank, which is also their L1 bank. Slot 1
+    // addresses another set, so it leaves L1 unchanged and drops its write.
     for (int i = 0; i < 4; i++) begin
-      bank  = 2'(i);
-      pc    = bench.pc_on_l2_bank(0, bank);
-      other = bench.pc_on_l2_bank(1, bank);
-      t     = bench.now;
+      pc = bench.untrained_pc(KIND_STRIDE, i);
+      do other = bench.untrained_pc(KIND_STRIDE, i);
+      while (spec_set_key(other) == spec_set_key(pc));
+      t = bench.now;
       bench.request(0, pc, 0);
       next_cycle();
       bench.request(1, other, 0);
@@ -1191,18 +1272,20 @@ module vieste_vp_tb;
       next_cycle();
       run(5);
 
-      // lose the L1 bank so that the history is 0 again
+      // pc loses its L1 bank to the first training of a set, so that its
+      // history is 0 again, and other still misses in L1
       t = bench.now;
-      bench.request(0, bench.pc_on_l2_bank(0, bank + 2'd1), 0);
-      bench.request(1, pc, 0);
+      bench.train(0, bench.untrained_pc(KIND_STRIDE, i), 64'h33, 52'b0, 64'h0);
+      bench.request(0, pc, 0);
       next_cycle();
-      bench.request(0, bench.pc_on_l2_bank(1, bank + 2'd1), 0);
-      bench.request(1, other, 0);
+      bench.request(0, other, 0);
       next_cycle();
       run(8);
-      r = bench.response_of(t, 1);
+      r = bench.response_of(t, 0);
+      bench.require(!r.context_word[42], "L1 bank not lost to the first training of a set");
       bench.require(r.context_word[48:47] == 2'b11, "slot 0 L2 write lost");
-      r = bench.response_of(t + 1, 1);
+      r = bench.response_of(t + 1, 0);
+      bench.require(!r.context_word[43], "slot 1 training of another set in slot 0's bank written");
       bench.require(r.context_word[48:47] == 2'b01, "slot 1 L2 write on a taken bank");
     end
 
@@ -1221,6 +1304,93 @@ module vieste_vp_tb;
               "read saw the entry written at its own edge");
     end
 
+    // L2 write skip. A write equal to its bank's last write, counting the one
+    // made at the edge that ends its T2 cycle, takes no bank. A write that
+    // differs in index, tag word or value goes ahead. Flipping history bits
+    // 0 and 28 changes the index and keeps the tag, bits 0 and 10 the reverse.
+    drain_training();
+    choose_probes();
+    for (int i = 0; i < 4; i++) begin
+      pc      = bench.untrained_pc(KIND_STRIDE, i);
+      draw    = bench.random64();
+      history = draw[41:0];
+      value   = bench.random64();
+      write_beside_probe(0, pc, {5'b00001, 5'b0, history}, value, 64'h0, 1'b0, "first write of a word");
+      next_cycle();
+      run(2);
+      for (int variant = 0; variant < 5; variant++) begin
+        gap = 1 + 3 * ((variant + i) % 2);
+        bench.train(0, pc, value, {5'b00001, 5'b0, history}, 64'h0);
+        next_cycle();
+        run(gap - 1);
+        changed = history;
+        draw    = value;
+        case (variant)
+          0: label = "same word";
+          1: begin
+            label   = "other index";
+            changed = history ^ 42'h000_1000_0001;
+            bench.require(spec_l2_index(pc, changed) != spec_l2_index(pc, history) &&
+                          spec_l2_tag(pc, changed) == spec_l2_tag(pc, history), "index variant");
+          end
+          2: begin
+            label   = "other tag";
+            changed = history ^ 42'h000_0000_0401;
+            bench.require(spec_l2_index(pc, changed) == spec_l2_index(pc, history) &&
+                          spec_l2_tag(pc, changed) != spec_l2_tag(pc, history), "tag variant");
+          end
+          3: label = "other confidence";
+          default: begin
+            label = "other value";
+            draw  = ~value;
+          end
+        endcase
+        context_word = (variant == 3) ? {5'b00011, 5'b0, history} : {5'b00001, 5'b0, changed};
+        write_beside_probe((variant + i) % 2, pc, context_word, draw, draw, variant == 0,
+                           $sformatf("%s %0d cycles after the last write of bank %0d", label, gap, i));
+        next_cycle();
+        check_probes();
+      end
+
+      // a write to another bank between two equal ones
+      bench.train(0, pc, value, {5'b00001, 5'b0, history}, 64'h0);
+      next_cycle();
+      bench.train(0, bench.untrained_pc(KIND_STRIDE, (i + 1) % 4), value, {5'b00001, 5'b0, history}, 64'h0);
+      next_cycle();
+      write_beside_probe(0, pc, {5'b00001, 5'b0, history}, value, 64'h0, 1'b1,
+                         "same word after a write to another bank");
+      next_cycle();
+      check_probes();
+    end
+
+    // Slot 1 dropping its write on slot 0's bank leaves slot 0's write as the
+    // last one, and a skipped slot 0 leaves the bank to slot 1.
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 3; k++) begin
+        writers[k]  = bench.untrained_pc(KIND_STRIDE, i);
+        draw        = bench.random64();
+        contexts[k] = {5'b00001, 5'b0, draw[41:0]};
+        values[k]   = bench.random64();
+      end
+      bench.train(0, writers[0], values[0], contexts[0], 64'h0);
+      bench.train(1, writers[1], values[1], contexts[1], 64'h0);
+      next_cycle();
+      write_beside_probe(0, writers[0], contexts[0], values[0], 64'h0, 1'b1,
+                         "slot 0's word again after slot 1 dropped its write");
+      next_cycle();
+      write_beside_probe(0, writers[1], contexts[1], values[1], 64'h0, 1'b0,
+                         "word that slot 1 dropped");
+      next_cycle();
+      bench.train(0, writers[1], values[1], contexts[1], 64'h0);
+      write_beside_probe(1, writers[2], contexts[2], values[2], 64'h0, 1'b0,
+                         "slot 1 beside a skipped slot 0");
+      next_cycle();
+      write_beside_probe(0, writers[2], contexts[2], values[2], 64'h0, 1'b1,
+                         "word written by slot 1 beside a skipped slot 0");
+      next_cycle();
+      check_probes();
+    end
+
     // the steady addresses once more, through a busy mix
     bench.pool            = steady;
     bench.traffic         = TRAFFIC_RANDOM;
@@ -1231,6 +1401,23 @@ module vieste_vp_tb;
     run(300);
     bench.traffic = TRAFFIC_NONE;
     run(12);
+
+    // after a core reset no bank has a last write
+    drain_training();
+    pc           = bench.untrained_pc(KIND_STRIDE, 2);
+    draw         = bench.random64();
+    context_word = {5'b00001, 5'b0, draw[41:0]};
+    value        = bench.random64();
+    write_beside_probe(0, pc, context_word, value, 64'h0, 1'b0, "first write before a core reset");
+    next_cycle();
+    write_beside_probe(0, pc, context_word, value, 64'h0, 1'b1, "same word before a core reset");
+    next_cycle();
+    check_probes();
+    reset_core();
+    write_beside_probe(0, pc, context_word, value, 64'h0, 1'b0, "last word before a core reset, again after it");
+    next_cycle();
+    check_probes();
+    configure(1'b1, 3'd5);
     read_all_registers();
   endtask
 
@@ -1241,7 +1428,11 @@ module vieste_vp_tb;
   task automatic test_chain();
     logic [47:0] pcs [$];
     logic [47:0] pc;
+    logic [63:0] result;
     int unsigned times [$];
+    int unsigned older;
+    int unsigned younger;
+    int          meetings;
     response_t   first;
     response_t   second;
 
@@ -1252,6 +1443,7 @@ module vieste_vp_tb;
 
     // chains at distances 2 and 3 whose results are off the predictions
     bench.train_lag = 0;
+    meetings        = 0;
     for (int i = 0; i < 4; i++) begin
       pc = pcs[i];
       times.delete();
@@ -1268,12 +1460,54 @@ module vieste_vp_tb;
       if (first.context_word[48:47] == 2'b11 && first.context_word[42])
         bench.require(second.context_word[41:0] == shift_history(first.context_word[41:0], first.value),
                 "chain history without the unconfident prediction");
+
+      // pc is the only address trained in its bank, so warm-up left its set
+      // in the bank's ring, and a request beside the training of an earlier
+      // instance keeps its L1 bank. Training follows each response at once.
+      foreach (times[n]) begin
+        bench.require(bench.response_of(times[n], i).context_word[42],
+                      $sformatf("chain request of cycle %0d lost its L1 bank to the training of a held set",
+                                times[n]));
+        foreach (times[k]) if (times[k] + 5 == times[n]) meetings++;
+      end
       drain_training();
       for (int n = 0; n < 3; n++) begin
         bench.request(i, pc, 1, bench.pattern(pc, 0), 1'b1);
         next_cycle();
         run(9);
       end
+    end
+    $display("chain requests beside the training of their set %0d", meetings);
+    bench.require(meetings > 0, "no chain request met the training of its set");
+
+    // Two instances with no predecessor and no training between them read one
+    // L1 history and one L2 entry. Trained with one result, they write one
+    // word, so the second write is skipped and leaves the bank to a request.
+    choose_probes();
+    for (int i = 0; i < 4; i++) begin
+      pc = pcs[i];
+      run(REACH + 2);
+      older = bench.now;
+      bench.request(i, pc, 0);
+      next_cycle();
+      run(REACH + 2);
+      younger = bench.now;
+      bench.request(i, pc, 0);
+      next_cycle();
+      run(5);
+      first  = bench.response_of(older, i);
+      second = bench.response_of(younger, i);
+      bench.require(first.context_word == second.context_word && first.value == second.value &&
+                    first.context_word[47], "two instances without a predecessor read different entries");
+      result = ~first.value;
+      bench.train_response(0, older, i, result);
+      probe(spec_bank(pc), 42, 1'b1, "training of a held set beside a chain request");
+      probe(spec_bank(pc), 47, 1'b0, "first write from a stale context");
+      next_cycle();
+      bench.train_response(0, younger, i, result);
+      probe(spec_bank(pc), 47, 1'b1, "second write from the same stale context");
+      next_cycle();
+      check_probes();
     end
 
     // longer chains with a lower threshold
@@ -1551,6 +1785,216 @@ module vieste_vp_tb;
       run(4);
     end
     run(8);
+
+    test_ring();
+  endtask
+
+  // The training of a set beside a request on its L1 bank takes the bank
+  // exactly when the set is not held.
+  task automatic test_ring();
+    logic [47:0] a;
+    logic [47:0] b;
+    logic [47:0] pc;
+    logic [47:0] held [4];
+    logic [63:0] values [3];
+    logic [41:0] history;
+    int unsigned t;
+    int          same;
+    int          placed;
+    int          others;
+    response_t   r;
+
+    bench.traffic = TRAFFIC_NONE;
+    drain_training();
+    choose_probes();
+
+    // first training of a set, then again from either slot
+    a = bench.untrained_pc(KIND_STRIDE, 0);
+    train_beside_probe(0, a, 1'b0, "first training of a set");
+    next_cycle();
+    run(3);
+    train_beside_probe(0, a, 1'b1, "set trained again from the ring");
+    next_cycle();
+    train_beside_probe(1, a, 1'b1, "set trained again from slot 1");
+    next_cycle();
+    check_probes();
+
+    // sets trained one, two and three cycles before
+    for (int distance = 1; distance <= 3; distance++) begin
+      a = bench.untrained_pc(KIND_STRIDE, distance);
+      bench.train(0, a, bench.random64(), 52'b0, 64'h0);
+      next_cycle();
+      run(distance - 1);
+      train_beside_probe(distance % 2, a, 1'b1, $sformatf("set first trained %0d cycles before", distance));
+      next_cycle();
+    end
+    check_probes();
+
+    // a slot 1 update of another set in slot 0's bank writes no set
+    a = bench.untrained_pc(KIND_STRIDE, 2);
+    do b = bench.untrained_pc(KIND_STRIDE, 2);
+    while (spec_set_key(b) == spec_set_key(a));
+    bench.train(0, a, bench.random64(), 52'b0, 64'h0);
+    bench.train(1, b, bench.random64(), 52'b0, 64'h0);
+    next_cycle();
+    train_beside_probe(0, b, 1'b0, "set of a slot 1 update that left L1 unchanged");
+    next_cycle();
+    check_probes();
+
+    // ring size, in every bank
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int newer = BANK_RING_PLACES - 1; newer <= BANK_RING_PLACES; newer++) begin
+        enter_set(bank, a);
+        enter_sets(bank, newer);
+        train_beside_probe(0, a, newer < BANK_RING_PLACES,
+                           $sformatf("set with %0d newer sets of bank %0d", newer, bank));
+        next_cycle();
+        check_probes();
+      end
+    end
+
+    // Sets of other banks, two a cycle, never displace a set. Its own bank's
+    // sets come in slot 0 among them.
+    for (int n = 0; n < 3; n++) begin
+      same   = (n == 0) ? 0 : n + 1;
+      placed = 0;
+      others = 0;
+      enter_set(n, a);
+      for (int k = 0; k < 12; k++) begin
+        if (k % 4 == 1 && placed < same) begin
+          bench.train(0, bench.untrained_pc(KIND_STRIDE, n), bench.random64(), 52'b0, 64'h0);
+          placed++;
+        end else begin
+          bench.train(0, bench.untrained_pc(KIND_STRIDE, (n + 1 + k % 3) % 4), bench.random64(), 52'b0, 64'h0);
+          others++;
+        end
+        bench.train(1, bench.untrained_pc(KIND_STRIDE, (n + 1 + (k + 1) % 3) % 4), bench.random64(), 52'b0, 64'h0);
+        others++;
+        next_cycle();
+      end
+      run(2);
+      train_beside_probe(0, a, same < BANK_RING_PLACES,
+                         $sformatf("set with %0d newer sets of its bank among %0d of other banks", same, others));
+      next_cycle();
+      check_probes();
+    end
+
+    // Two sets of one edge, one from each slot, enter the rings of their own
+    // banks. Only the bank that gets a third newer set loses its set.
+    for (int n = 0; n < 2; n++) begin
+      a = bench.untrained_pc(KIND_STRIDE, 2 * n);
+      b = bench.untrained_pc(KIND_STRIDE, 2 * n + 1);
+      bench.train(0, a, bench.random64(), 52'b0, 64'h0);
+      bench.train(1, b, bench.random64(), 52'b0, 64'h0);
+      next_cycle();
+      repeat (2) begin
+        bench.train(0, bench.untrained_pc(KIND_STRIDE, 2 * n), bench.random64(), 52'b0, 64'h0);
+        bench.train(1, bench.untrained_pc(KIND_STRIDE, 2 * n + 1), bench.random64(), 52'b0, 64'h0);
+        next_cycle();
+      end
+      enter_sets(n + 1, 1);
+      train_beside_probe(0, a, n == 0, $sformatf("slot 0's set of one edge, with %0d newer sets of its bank", 2 + n));
+      next_cycle();
+      train_beside_probe(0, b, n == 1, $sformatf("slot 1's set of one edge, with %0d newer sets of its bank", 3 - n));
+      next_cycle();
+      check_probes();
+    end
+
+    // a set that both slots write at one edge takes one place
+    enter_set(1, a);
+    b = bench.untrained_pc(KIND_STRIDE, 1);
+    bench.train(0, b, bench.random64(), 52'b0, 64'h0);
+    bench.train(1, bench.same_set_pc(b), bench.random64(), 52'b0, 64'h0);
+    next_cycle();
+    enter_sets(1, 1);
+    train_beside_probe(0, a, 1'b1, "set with two newer sets of its bank, one written by both slots at one edge");
+    next_cycle();
+    check_probes();
+
+    // A set trained again takes the ring's next place, and its older copy
+    // leaves, so its newer sets count from the second entry.
+    for (int newer = BANK_RING_PLACES - 1; newer <= BANK_RING_PLACES; newer++) begin
+      enter_set(3, a);
+      enter_set(3, b);
+      bench.train(0, a, bench.random64(), 52'b0, 64'h0);
+      next_cycle();
+      enter_sets(3, newer);
+      train_beside_probe(0, a, newer < BANK_RING_PLACES,
+                         $sformatf("set trained again, with %0d newer sets since", newer));
+      next_cycle();
+      if (newer < BANK_RING_PLACES) begin
+        train_beside_probe(0, b, 1'b0, "set with three newer entries, one of them a set trained again");
+        next_cycle();
+      end
+      check_probes();
+    end
+
+    // A set trained again stays held until its bank's next entry, while the
+    // place of its older copy is still the next one. Its words must come
+    // from the second entry.
+    a = bench.untrained_pc(KIND_STRIDE, 0);
+    history = '0;
+    foreach (values[k]) begin
+      values[k] = bench.random64();
+      history   = shift_history(history, values[k]);
+    end
+    bench.train(0, a, values[0], 52'b0, 64'h0);
+    next_cycle();
+    enter_set(0, b);
+    bench.train(0, a, values[1], 52'b0, 64'h0);
+    next_cycle();
+    run(2);
+    bench.train(0, a, values[2], 52'b0, 64'h0);
+    probe(0, 42, 1'b1, "set trained again before its bank's next entry");
+    next_cycle();
+    check_probes();
+    t = bench.now;
+    bench.request(1, a, 0);
+    next_cycle();
+    run(6);
+    r = bench.response_of(t, 1);
+    bench.require(r.context_word[43] && r.context_word[41:0] == history,
+                  $sformatf("set trained three times around another: hit %0d history %h, not %h",
+                            r.context_word[43], r.context_word[41:0], history));
+
+    // A set displaced at the edge that ends the read cycle is gone, and one
+    // displaced an edge later is still held.
+    for (int gap = 1; gap <= 2; gap++) begin
+      enter_set(2, a);
+      repeat (BANK_RING_PLACES) enter_set(2, pc);
+      run(gap - 1);
+      train_beside_probe(0, a, gap == 1, (gap == 1) ? "set displaced at the edge after the read cycle"
+                                                    : "set displaced at the edge that ends the read cycle");
+      next_cycle();
+      check_probes();
+    end
+
+    // A set that enters its ring at the edge that ends the read cycle is held,
+    // also when it takes the place of its own older copy.
+    enter_set(1, a);
+    repeat (BANK_RING_PLACES - 1) enter_set(1, pc);
+    bench.train(0, a, bench.random64(), 52'b0, 64'h0);
+    next_cycle();
+    run(1);
+    train_beside_probe(0, a, 1'b1, "set entering at its own place at the edge that ends the read cycle");
+    next_cycle();
+    check_probes();
+
+    // every ring is empty after a core reset
+    for (int bank = 0; bank < 4; bank++) enter_set(bank, held[bank]);
+    run(2);
+    for (int bank = 0; bank < 4; bank++) begin
+      train_beside_probe(0, held[bank], 1'b1, $sformatf("set of bank %0d held before a core reset", bank));
+      next_cycle();
+    end
+    check_probes();
+    reset_core();
+    for (int bank = 0; bank < 4; bank++) begin
+      train_beside_probe(0, held[bank], 1'b0, $sformatf("set of bank %0d trained first after a core reset", bank));
+      next_cycle();
+    end
+    check_probes();
+    run(8);
   endtask
 
   //------------------------------------------------------------------
@@ -1636,6 +2080,8 @@ module vieste_vp_tb;
       default:      bench.fail({"unknown test ", name});
     endcase
 
+    $display("training updates %0d of held sets, %0d reading L1, L2 writes %0d skipped, %0d dropped",
+             bench.held_updates, bench.training_reads, bench.skipped_writes, bench.dropped_writes);
     $display("test=%s cycles %0d confident %0d checks %0d axi writes %0d reads %0d aborted %0d",
              name, bench.now, bench.confident_total, bench.checks, bench.writes_done,
              bench.reads_done, bench.axi_aborted);
