@@ -418,6 +418,11 @@ writes it at edge ``m+2``, or when it is in its bank's ring as the ring
 stands after edge ``m+2``. That ring holds the set written at edge
 ``m+1`` and no longer holds the set that it displaces at edge ``m+2``.
 
+A set is named by its bank and its index ``l1_set(pc)``, and a ring holds
+only sets of its own bank. At most one set of a bank is written at an
+edge, since two training slots on one bank either share a set or the
+second leaves L1 unchanged, and a set written by both slots enters once.
+
 An update whose set is not held reads it under the arbitration of
 section 4.5. Training slot 1 that addresses the same bank as slot 0 but
 another set leaves L1 unchanged, whether or not either set is held. In
@@ -456,8 +461,10 @@ The training unit keeps the last L2 write made to each bank, with its
 index, tag word and value. In T2 (cycle ``m+2``) a write whose index, tag
 word and value all equal those of the last write to its bank, counting
 the write made at edge ``m+3``, is skipped. The entry already holds that
-word and value, so the skip changes no entry. After a core reset no bank
-has a last write.
+word and value, so the skipped write itself changes nothing. It takes no
+bank, so a training slot 1 write to the same bank in the same T3 cycle is
+then made instead of dropped. After a core reset no bank has a last
+write. A dropped write is not a last write.
 
 A write that is not skipped takes the bank in T3 under section 4.5.
 Training slot 1 that loses the bank to slot 0 drops its L2 write. Since
@@ -571,7 +578,8 @@ Training and request on one L2 bank                   Training wins, if it write
 Two training updates on one L1 bank, same set         Both update, slot 1 after slot 0
 Two training updates on one L1 bank, other set        Slot 0 updates, slot 1 leaves L1 unchanged
 Two training updates on one L1 way                    Slot 1's entry, which includes slot 0's update
-Two training updates on one L2 bank                   Slot 0 writes, slot 1 drops its write
+Two training updates on one L2 bank                   Slot 0 writes, slot 1 drops its write, unless slot
+                                                      0's write is skipped, when slot 1 writes
 Training L2 write equal to its bank's last write      Skipped, takes no bank (section 6.2)
 Training write and request read of one L1 entry       The read returns the old entry
 in one cycle

@@ -157,7 +157,8 @@ The L2 write is decided from the context alone, so the L2 read port is
 never used by training. A write that confirms a saturated entry is
 skipped, and so is a write equal to the last write of its bank, so that
 neither takes a bank from a request. The L2 bank is the L1 bank of the
-address, so the four requests of a fetch group never meet on an L2 bank.
+address, so four consecutive 4-byte instructions never meet on an L2
+bank.
 
 5 Clocks, resets and modes
 ==========================
@@ -475,25 +476,30 @@ built from its RTL through sign-off, and stays a drop-in replacement for
 release 1.1 with the same outline, pins, pin order, macro placement and
 port budgets.
 
-Three changes are made together. None of them alters an L1 or L2 entry
-that training writes, so predictions differ from release 1.2 only
-through the banks that requests win.
+Three changes are made together. The rings and the L2 bank leave every
+entry that training writes as in release 1.2, so they act only through
+the banks that requests win. A skipped L2 write leaves its entry as it
+was, but it also leaves the bank free, so training slot 1 can then write
+an entry of that bank where release 1.2 would have dropped its write
+(interface specification, section 6.2).
 
 - L1 rings. The training unit keeps the words of the last three sets that
   it wrote in each L1 bank, in a ring of three places a bank. An update
   of a set in its ring, or of a set that training writes at the edge that
   ends its read cycle, takes its words from there and reads no bank. Most
-  updates of a running loop find their set, and grouped responses lose
-  their L1 bank 0.13 of the time instead of 0.49 in the fetch-group run.
+  updates of a running loop find their set. In the whole fetch-group run
+  (3,378 cycles, warm-up included) 4,428 of 6,016 updates found their set
+  held, and grouped responses lose their L1 bank 0.13 of the time in the
+  measured cycles.
 - L2 bank by address. The L2 bank is ``pc[1:0] ^ pc[3:2]``, the L1 bank,
   and the index is ``l2_hash[9:2]``. The four requests of a group then
-  cover the four L2 banks whatever their histories, where release 1.2's
-  hash bits still put 8% of grouped responses on a bank taken by another
-  request.
+  cover the four L2 banks whatever their histories, when they are four
+  consecutive 4-byte instructions. With release 1.2's hash bits about 8%
+  of the grouped responses met a bank taken by another request.
 - L2 write skip. The unit keeps the last L2 write of each bank, and skips
   a write equal to it in index, tag word and value. Instances of one loop
   that are trained from the same stale context write the same word, and
-  the skip removes 0.08 writes a cycle in the fetch-group run.
+  252 writes were skipped in the whole fetch-group run.
 
 The cost is about 2,070 registers: 1,620 for the words and sets of the
 rings, 420 for the last L2 writes, and valid bits, pointers and the ring
@@ -519,26 +525,28 @@ Workload, lost a bank             0.778   0.7764  0.5847        at most 0.7764
 Responses per cycle               4.0     4.0     4.0           4.0
 ================================  ======  ======  ============  =============
 
-In the fetch-group run no grouped request loses a bank to another
-request. 0.13 of the responses lose the L1 bank to a training read of a
-set not in its ring, and 0.30 lose the L2 bank to a training write, which
-training still makes about 1.1 times a cycle. 0.49 of the responses win both
-banks but have a predecessor that is not usable, so the confident share
-stays low in absolute terms.
+In the measured cycles of the fetch-group run no grouped request loses a
+bank to another request. 0.125 of the responses lose the L1 bank to a
+training read of a set not in its ring, and 0.305 lose the L2 bank to a
+training write. 0.490 of the responses win both banks but have a
+predecessor that is not usable, so the confident share stays low in
+absolute terms.
 
 10.2 Alternatives
 -----------------
 
 The alternatives below were run in the same model, on the same runs.
-Each figure is the fetch-group confident share.
+Each figure is the fetch-group confident share. The first four were
+measured with the first form of the ring, one ring of 16 sets for all
+banks, which gave the same 0.0154 as rings of four places a bank.
 
 - L1 update formed from the context, with an L1 read only where the
   request had lost its L1 bank: 0.0006. No request lost its L1 bank, but
   the context holds the speculative history, which carries a zero for
   every predecessor that was not usable. Written back to L1 it spoiled the
-  histories of later requests, and responses whose predecessor was not
-  usable rose from 0.37 to 0.53. It was left for the ring, which writes
-  exactly the entry of release 1.1.
+  histories of later requests, and L2 hits fell from 0.21 to 0.18 of the
+  responses (whole run, warm-up included) against the ring. It was left
+  for the ring, which writes exactly the entry of release 1.1.
 - A request served from a training write to its own L2 entry in the same
   cycle: no gain. Such a meeting served 0.4% of the responses.
 - Each of the three changes of release 2.0 alone, or two of them: the
@@ -547,12 +555,10 @@ Each figure is the fetch-group confident share.
   0.0034. With no request losing an L1 bank at all, release 1.2's L2
   selection gives 0.0049, so no change of the L1 side alone can reach the
   goal. All three are needed.
-- Ring sizes, with the other two changes: one ring of 12 sets for all
-  banks gave 0.0121, and one ring of 16, 24 or 32 sets gave 0.0154. Rings
-  of four places a bank gave 0.0154 and 0.3342 for a third more ring
-  registers, and three places were taken for area. The running loops of
-  the fetch-group run train up to about 16 sets, and most updates that
-  still read a bank are of sets trained for the first time.
+- Ring sizes, with the other two changes: rings of two, three, four and
+  eight places a bank gave 0.0124, 0.0150, 0.0154 and 0.0154. Three
+  places meet the goal with a quarter fewer ring registers than four,
+  and were taken for area, since the outline is release 1.1's.
 - One ring of 16 sets for all banks, in which a set kept its place when
   written again: the same figures, but 68,883 cells at synthesis against
   49,148 for release 1.1, since each place could take either slot's words
