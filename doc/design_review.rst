@@ -151,3 +151,66 @@ boundary meets four banks as well, and a group across a 4 KiB boundary
 (0x1FF8 to 0x2004) meets banks 3, 2, 2 and 3, as section 4.4 of the
 interface specification states.
 
+
+4 Review of release 2.0
+=======================
+
+Release 2.0 gives training a ring of recently written L1 sets, takes the
+L2 bank from the address, and skips an L2 write equal to its bank's last
+write (specification, section 10). The change alters the architecture,
+so it was reviewed like the plan, by a reviewer who had no part in it and
+got the requirements, the specification, the interface and the
+reference model. That review read the first form of the change, one ring
+of 16 sets for all banks, and showed F1 to F8. F9 was found later by the
+testbench's comparison with the model. The rings of three places a bank
+that replaced the single ring were reviewed in turn and showed F10 onward.
+
+======  ======================================================  ========  ======================================================  ==============================
+Item    Failing case                                            Severity  Fix                                                     Covered by
+======  ======================================================  ========  ======================================================  ==============================
+F1      The testbench still placed training on the L2 bank of   High      The bench follows bank use from the interface itself,   every bench run (l1_read and
+        release 1.2, so ``banks`` failed at cycle 552, and no             held sets, last L2 writes, skips and slot-1 drops       l2_read of each response),
+        run checked held sets, the ring or the skip against               included, and checks l1_read and l2_read of every       direct checks in ``l1train``,
+        the interface. The fetch-group check took its                     response. Directed cases cover the ring, the skip and   ``banks``, ``chain`` and
+        expected training reads from the model                            the group's L2 banks                                    ``fetchgroup``
+F2      About 2,900 more registers in release 1.1's outline     High      Rings of three places a bank, loaded from a decoded     CI floorplan check (at most
+        raise the starting utilization well above the 52% of              pointer and read once a bank in T2. The 52% of the      60% after placement), run
+        the requirements. The trial synthesis of the single               requirements is not met: the outline is frozen for a    r29
+        ring gave 68,883 cells against 49,148                             drop-in release, and 2.0 starts at 57.5% with 59,153
+                                                                          cells at synthesis (run r29)
+F3      A skipped slot 0 write leaves the bank free, so slot    Low       Intended: the younger write survives. Interface         bench ``banks`` (slot pairs)
+        1 then writes an entry of the same bank where release             sections 6.2 and 9 state the outcome, and the
+        1.2 dropped its write, contrary to "the skip changes              specification no longer says that no entry changes
+        no entry"
+F4      The order of two sets entering the single ring at one   Low       With a ring a bank, at most one set of a bank enters    bench ``l1train``
+        edge was not defined, and two readings gave different             at an edge, and a set written by both slots enters
+        bank losses                                                       once (interface, section 6.1)
+F5      The ring's key was not defined: a set index alone       Low       A set is named by bank and index, and a ring holds      bench ``l1train`` (sets of
+        would have matched another bank's set                             only its own bank's sets                                other banks never displace)
+F6      The specification said "the last 16 sets", "two edges   Low       Reworded after the interface. Grouped requests meet     documents
+        before the read" and "never meet on an L2 bank",                  four L2 banks when they are four consecutive 4-byte
+        which the interface and a group with a taken branch               instructions
+        contradict
+F7      Rates in the specification mixed whole-run counts       Low       Each rate names its window. The rejected context        documents
+        with the measured window, and the rejected context                update is judged on 2.0's own L2 hit share
+        update was judged against release 1.2's base
+F8      A ring of 12 sets gave 0.0154 in the committed model,   Low       Ring sizes recomputed in the committed model: two,      model-only bench
+        not the 0.0121 written, so the choice of 16 had no                three, four and eight places a bank give 0.0124,
+        support                                                           0.0150, 0.0154 and 0.0154. Three places were taken
+F9      Found by the bench, not by the review: a training       High      The ring select of each slot is masked with its         bench ``workload`` and every
+        slot that was idle or refused in T2 kept stale ring               update (t2_active for slot 0, the update of slot 1)      run with two training slots
+        select bits, which were ORed into the other slot's
+        ring words, so way 1 of bank 1 set 0x37 took another
+        set's word at cycle 382 of the workload run
+======  ======================================================  ========  ======================================================  ==============================
+
+Cases that showed no fault in the first review are these. An L1 entry
+changed between a prediction and its training is updated from the
+current set, since the context is not used for L1. A squash between
+prediction and training leaves training alone. The rings and the last
+L2 writes hold only trained results and are emptied by every core
+reset, before the sweep, and the AXI4-Lite reset leaves them alone. The
+L2 bank from the address takes the hash off the arbitration, and the
+two-cycle loop keeps its index path. Training and the sweep are the only
+writers of both tables, so the rings and the last writes always equal
+the macros.
