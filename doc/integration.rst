@@ -303,28 +303,28 @@ Chain   Length      Polarity
 ============================
 
 The block answers four requests and takes two training updates in every
-cycle, without backpressure. At that rate training reads an L1 bank in
-every cycle, so requests often lose a bank and get no prediction from it.
-The bench measures this on two workloads, given in the table below (seed
-1, 2,000 measured cycles each).
+cycle, without backpressure. Training reads an L1 bank only for a set
+that it has not written recently, and writes an L2 bank for most
+updates, so requests can still lose a bank and get no prediction from
+it. The bench measures this on two workloads, given in the table below
+for each release (seed 1, 2,000 measured cycles each).
 
-==========================================  ===========  ===============  ===============  ===============  ===============
-Workload                                    Responses    Lost, 1.1        Confident, 1.1   Lost, 1.2        Confident, 1.2
-==========================================  ===========  ===============  ===============  ===============  ===============
-Independent requests (``workload``)         4.0 a cycle  0.778            0.014            0.776            0.0135
-One fetch group a cycle (``fetchgroup``)    4.0 a cycle  0.846            0.002            0.571            0.0015
-==========================================  ===========  ===============  ===============  ===============  ===============
+==========================================  ===========  ========  =========  ========  =========  ========  =========
+Workload                                    Responses    Lost 1.1  Conf. 1.1  Lost 1.2  Conf. 1.2  Lost 2.0  Conf. 2.0
+==========================================  ===========  ========  =========  ========  =========  ========  =========
+Independent requests (``workload``)         4.0 a cycle  0.778     0.014      0.776     0.0135     0.5847    0.0478
+One fetch group a cycle (``fetchgroup``)    4.0 a cycle  0.846     0.002      0.571     0.0015     0.3474    0.0150
+==========================================  ===========  ========  =========  ========  =========  ========  =========
 
 In release 1.1, with four consecutive instructions of one fetch group in
 each cycle, the L2 hash maps the whole group to one L2 bank whenever the
-histories are equal, since the address bits that separate the
-instructions do not reach the bank bits, and slots 1 to 3 then lose that
-bank most of the time (design review, section 2). Release 1.2 takes the
-L2 bank from the hash bits that carry pc[3:2] (interface specification,
-section 4.4), so such a group meets four banks and the grouped lost-bank
-share falls from 0.846 to 0.571. The grouped confident share stays near
-0.002, because about half of the grouped requests still lose their L1
-bank to training (specification, section 9.1).
+histories are equal, and about half of the grouped requests lose their
+L1 bank to training, which read an L1 bank for every update. Release 1.2
+spreads a group of equal histories over four L2 banks. Release 2.0 takes
+the L2 bank from the address, keeps the last three L1 sets written in
+each bank so that most updates of a running loop read no bank, and skips
+an L2 write that repeats its bank's last write (specification, section
+10).
 
 8.1 Release 1.2 at the boundary
 -------------------------------
@@ -334,11 +334,30 @@ rewires the L2 hash registers and adds, removes and moves no cell.
 Integration sees no change at the boundary. The LEF, the pins, the
 outline and the power grid are release 1.1's, and the scan chains keep
 their lengths and order. The timing models are rebuilt from the 1.2
-database (views/eco1/), and only the arcs of the rerouted nets' paths can
-differ from release 1.1's. The only change seen at the ports is which
-requests win an L2 bank and therefore the values, contexts and
-confident bits of the responses, as the interface specification states
-in section 4.4.
+database, and only the arcs of the rerouted nets' paths can differ from
+release 1.1's. The only change seen at the ports is which requests win an
+L2 bank and therefore the values, contexts and confident bits of the
+responses, as the interface specification states in section 4.4.
+
+8.2 Release 2.0 at the boundary
+-------------------------------
+
+Release 2.0 is rebuilt from its RTL in the outline of release 1.1, with
+the same pins, pin order, macro placement and port budgets, so the LEF is
+unchanged and the block drops into the place of release 1.1. What changes
+for integration is listed below.
+
+- Responses. Requests win banks more often, so more responses carry L1
+  and L2 fields and more are confident (table above). The meaning of each
+  context field is unchanged (interface specification, section 5), but
+  the L2 bank and index behind ``l2_read`` and ``l2_hit`` follow the new
+  selection of its section 4.4.
+- Training. Updates are accepted exactly as before. The core must still
+  return the context and predicted value of each response unchanged.
+- Timing models, power and scan chains come from the 2.0 build, since
+  the block was placed and routed again. The scan chains keep their
+  number and their ports, but their lengths follow the new register
+  count.
 
 9 Core rules
 ============
