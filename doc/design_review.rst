@@ -163,7 +163,11 @@ got the requirements, the specification, the interface and the
 reference model. That review read the first form of the change, one ring
 of 16 sets for all banks, and showed F1 to F8. F9 was found later by the
 testbench's comparison with the model. The rings of three places a bank
-that replaced the single ring were reviewed in turn and showed F10 onward.
+that replaced the single ring were reviewed in turn, on the RTL as well,
+and showed F10 to F13, all in the documents. A probe of that review
+followed the interface on the RTL for eight runs of 200,000 cycles with
+about 400 core resets and found held sets, T2 words, ring contents and
+skipped entries as stated.
 
 ======  ======================================================  ========  ======================================================  ==============================
 Item    Failing case                                            Severity  Fix                                                     Covered by
@@ -202,6 +206,18 @@ F9      Found by the bench, not by the review: a training       High      The ri
         select bits, which were ORed into the other slot's
         ring words, so way 1 of bank 1 set 0x37 took another
         set's word at cycle 382 of the workload run
+F10     Slot 1 on another set of slot 0's bank, with slot 0's   Low       Interface sections 4.5 and 6.1 say that such a slot 1   bench ``l1train`` and every
+        set held, would read the bank by "an update whose set             reads nothing                                           run (the bench's follower)
+        is not held reads it", while the model, RTL and bench
+        read nothing (9,171 times in a 200,000-cycle probe
+        run)
+F11     "The last three sets written" is wrong when one set     Low       The specification speaks of the sets of the last three  documents
+        is written again: A, then B three times, leaves B                 writes, and says that a set written again moves
+        alone in the ring
+F12     The loop budget named 16 ring places and 7-bit          Low       12 places with 7-bit compares, and 9-bit compares       documents
+        compares only                                                     against the pending and T2 sets, all from registers
+F13     The outline of release 1.1 was sized for 52%, and no    High      Same fix as F2: run r29 places the three-place RTL at   CI floorplan check, run r29
+        trial had placed the three-place RTL                              57.5% starting utilization and routes it
 ======  ======================================================  ========  ======================================================  ==============================
 
 Cases that showed no fault in the first review are these. An L1 entry

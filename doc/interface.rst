@@ -284,7 +284,8 @@ order:
 - L1, in cycle ``n+1`` of the requests: training slot 0 in its T1 cycle,
   then training slot 1 (section 6), then request slots 0 to 3 in S1.
   Only a training update whose set is not held by the training unit
-  reads the bank (section 6.1). Training slot 1 shares the read of
+  reads the bank, and training slot 1 on another set of slot 0's bank
+  reads nothing (section 6.1). Training slot 1 shares the read of
   training slot 0 when both address the same bank and the same set. No
   other requesters share a read.
 - L2, in S3: training slot 0 in its T3 cycle, then training slot 1, then
@@ -423,9 +424,10 @@ only sets of its own bank. At most one set of a bank is written at an
 edge, since two training slots on one bank either share a set or the
 second leaves L1 unchanged, and a set written by both slots enters once.
 
-An update whose set is not held reads it under the arbitration of
-section 4.5. Training slot 1 that addresses the same bank as slot 0 but
-another set leaves L1 unchanged, whether or not either set is held. In
+Training slot 1 that addresses the same bank as slot 0 but another set
+leaves L1 unchanged and reads no bank, whether or not either set is
+held. Every other update whose set is not held reads it under the
+arbitration of section 4.5. In
 T2 the update forms the new entry from the set as it stands after every
 write made at earlier edges, including the writes made at edge ``m+2``.
 Training slot 1, when it addresses the same set as slot 0, sees the set

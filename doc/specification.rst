@@ -144,7 +144,7 @@ a write replaces the word and read data holds until the next read.
 
 Training shifts the actual result into the matching way's history of
 the current L1 set and writes the set back. It keeps the words of the
-last three sets that it wrote in each bank in a ring of registers, and
+sets of its last three writes in each bank in a ring of registers, and
 reads the bank only for a set that is not in its ring. Such a read takes
 the port ahead of the requests, and a request that loses the port is
 answered not confident. Writes made at the edge on which a read is
@@ -474,7 +474,11 @@ Release 2.0 changes how training shares the banks with the requests, so
 that grouped requests keep the banks they need. It is a new base release,
 built from its RTL through sign-off, and stays a drop-in replacement for
 release 1.1 with the same outline, pins, pin order, macro placement and
-port budgets.
+port budgets. The outline was sized for a starting utilization of 52%.
+Release 2.0 starts at 57.5% in it (59,153 cells at synthesis against
+49,148, run r29), so that requirement is not met, and the flow's
+placement density of 0.60 and the floorplan check's ceiling of 60% after
+placement are kept.
 
 Three changes are made together. The rings and the L2 bank leave every
 entry that training writes as in release 1.2, so they act only through
@@ -483,8 +487,10 @@ was, but it also leaves the bank free, so training slot 1 can then write
 an entry of that bank where release 1.2 would have dropped its write
 (interface specification, section 6.2).
 
-- L1 rings. The training unit keeps the words of the last three sets that
-  it wrote in each L1 bank, in a ring of three places a bank. An update
+- L1 rings. The training unit keeps the words of the sets of its last
+  three writes in each L1 bank, in a ring of three places a bank. A set
+  written again moves to the newest place, so a bank written three times
+  in a row for one set holds that set alone. An update
   of a set in its ring, or of a set that training writes at the edge that
   ends its read cycle, takes its words from there and reads no bank. Most
   updates of a running loop find their set. In the whole fetch-group run
@@ -574,7 +580,8 @@ The L2 bank now comes from ``pc`` bits that are registered at S1, so the
 S3 arbitration no longer waits for the hash. The loop of section 3.1
 keeps its path from the L2 read data through the shift and hash to the
 index, which is unchanged, and its arbitration term of 140 ps shrinks to
-the crossbar select of the index. The ring lookup adds a 7-bit compare
-against the 16 places and the pending sets to the T1 path from the
+the crossbar select of the index. The ring lookup adds 7-bit compares
+against the 12 places and 9-bit compares against the two pending and the
+two T2 sets to the T1 path, all from registers, from the
 training port registers to the L1 read address, which had 215 ps of
 slack in run r28 at the slow corner with ideal clocks.

@@ -90,7 +90,7 @@ module vp_training (
         end
     endgenerate
 
-    // Slot 1 shares the read of slot 0 on the same set, and loses a bank taken for another set
+    // Slot 1 shares slot 0's set on the same set, and leaves L1 unchanged on another set of that bank
     wire same_bank = t1_bank[1:0] == t1_bank[3:2];
     wire same_set  = t1_set[6:0] == t1_set[13:7];
     wire t1_share  = t1_active[0] & t1_active[1] & same_bank & same_set;
