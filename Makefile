@@ -112,13 +112,14 @@ $(B)/placed.png: $(B)/report.hash
 	@test -s $@
 
 $(B)/check.hash: FORCE $(B)/place.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/place.odb flow/pin_order.tcl scripts/check_floorplan.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/place.odb flow/pin_order.tcl scripts/check_floorplan.tcl signoff/pending
 
 $(B)/reports/check_floorplan.txt: $(B)/check.hash
 	CHECK_DB=$(B)/place.odb $(RUN_OR) scripts/check_floorplan.tcl 2>&1 | tee $(call LOG,check_floorplan)
 	cp $(call LOG,check_floorplan) $@
 
-# A copy of the placed design with one macro turned to R180 must fail the check.
+# A copy of the placed design with one macro turned to R180 must fail the
+# check, and so must a pending row for an item that passes.
 check-bad: $(B)/place.odb
 	$(RUN_OR) tests/cases/rotate_macro.tcl 2>&1 | tee $(call LOG,rotate_macro)
 	@if CHECK_DB=$(B)/rotated_macro.odb $(RUN_OR) scripts/check_floorplan.tcl \
@@ -126,6 +127,13 @@ check-bad: $(B)/place.odb
 	    echo "check_floorplan passed a rotated macro"; exit 1; \
 	else \
 	    grep -E "^FAIL" $(call LOG,check_bad); echo "check_floorplan failed as it must"; \
+	fi
+	@if CHECK_DB=$(B)/place.odb PENDING_FILE=tests/cases/stale_pending $(RUN_OR) \
+	        scripts/check_floorplan.tcl > $(call LOG,check_stale) 2>&1; then \
+	    echo "check_floorplan passed a stale pending row"; exit 1; \
+	else \
+	    grep -E "listed in signoff/pending" $(call LOG,check_stale); \
+	    echo "check_floorplan failed on a stale pending row as it must"; \
 	fi
 
 #------------------------------------------------------------------

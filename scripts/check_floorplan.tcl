@@ -13,11 +13,36 @@ read_db $database
 set block    [ord::get_db_block]
 set tech     [[ord::get_db] getTech]
 set failures 0
+set opens    0
+
+# A miss listed in signoff/pending as floorplan_NAME stays open instead
+# of failing, and a listed item that passes is a stale row.
+set pending {}
+set pending_file signoff/pending
+if {[info exists ::env(PENDING_FILE)]} {
+    set pending_file $::env(PENDING_FILE)
+}
+if {[file exists $pending_file]} {
+    set stream [open $pending_file]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^floorplan_(\S+)} $line -> name]} {
+            lappend pending $name
+        }
+    }
+    close $stream
+}
 
 proc result {name ok detail} {
-    global failures
-    if {$ok} {
+    global failures opens pending
+    set listed [expr {$name in $pending}]
+    if {$ok && $listed} {
+        puts "FAIL $name: $detail, but listed in signoff/pending"
+        incr failures
+    } elseif {$ok} {
         puts "PASS $name: $detail"
+    } elseif {$listed} {
+        puts "OPEN $name: $detail (signoff/pending)"
+        incr opens
     } else {
         puts "FAIL $name: $detail"
         incr failures
@@ -399,5 +424,5 @@ result power_layers [expr {[llength $missing] == 0}] \
 #------------------------------------------------------------------
 # Verdict
 #------------------------------------------------------------------
-puts "check_floorplan: $failures failures in $database"
+puts "check_floorplan: $failures failures, $opens open in $database"
 exit [expr {$failures ? 1 : 0}]
