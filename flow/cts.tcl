@@ -44,44 +44,66 @@ puts "cts: $copies clock gate copies"
 # The divider's own flops, the AXI4-Lite reset synchronizer and
 # axi_reset_out_n, lie up to 55 um from the AXI4-Lite gate copies. Driven
 # with those by the divider's gate alone they saw 65 ps of clock slew at
-# TT against a limit of 60 ps (run r17), so they get a buffer of their
-# own, and the gate moves to the centre of what it still drives.
+# TT against a limit of 60 ps (run r17), so they get buffers of their
+# own, and the gate moves to the centre of what it still drives. Flops
+# more than 30 um apart (width plus height) get a buffer each: one buffer
+# at the centre of the synchronizer and axi_reset_out_n, 115 um apart,
+# gave axi_reset_out_n 84.5 ps at TT (run r29).
 set divider  [$block findInst u_clock_divider.u_gate.u_icg]
 set axi_net  [[$divider findITerm GCLK] getNet]
-set axi_flops {}
+set groups {}
 foreach iterm [$axi_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend axi_flops $iterm
+    if {![$iterm isInputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] -> x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] group_x group_y
+        if {[ord::dbu_to_microns [expr {abs($x - $group_x) + abs($y - $group_y)}]] <= 30.0} {
+            lset groups $index 1 [concat [lindex $groups $index 1] [list $iterm]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend groups [list [list $x $y] [list $iterm]]
     }
 }
-set flop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] axi_clk_flop_buffer]
-set flop_net [odb::dbNet_create $block axi_clk_flops]
-$flop_net setSigType CLOCK
-[$flop_buffer findITerm A] connect $axi_net
-[$flop_buffer findITerm Y] connect $flop_net
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm $axi_flops {
-    lassign [$iterm getAvgXY] -> x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    $iterm disconnect
-    $iterm connect $flop_net
+
+set flop_buffers {}
+foreach group $groups {
+    set suffix [expr {[llength $flop_buffers] ? "_[llength $flop_buffers]" : ""}]
+    set flop_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] \
+        axi_clk_flop_buffer$suffix]
+    set flop_net [odb::dbNet_create $block axi_clk_flops$suffix]
+    $flop_net setSigType CLOCK
+    [$flop_buffer findITerm A] connect $axi_net
+    [$flop_buffer findITerm Y] connect $flop_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [lindex $group 1] {
+        lassign [$iterm getAvgXY] -> x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $flop_net
+    }
+    set count [llength [lindex $group 1]]
+    $flop_buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    $flop_buffer setPlacementStatus PLACED
+    lappend flop_buffers $flop_buffer
 }
-$flop_buffer setLocation [expr {int($sum_x / [llength $axi_flops])}] [expr {int($sum_y / [llength $axi_flops])}]
-$flop_buffer setPlacementStatus PLACED
 set sum_x 0.0
 set sum_y 0.0
 set loads 0
 foreach iterm [$axi_net getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $flop_buffer} continue
+    if {![$iterm isInputSignal] || [$iterm getInst] in $flop_buffers} continue
     lassign [$iterm getAvgXY] -> x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     incr loads
 }
 $divider setLocation [expr {int($sum_x / $loads)}] [expr {int($sum_y / $loads)}]
-puts "cts: [llength $axi_flops] axi_clk flops on axi_clk_flop_buffer, divider's gate at the centre of $loads gate copies"
+puts "cts: [llength $flop_buffers] axi_clk flop buffers for [llength $groups] groups, divider's gate at the centre of $loads gate copies"
 detailed_placement
 
 # The enable and test nets of the copies span the die now.
