@@ -23,7 +23,8 @@ sign-off run was cut off before its figures were read. The r26 to r28
 rows are release 1.2, whose RTL is that of a780b25's patch applied to
 87f384d, with sign-off's figures and its routing markers; r27 is the
 ECO's route alone at 3 threads, judged by sign-off's routing and frozen
-checks only.
+checks only. From r29 on the rows are release 2.0, built from its own
+RTL, with sign-off's figures; r29 ran at 10 threads.
 
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -62,4 +63,6 @@ r25   87f384d  groute  \-139.5   \-15.5    \-80.3     0         \-      \-      
 r26   a780b25  final   14.0      0.0       5.7        0         2       49,158  7,516     r26_release12.rst
 r27   a780b25  route   \-        \-        \-         0         0       49,158  \-        r28_release12.rst
 r28   a780b25  final   14.0      0.0       5.7        0         0       49,158  7,516     r28_release12.rst
+r29   fd536c5  groute  \-114.0   \-10.7    0.4        0         \-      \-      \-        r29_release20_first.rst
+r29   fd536c5  final   14.5      0.0       12.6       0         0       59,858  9,293     r29_release20_first.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
