@@ -213,6 +213,37 @@ if {[llength $slew_requests]} {
         lappend touched [$net getName]
         puts "finish: no access point at $pin_name, wires of [$net getName] removed, route again"
     }
+
+    # A marker left by the route is cleared by routing its nets again from
+    # fresh guides. In run r30 slew_net_0 kept one M2 spacing marker at the
+    # west edge of u_l2_table.u_l2_bank2.u_value.u_macro after 40
+    # iterations, and one such round removed it.
+    for {set round 0} {[detailed_route_num_drvs] > 0 && $round < 3} {incr round} {
+        set channel [open $build/reports/finish_drc.rpt]
+        set marked [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+        close $channel
+        set nets {}
+        foreach source $marked {
+            set net [$block findNet [string range $source 4 end]]
+            if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+                lappend nets $net
+            }
+        }
+        if {![llength $nets]} {
+            puts "ERROR: router markers without a signal net in $build/reports/finish_drc.rpt"
+            exit 1
+        }
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $build/reports/finish_drc.rpt -droute_end_iter 40 -verbose 1
+        puts "finish: round $round, [llength $nets] marked nets routed again,\
+            [detailed_route_num_drvs] router violations left"
+    }
     set drc_count [detailed_route_num_drvs]
     puts "finish: $count slew buffers, nets $touched rerouted, $drc_count router violations left"
 }
