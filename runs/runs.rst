@@ -24,7 +24,9 @@ rows are release 1.2, whose RTL is that of a780b25's patch applied to
 87f384d, with sign-off's figures and its routing markers; r27 is the
 ECO's route alone at 3 threads, judged by sign-off's routing and frozen
 checks only. From r29 on the rows are release 2.0, built from its own
-RTL, with sign-off's figures; r29 ran at 10 threads.
+RTL, with sign-off's figures, except r30's final row, which gives the
+ECO's extracted setup and sign-off's routing markers; r29 and later ran
+at 10 threads.
 
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -65,4 +67,6 @@ r27   a780b25  route   \-        \-        \-         0         0       49,158  
 r28   a780b25  final   14.0      0.0       5.7        0         0       49,158  7,516     r28_release12.rst
 r29   fd536c5  groute  \-114.0   \-10.7    0.4        0         \-      \-      \-        r29_release20_first.rst
 r29   fd536c5  final   14.5      0.0       12.6       0         0       59,858  9,293     r29_release20_first.rst
+r30   fd536c5  groute  \-83.0    \-5.0     \-39.4     0         \-      \-      \-        r30_route_clock_slew.rst
+r30   fd536c5  final   12.9      0.0       \-         0         1       \-      \-        r30_route_clock_slew.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
