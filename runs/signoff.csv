@@ -20,24 +20,3 @@ vieste_vp,setup_slack_ns,0.014044
 vieste_vp,synth_cells,49132
 vieste_vp,timed_endpoints,30060
 vieste_vp,wire_length_um,727183
-vieste_vp-eco1,bench_confident_share,0.0135
-vieste_vp-eco1,bench_cycles,2000
-vieste_vp-eco1,bench_group_confident_share,0.0015
-vieste_vp-eco1,bench_group_cycles,2000
-vieste_vp-eco1,bench_group_lost_bank_share,0.5706
-vieste_vp-eco1,bench_group_responses_per_cycle,4
-vieste_vp-eco1,bench_lost_bank_share,0.7764
-vieste_vp-eco1,bench_responses_per_cycle,4
-vieste_vp-eco1,cell_area_um2,7516.24
-vieste_vp-eco1,core_area_um2,23967.2
-vieste_vp-eco1,die_area_um2,25370.6
-vieste_vp-eco1,excepted_endpoints,8
-vieste_vp-eco1,exceptions,6
-vieste_vp-eco1,hold_slack_ns,0.005705
-vieste_vp-eco1,max_delays_ns,1.25
-vieste_vp-eco1,period_ns,1.25
-vieste_vp-eco1,power_mw,101.596
-vieste_vp-eco1,setup_slack_ns,0.014041
-vieste_vp-eco1,synth_cells,48850
-vieste_vp-eco1,timed_endpoints,30060
-vieste_vp-eco1,wire_length_um,727317
