@@ -1,22 +1,22 @@
 name,figure,value
-vieste_vp,bench_confident_share,0.0143
+vieste_vp,bench_confident_share,0.0478
 vieste_vp,bench_cycles,2000
-vieste_vp,bench_group_confident_share,0.002
+vieste_vp,bench_group_confident_share,0.015
 vieste_vp,bench_group_cycles,2000
-vieste_vp,bench_group_lost_bank_share,0.8461
+vieste_vp,bench_group_lost_bank_share,0.3474
 vieste_vp,bench_group_responses_per_cycle,4
-vieste_vp,bench_lost_bank_share,0.7779
+vieste_vp,bench_lost_bank_share,0.5847
 vieste_vp,bench_responses_per_cycle,4
-vieste_vp,cell_area_um2,7516.24
+vieste_vp,cell_area_um2,9308.75
 vieste_vp,core_area_um2,23967.2
 vieste_vp,die_area_um2,25370.6
 vieste_vp,excepted_endpoints,8
 vieste_vp,exceptions,6
-vieste_vp,hold_slack_ns,0.005705
+vieste_vp,hold_slack_ns,0.009212
 vieste_vp,max_delays_ns,1.25
 vieste_vp,period_ns,1.25
-vieste_vp,power_mw,101.587
-vieste_vp,setup_slack_ns,0.014044
-vieste_vp,synth_cells,49132
-vieste_vp,timed_endpoints,30060
-vieste_vp,wire_length_um,727183
+vieste_vp,power_mw,105.352
+vieste_vp,setup_slack_ns,0.012903
+vieste_vp,synth_cells,59137
+vieste_vp,timed_endpoints,38938
+vieste_vp,wire_length_um,808984
