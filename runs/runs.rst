@@ -69,4 +69,6 @@ r29   fd536c5  groute  \-114.0   \-10.7    0.4        0         \-      \-      
 r29   fd536c5  final   14.5      0.0       12.6       0         0       59,858  9,293     r29_release20_first.rst
 r30   fd536c5  groute  \-83.0    \-5.0     \-39.4     0         \-      \-      \-        r30_route_clock_slew.rst
 r30   fd536c5  final   12.9      0.0       \-         0         1       \-      \-        r30_route_clock_slew.rst
+r31   fd536c5  groute  \-83.0    \-5.0     \-39.4     0         \-      \-      \-        r31_release20.rst
+r31   fd536c5  final   12.9      0.0       9.2        0         0       60,016  9,309     r31_release20.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
