@@ -429,8 +429,9 @@ those of bits 2 and 3. The T3 training registers are named after the bank
 and index they drive, so there the data inputs trade places, and every
 register keeps the name that synthesis of the patched RTL gives it. Scan
 inputs and scan outputs stay on their nets, so the chains are unchanged.
-The RTL, reference model and testbench change is eco/l2_bank_select.patch,
-and eco/bank_select.tcl makes the change on the database.
+The RTL, reference model and testbench change was eco/l2_bank_select.patch,
+and eco/bank_select.tcl made the change on the database (both at
+08fa994; release 2.0 takes a different selection into its RTL, section 10).
 
 9.1 Predicted figures
 ---------------------

@@ -21,7 +21,7 @@ checkout still held release 1.1's views and figures. Every own check
 passed and each failed its bad cases: scan shift through eight chains
 of 1,059 or 1,060 flops (1,316 cycles), check-clocks, check-cells,
 four-state in both release orders and the views check (models within
-2.63 ps at FF). The views were then committed (c8672e8) and, on the
+1.86 ps at SS and 2.63 ps at FF). The views were then committed (c8672e8) and, on the
 same build, ``signoff run --record`` gave SIGNOFF PASS with 29 checks and
 wrote runs/signoff.csv, and ``signoff run --release`` gave:
 
