@@ -12,11 +12,12 @@ Vieste-VP integration notes
 Vieste-VP is one flat hard block, ``vieste_vp``, placed once per core
 between rename/dispatch and retire. It is closed at 800 MHz (1.250 ns) at
 the slow corner (SS, 0.63 V, 100 C) and checked for hold at the fast
-corner (FF, 0.77 V, 0 C). This datasheet describes release 1.1. Its
-figures come from run r24, built by ``make signoff`` at 12 threads from
-a clean checkout of 1ca70cc, unless another run is named. On the
-extracted layout of that run setup is met by 14.0 ps at SS and hold by
-5.7 ps at FF.
+corner (FF, 0.77 V, 0 C). This datasheet describes release 2.0. Its
+figures come from run r31, built by ``make signoff`` at 10 threads from
+a clean checkout of c03acd8, unless another run is named. On the
+extracted layout of that run setup is met by 12.9 ps at SS and hold by
+9.2 ps at FF. Release 2.0 keeps release 1.1's outline, pins, pin order,
+macro placement and port budgets (section 8.2).
 
 The block is delivered as the views in the table below. ``make views``
 builds them in views/ of the build folder from the final database
@@ -59,9 +60,9 @@ the model is not written, and the difference between the two searches
 is added to the arc. The load steps of a clock-to-output table are the
 driver's own delay and are scaled by its late derate. The clock tree
 path arcs are scaled by the global derates, because every cell and net
-of the tree takes them. On the database of run r24 the views check
-finds the models within 2.20 ps of the block's derated timing at SS and
-2.09 ps at FF, in 84 figures at 25 ports and the clock insertion.
+of the tree takes them. On the database of run r31 the views check
+finds the models within 1.86 ps of the block's derated timing at SS and
+2.63 ps at FF, in 80 figures at 23 ports and the clock insertion.
 
 The split of the boundary timing between the models and the top is
 given in the table below.
@@ -136,7 +137,8 @@ the macro row and drives an entry buffer in the first rows above it,
 which feeds the root of the tree. Every clock gate of the netlist but
 the divider's is copied once for each cluster of at most 20 of its
 registers within 30 um and placed at the cluster's centre, which gives
-601 gates in run r24. Every gate on core_clk is a leaf of the tree and
+896 gates in run r31 (601 in release 1.1's run r24). Every gate on
+core_clk is a leaf of the tree and
 drives its registers with no buffer below it. The divider's gate is
 tapped from the trunk and drives the copies of the AXI4-Lite gate
 without a tree. The 24 macro clock pins are taken off the clock net
@@ -145,26 +147,27 @@ buffer of its own, at an arrival near the registers' mean.
 
 The nets driven by the entry buffer, the root and the first tree level
 carry a non-default rule of 0.12 um wires on M4 and M5 and 0.16 um wires
-on M6 and M7, with 0.072 um spacing. In release 1.1 these nets run on M4
-and M5. The global router gives every clock net that drives no register
+on M6 and M7, with 0.072 um spacing. In releases 1.1 and 2.0 these nets
+run on M4 and M5. The global router gives every clock net that drives no register
 clock pin the clock layer range of flow/setup.tcl, M4 to M7, and chose
 the lower pair for them. With a range of M6 to M7 (run r25, global route
 only) the root and first-level nets ran on M6 and M7 and the first level
 came 11.8 ps earlier, but the entry net stayed on M5 and the hold
 estimate at global route got 19.9 ps worse, so the range is left for a
-release that rebuilds the block. The port net keeps the default rule and runs mostly on M6 and M7 (40.5 um
-of its length). The trunk stages of run r24 are given in the table
-below, on the final database at SS with the SDC's derate
-(flow/clock_report.tcl), each with the routed length of the net it
+later release. The port net keeps the default rule; in run r31 it runs
+on M4 and M5 (in r24, 40.5 um of it ran on M6 and M7). The trunk stages
+of run r31 are given in the table below, on the final database and its
+SPEF at SS with the SDC's derate (report_trunk of flow/clock_report.tcl
+in a session of its own), each with the routed length of the net it
 drives.
 
 =============  ===========  ===========
 Stage          Net length   Arrival
 =============  ===========  ===========
-core_clk pin   53.5 um      \-
-Entry buffer   57.7 um      76.5 ps
-Root buffer    72.9 um      113.5 ps
-First level    44.2 um      148.2 ps
+core_clk pin   41.2 um      \-
+Entry buffer   98.7 um      73.9 ps
+Root buffer    153.3 um     111.1 ps
+First level    102.4 um     148.2 ps
 =============  ===========  ===========
 
 axi_clk is not a port: it is core_clk divided by two inside the block by
@@ -180,30 +183,30 @@ must time the AXI4-Lite ports as two-cycle paths
 line with the sampling rule above.
 
 The clock insertion that the top's tree must balance against is given in
-the table below, at SS on the extracted database of run r24, latest
+the table below, at SS on the extracted database of run r31, latest
 rising arrival with the SDC's derate (scripts/check_clocks.tcl).
 
 ============================  ========  ========  ========  ======
 Sinks (ps)                    Min       Mean      Max       Count
 ============================  ========  ========  ========  ======
-Flops on core_clk             261.9     301.4     325.2     6,360
-Flops on axi_clk              300.3     313.9     321.3     43
-Macro clock pins              272.2     298.2     319.5     24
+Flops on core_clk             279.7     311.3     330.3     8,432
+Flops on axi_clk              307.0     348.3     360.8     43
+Macro clock pins              306.2     321.2     341.9     24
 ============================  ========  ========  ========  ======
 
 The per-sink report lists every flop and all 24 macro clock pins, and
 places each macro clock pin against the minimum, mean and maximum
-arrival of its own bank's flops. Its first 40 lines for run r24 are kept
-in runs/r24_clock_sinks.txt. Over the flops and the macro clock pins
-together the skew is 63.3 ps by that check. Sign-off's clock check
-gives 58.1 ps of skew, 36.4 ps of port skew and a worst clock slew of
-50.7 ps.
+arrival of its own bank's flops. Its first lines for run r31 are kept
+in runs/r31_clock_sinks.txt. Over the core_clk flops and the macro clock
+pins together the skew is 62.1 ps by that check. Sign-off's clock check
+gives 16.6 ps of port skew on core_clk and 37.9 ps on axi_clk at SS,
+and a worst clock slew of 52.7 ps at TT.
 
 The core_clk pin of each timing model carries the insertion as minimum
 and maximum clock tree path arcs. They are timed from an ideal edge at
 the pin, without the SDC's BUFx2 driving cell that the table above
-includes, so they read lower: 183.9 ps and 275.1 ps for a rising edge at
-SS, 120.4 ps and 177.3 ps at FF. Port budgets count from the mean
+includes, so they read lower: 203.7 ps and 315.2 ps for a rising edge at
+SS, 131.7 ps and 203.8 ps at FF. Port budgets count from the mean
 arrival at the registers (section 5).
 
 4 Resets
@@ -223,22 +226,24 @@ document, section 8).
 
 The port budgets of the specification are given in the table below,
 each counted from the mean clock arrival at the registers, with the worst
-setup slack of the port paths in the functional mode. The slacks are
-sign-off's, on the extracted database of run r24 at SS. Hold is met at
+setup slack of the port paths in the functional mode, on the extracted
+database of run r31 at SS with propagated clocks
+(scripts/report_ports.tcl; the AXI4-Lite outputs include
+axi_reset_out_n and the scan inputs scan_en). Hold is met at
 every port at FF in both modes (sign-off's slack check).
 
 =====================  ========  ========  ========  ==============
 Interface              Clock     Outside   Inside    Setup slack
 =====================  ========  ========  ========  ==============
-Request inputs         core_clk  500 ps    750 ps    +223.8 ps
-Training inputs        core_clk  560 ps    690 ps    +178.5 ps
-Squash inputs          core_clk  500 ps    750 ps    +360.1 ps
-Response outputs       core_clk  625 ps    625 ps    +235.1 ps
-axi_phase              core_clk  625 ps    625 ps    +322.9 ps
-AXI4-Lite inputs       axi_clk   1,000 ps  1,500 ps  +142.2 ps
-AXI4-Lite outputs      axi_clk   1,000 ps  1,500 ps  +1,055.8 ps
-Scan inputs            core_clk  500 ps    750 ps    +159.4 ps
-Scan outputs           core_clk  625 ps    625 ps    +232.2 ps
+Request inputs         core_clk  500 ps    750 ps    +175.7 ps
+Training inputs        core_clk  560 ps    690 ps    +179.0 ps
+Squash inputs          core_clk  500 ps    750 ps    +366.0 ps
+Response outputs       core_clk  625 ps    625 ps    +331.3 ps
+axi_phase              core_clk  625 ps    625 ps    +359.8 ps
+AXI4-Lite inputs       axi_clk   1,000 ps  1,500 ps  +123.2 ps
+AXI4-Lite outputs      axi_clk   1,000 ps  1,500 ps  +1,066.4 ps
+Scan inputs            core_clk  500 ps    750 ps    +266.9 ps
+Scan outputs           core_clk  625 ps    625 ps    +216.1 ps
 =====================  ========  ========  ========  ==============
 
 Every request, training and squash input goes straight into a port
@@ -259,13 +264,15 @@ M8 straps                   1.6 um wide, 5.4 um pitch per rail
 Bump pitch                  40 um on each rail, VSS offset by 20 um in x and y
 Pad                         16 x 16 um
 Feed points                 135 per rail, on M9 under the pads
-Block power, estimate       101.6 mW at TT on the workload run, 4.08 mW of it in the clock tree
-Static drop, estimate       1.205% on the worse rail (8.4 mV), block only
+Block power, estimate       105.4 mW at TT on the workload run
+Static drop, estimate       1.186% on the worse rail (8.3 mV), block only
 ==========================  ==========================================
 
-The power and drop figures are sign-off's on the database of run r24.
-The block power includes the macros, whose share was not read in that
-run. In run r13, with the same RTL and macros, it was 79.3 mW. The drop
+The power and drop figures are sign-off's on the database of run r31
+(run r24 of release 1.1 gave 101.6 mW and 1.205%). The block power
+includes the macros, whose share was not read in that run. In run r13,
+with release 1.0's RTL and the same macros, the macro share was
+79.3 mW; it was not read for release 2.0. The drop
 is the block's own, from the bumps to the cells and the macro pins, at
 0.7 V with ideal bumps. The chip's grid and package add their drop above
 the bumps, and the total must stay within the chip's budget. The macro
@@ -284,19 +291,19 @@ shift. scan_en must be held at 0 by case analysis in the top's functional
 mode. The kit's scan flop has only an inverted output, so a chain's
 polarity depends on the number of inversions along it. A shift simulation
 of the final netlist checks each chain's length and polarity
-(``make scan-shift``), and it passed on the database of run r24.
+(``make scan-shift``), and it passed on the database of run r31.
 
 ======  ==========  =============
 Chain   Length      Polarity
 ======  ==========  =============
-0       800         non-inverting
-1       800         non-inverting
-2       801         inverting
-3       800         non-inverting
-4       800         non-inverting
-5       801         inverting
-6       800         non-inverting
-7       801         inverting
+0       1,059       inverting
+1       1,059       inverting
+2       1,060       non-inverting
+3       1,059       inverting
+4       1,059       inverting
+5       1,060       non-inverting
+6       1,059       inverting
+7       1,060       non-inverting
 ======  ==========  =============
 
 8 Behaviour at the full rate
