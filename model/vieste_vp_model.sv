@@ -112,6 +112,7 @@ package vieste_vp_model_pkg;
     logic [1:0]  pred_slot;
     logic        pred_usable;
     logic        complete;
+    logic [1:0]  missing;
     logic [41:0] history;
     logic [1:0]  l2_bank;
     logic [7:0]  l2_index;
@@ -742,11 +743,13 @@ package vieste_vp_model_pkg;
       if (!r.has_pred || r.pred_dist < 2) begin
         r.history  = r.l1_hit ? r.l1_history : 42'b0;
         r.complete = !r.has_pred && r.l1_read;
+        r.missing  = r.complete ? 2'd0 : 2'd3;
       end else begin
         p = records[slot_of(r.pred_cycle)][r.pred_slot];
-        r.pred_usable = p.complete && p.l2_read && p.l2_hit && !p.sweep && !p.killed;
+        r.pred_usable = p.l2_read && p.l2_hit && !p.sweep && !p.killed;
         r.history     = shift_history(p.history, r.pred_usable ? p.value : 64'b0);
-        r.complete    = r.pred_usable;
+        r.complete    = r.pred_usable && p.missing == 2'd0;
+        r.missing     = !r.pred_usable ? 2'd3 : (p.missing == 2'd0) ? 2'd0 : p.missing - 2'd1;
       end
       r.l2_bank  = l2_bank(r.pc);
       r.l2_index = l2_index(r.pc, r.history);
@@ -761,6 +764,7 @@ package vieste_vp_model_pkg;
       logic        hit0;
       logic        hit1;
       logic [63:0] entry;
+      logic [63:0] kept;
       logic [1:0]  conf;
       bank = l1_bank(u.pc);
       set  = l1_set(u.pc);
@@ -776,8 +780,11 @@ package vieste_vp_model_pkg;
         l1_table[bank][hit0 ? 0 : 1][set] =
           {1'b1, l1_tag(u.pc), conf, shift_history(entry[41:0], u.result)};
       end else begin
+        kept = l1_victim(way0, way1) ? way0 : way1;
+        if (kept[43:42] != 2'd0) kept[43:42] = kept[43:42] - 2'd1;
         l1_table[bank][l1_victim(way0, way1)][set] =
-          {1'b1, l1_tag(u.pc), 2'd0, shift_history(42'b0, u.result)};
+          {1'b1, l1_tag(u.pc), 2'd1, shift_history(42'b0, u.result)};
+        l1_table[bank][!l1_victim(way0, way1)][set] = kept;
       end
     endfunction
 
@@ -814,7 +821,7 @@ package vieste_vp_model_pkg;
       text = {text, $sformatf(" l1 read=%0d hit=%0d way=%0d conf=%0d", r.l1_read, r.l1_hit, r.l1_way, r.l1_conf)};
       text = {text, $sformatf(" pred=%0d d=%0d slot=%0d usable=%0d", r.has_pred, r.pred_dist, r.pred_slot,
                               r.pred_usable)};
-      text = {text, $sformatf(" complete=%0d history=%h", r.complete, r.history)};
+      text = {text, $sformatf(" complete=%0d missing=%0d history=%h", r.complete, r.missing, r.history)};
       text = {text, $sformatf(" l2 bank=%0d index=%0d read=%0d hit=%0d conf=%0d value=%h", r.l2_bank,
                               r.l2_index, r.l2_read, r.l2_hit, r.l2_conf, r.value)};
       return text;

@@ -259,11 +259,13 @@ module vieste_vp #(
     wire [3:0]   window_found;
     wire [167:0] window_history;
     wire [3:0]   window_good;
+    wire [7:0]   window_missing;
     wire [31:0]  window_seq;
     wire [167:0] newest_history;
     wire [39:0]  newest_index;
     wire [111:0] newest_tag;
     wire [3:0]   newest_usable;
+    wire [7:0]   newest_missing;
     wire [3:0]   near;
     wire [15:0]  bypass_select;
     wire [15:0]  newest_select;
@@ -277,6 +279,7 @@ module vieste_vp #(
     wire [31:0]  s4_seq;
     wire [167:0] s4_next_history;
     wire [3:0]   s4_good;
+    wire [7:0]   s4_missing;
 
     vp_window #(
         .WINDOW_ENTRIES (WINDOW_ENTRIES)
@@ -290,16 +293,19 @@ module vieste_vp #(
         .found          (window_found),
         .found_history  (window_history),
         .found_good     (window_good),
+        .found_missing  (window_missing),
         .found_seq      (window_seq),
         .write_alive    (s4_alive),
         .write_pc       (s4_pc),
         .write_seq      (s4_seq),
         .write_history  (s4_next_history),
         .write_good     (s4_good),
+        .write_missing  (s4_missing),
         .newest_history (newest_history),
         .newest_index   (newest_index),
         .newest_tag     (newest_tag),
-        .newest_usable  (newest_usable)
+        .newest_usable  (newest_usable),
+        .newest_missing (newest_missing)
     );
 
     vp_search u_search (
@@ -344,6 +350,7 @@ module vieste_vp #(
     wire [39:0]  bypass_index;
     wire [111:0] bypass_tag;
     wire [3:0]   bypass_usable;
+    wire [7:0]   bypass_missing;
 
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : request_slot
@@ -364,6 +371,7 @@ module vieste_vp #(
                 .s1_window_select  (window_select[slot]),
                 .s1_window_history (window_history[slot*42 +: 42]),
                 .s1_window_good    (window_good[slot]),
+                .s1_window_missing (window_missing[slot*2 +: 2]),
                 .s1_window_seq     (window_seq[slot*8 +: 8]),
                 .s2_l1_grant       (s2_l1_grant[slot*4 +: 4]),
                 .s2_l1_hit         (s2_l1_hit[slot]),
@@ -376,10 +384,12 @@ module vieste_vp #(
                 .bypass_index      (bypass_index),
                 .bypass_tag        (bypass_tag),
                 .bypass_usable     (bypass_usable),
+                .bypass_missing    (bypass_missing),
                 .newest_history    (newest_history),
                 .newest_index      (newest_index),
                 .newest_tag        (newest_tag),
                 .newest_usable     (newest_usable),
+                .newest_missing    (newest_missing),
                 .s2_candidate      (s2_candidate[slot]),
                 .s2_pc             (s2_pc[slot*48 +: 48]),
                 .s3_candidate      (s3_candidate[slot]),
@@ -399,6 +409,7 @@ module vieste_vp #(
                 .s4_pc             (s4_pc[slot*48 +: 48]),
                 .s4_seq            (s4_seq[slot*8 +: 8]),
                 .s4_complete       (s4_complete[slot]),
+                .s4_missing        (s4_missing[slot*2 +: 2]),
                 .s4_l1_read        (s4_l1_read[slot]),
                 .s4_l1_hit         (s4_l1_hit[slot]),
                 .s4_l1_way         (s4_l1_way[slot]),
@@ -409,7 +420,8 @@ module vieste_vp #(
                 .s4_bypass_history (bypass_history[slot*42 +: 42]),
                 .s4_bypass_index   (bypass_index[slot*10 +: 10]),
                 .s4_bypass_tag     (bypass_tag[slot*28 +: 28]),
-                .s4_bypass_usable  (bypass_usable[slot])
+                .s4_bypass_usable  (bypass_usable[slot]),
+                .s4_bypass_missing (bypass_missing[slot*2 +: 2])
             );
         end
     endgenerate

@@ -7,8 +7,11 @@ module vp_l1_update (
     input  wire [18:0] tag,
     input  wire        correct,
     input  wire [15:0] value_fold,
+    output wire        hit,
     output wire        way,
-    output wire [63:0] entry
+    output wire [63:0] entry,
+    output wire [63:0] way0_after,
+    output wire [63:0] way1_after
 );
 
     //------------------------------------------------------------------
@@ -19,6 +22,7 @@ module vp_l1_update (
     wire        take1  = ~hit0 & hit1;
     wire        victim = way0_entry[63] & (~way1_entry[63] | (way1_entry[43:42] < way0_entry[43:42]));
 
+    assign hit = hit0 | hit1;
     assign way = ~hit0 & (hit1 | victim);
 
     //------------------------------------------------------------------
@@ -52,11 +56,26 @@ module vp_l1_update (
         .shifted    (shifted_empty)
     );
 
-    wire [1:0]  new_confidence = {2{correct}} & (({2{hit0}} & raised0) | ({2{take1}} & raised1));
+    // A new entry starts at 1, above an entry that mispredicted or has
+    // aged out, so that a running address displaces one that stopped.
+    wire [1:0]  new_confidence = ~hit ? 2'd1
+                               : {2{correct}} & (({2{hit0}} & raised0) | ({2{take1}} & raised1));
     wire [41:0] new_history    = ({42{hit0}} & shifted0)
                                | ({42{take1}} & shifted1)
-                               | ({42{~hit0 & ~hit1}} & shifted_empty);
+                               | ({42{~hit}} & shifted_empty);
 
     assign entry = {1'b1, tag, new_confidence, new_history};
+
+    //------------------------------------------------------------------
+    // Set after the update
+    //------------------------------------------------------------------
+    // A new entry ages the way it keeps by one step of confidence.
+    wire [1:0]  lowered0 = old_confidence0 - {1'b0, |old_confidence0};
+    wire [1:0]  lowered1 = old_confidence1 - {1'b0, |old_confidence1};
+    wire [63:0] kept0    = hit ? way0_entry : {way0_entry[63:44], lowered0, way0_entry[41:0]};
+    wire [63:0] kept1    = hit ? way1_entry : {way1_entry[63:44], lowered1, way1_entry[41:0]};
+
+    assign way0_after = way ? kept0 : entry;
+    assign way1_after = way ? entry : kept1;
 
 endmodule

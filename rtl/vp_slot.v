@@ -19,6 +19,7 @@ module vp_slot (
     input  wire         s1_window_select,
     input  wire [41:0]  s1_window_history,
     input  wire         s1_window_good,
+    input  wire [1:0]   s1_window_missing,
     input  wire [7:0]   s1_window_seq,
     // S2
     output reg  [3:0]   s2_l1_grant,
@@ -32,10 +33,12 @@ module vp_slot (
     input  wire [39:0]  bypass_index,
     input  wire [111:0] bypass_tag,
     input  wire [3:0]   bypass_usable,
+    input  wire [7:0]   bypass_missing,
     input  wire [167:0] newest_history,
     input  wire [39:0]  newest_index,
     input  wire [111:0] newest_tag,
     input  wire [3:0]   newest_usable,
+    input  wire [7:0]   newest_missing,
     output wire         s2_candidate,
     output reg  [47:0]  s2_pc,
     // S3
@@ -57,6 +60,7 @@ module vp_slot (
     output reg  [47:0]  s4_pc,
     output reg  [7:0]   s4_seq,
     output reg          s4_complete,
+    output reg  [1:0]   s4_missing,
     output reg          s4_l1_read,
     output reg          s4_l1_hit,
     output reg          s4_l1_way,
@@ -67,7 +71,8 @@ module vp_slot (
     output wire [41:0]  s4_bypass_history,
     output wire [9:0]   s4_bypass_index,
     output wire [27:0]  s4_bypass_tag,
-    output wire         s4_bypass_usable
+    output wire         s4_bypass_usable,
+    output wire [1:0]   s4_bypass_missing
 );
 
     integer source;
@@ -98,6 +103,7 @@ module vp_slot (
     reg         s2_window_select;
     reg  [41:0] s2_window_history;
     reg         s2_window_good;
+    reg  [1:0]  s2_window_missing;
     reg  [7:0]  s2_window_seq;
     wire        s2_clock;
 
@@ -130,6 +136,7 @@ module vp_slot (
         s2_window_select  <= s1_window_select;
         s2_window_history <= s1_window_history;
         s2_window_good    <= s1_window_good;
+        s2_window_missing <= s1_window_missing;
         s2_window_seq     <= s1_window_seq;
     end
 
@@ -165,24 +172,33 @@ module vp_slot (
     reg  [41:0] history;
     reg  [9:0]  history_index;
     reg  [27:0] history_tag;
-    reg         complete;
+    reg         usable;
+    reg  [1:0]  predecessor_missing;
 
     always @(*) begin
-        history       = ({42{use_l1}} & s2_l1_history) | ({42{s2_window_select}} & window_history);
-        history_index = ({10{use_l1}} & s2_l1_index) | ({10{s2_window_select}} & window_index);
-        history_tag   = ({28{use_l1}} & s2_l1_tag) | ({28{s2_window_select}} & window_tag);
-        complete      = (use_l1 & ~s2_near & l1_read) | (s2_window_select & window_usable);
+        history             = ({42{use_l1}} & s2_l1_history) | ({42{s2_window_select}} & window_history);
+        history_index       = ({10{use_l1}} & s2_l1_index) | ({10{s2_window_select}} & window_index);
+        history_tag         = ({28{use_l1}} & s2_l1_tag) | ({28{s2_window_select}} & window_tag);
+        usable              = (use_l1 & ~s2_near & l1_read) | (s2_window_select & window_usable);
+        predecessor_missing = {2{s2_window_select}} & s2_window_missing;
         for (source = 0; source < 4; source = source + 1) begin
-            history       = history | ({42{s2_bypass_select[source]}} & bypass_history[source*42 +: 42])
-                                    | ({42{s2_newest_select[source]}} & newest_history[source*42 +: 42]);
-            history_index = history_index | ({10{s2_bypass_select[source]}} & bypass_index[source*10 +: 10])
-                                          | ({10{s2_newest_select[source]}} & newest_index[source*10 +: 10]);
-            history_tag   = history_tag | ({28{s2_bypass_select[source]}} & bypass_tag[source*28 +: 28])
-                                        | ({28{s2_newest_select[source]}} & newest_tag[source*28 +: 28]);
-            complete      = complete | (s2_bypass_select[source] & bypass_usable[source])
-                                     | (s2_newest_select[source] & newest_usable[source]);
+            history             = history | ({42{s2_bypass_select[source]}} & bypass_history[source*42 +: 42])
+                                          | ({42{s2_newest_select[source]}} & newest_history[source*42 +: 42]);
+            history_index       = history_index | ({10{s2_bypass_select[source]}} & bypass_index[source*10 +: 10])
+                                                | ({10{s2_newest_select[source]}} & newest_index[source*10 +: 10]);
+            history_tag         = history_tag | ({28{s2_bypass_select[source]}} & bypass_tag[source*28 +: 28])
+                                              | ({28{s2_newest_select[source]}} & newest_tag[source*28 +: 28]);
+            usable              = usable | (s2_bypass_select[source] & bypass_usable[source])
+                                         | (s2_newest_select[source] & newest_usable[source]);
+            predecessor_missing = predecessor_missing | ({2{s2_bypass_select[source]}} & bypass_missing[source*2 +: 2])
+                                                      | ({2{s2_newest_select[source]}} & newest_missing[source*2 +: 2]);
         end
     end
+
+    // A missing value stays in the history for four shifts. The count is
+    // the shifts still needed after the successor's own.
+    wire       complete = usable & (predecessor_missing == 2'd0);
+    wire [1:0] missing  = ~usable ? 2'd3 : predecessor_missing - {1'b0, |predecessor_missing};
 
     //------------------------------------------------------------------
     // S3 registers
@@ -192,6 +208,7 @@ module vp_slot (
     reg  [7:0]  s3_seq;
     reg  [41:0] s3_history;
     reg         s3_complete;
+    reg  [1:0]  s3_missing;
     reg         s3_l1_read;
     reg         s3_l1_hit;
     reg         s3_l1_way;
@@ -225,6 +242,7 @@ module vp_slot (
         s3_l2_address <= {s2_pc_index[9:2] ^ history_index[9:2], s2_pc[1:0] ^ s2_pc[3:2]};
         s3_l2_tag     <= s2_pc_tag ^ history_tag;
         s3_complete   <= complete;
+        s3_missing    <= missing;
         s3_l1_read    <= l1_read;
         s3_l1_hit     <= s2_l1_hit;
         s3_l1_way     <= s2_l1_way;
@@ -266,6 +284,7 @@ module vp_slot (
         s4_seq      <= s3_seq;
         s4_history  <= s3_history;
         s4_complete <= s3_complete;
+        s4_missing  <= s3_missing;
         s4_l1_read  <= s3_l1_read;
         s4_l1_hit   <= s3_l1_hit;
         s4_l1_way   <= s3_l1_way;
@@ -281,18 +300,16 @@ module vp_slot (
     // S4 history for successors and the window
     //------------------------------------------------------------------
     // The L2 fold is zero unless the slot won its bank and hit
-    wire [15:0] next_fold = s4_l2_fold & {16{s4_complete}};
-
     vp_history_shift u_shift (
         .history    (s4_history),
-        .value_fold (next_fold),
+        .value_fold (s4_l2_fold),
         .shifted    (s4_next_history)
     );
 
-    assign s4_good = s4_complete & s4_l2_hit;
+    assign s4_good = s4_l2_hit;
 
     // Hash the older fields early and add the late value fold last
-    wire        bypass_take = s4_complete & s4_alive;
+    wire        bypass_take = s4_alive;
     wire [9:0]  older_index;
     wire [27:0] older_tag;
 
@@ -306,5 +323,6 @@ module vp_slot (
     assign s4_bypass_index   = older_index ^ (s4_l2_fold_index & {10{bypass_take}});
     assign s4_bypass_tag     = older_tag ^ (s4_l2_fold_tag & {28{bypass_take}});
     assign s4_bypass_usable  = s4_good & s4_alive;
+    assign s4_bypass_missing = s4_missing;
 
 endmodule

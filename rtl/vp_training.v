@@ -299,7 +299,10 @@ module vp_training (
     wire [63:0] slot0_way1 = forwarded[127:64];
     wire [63:0] slot1_way0 = forwarded[191:128];
     wire [63:0] slot1_way1 = forwarded[255:192];
+    wire        hit0;
     wire        way0;
+    wire [63:0] after0_way0;
+    wire [63:0] after0_way1;
     wire [63:0] entry0_in_way0;
     wire [63:0] entry0_in_way1;
 
@@ -309,8 +312,11 @@ module vp_training (
         .tag        (t2_tag[18:0]),
         .correct    (t2_correct[0]),
         .value_fold (t2_fold[15:0]),
+        .hit        (hit0),
         .way        (way0),
-        .entry      ()
+        .entry      (),
+        .way0_after (after0_way0),
+        .way1_after (after0_way1)
     );
 
     // Slot 0's entry in a given way is its update with the other way
@@ -321,8 +327,11 @@ module vp_training (
         .tag        (t2_tag[18:0]),
         .correct    (t2_correct[0]),
         .value_fold (t2_fold[15:0]),
+        .hit        (),
         .way        (),
-        .entry      (entry0_in_way0)
+        .entry      (entry0_in_way0),
+        .way0_after (),
+        .way1_after ()
     );
 
     vp_l1_update u_update0_way1 (
@@ -331,12 +340,12 @@ module vp_training (
         .tag        (t2_tag[18:0]),
         .correct    (t2_correct[0]),
         .value_fold (t2_fold[15:0]),
+        .hit        (),
         .way        (),
-        .entry      (entry0_in_way1)
+        .entry      (entry0_in_way1),
+        .way0_after (),
+        .way1_after ()
     );
-
-    wire [63:0] after0_way0 = way0 ? slot0_way0 : entry0_in_way0;
-    wire [63:0] after0_way1 = way0 ? entry0_in_way1 : slot0_way1;
 
     //------------------------------------------------------------------
     // T2 update of slot 1
@@ -344,58 +353,54 @@ module vp_training (
     // Slot 1 is updated once for each way that slot 0 may take, in
     // parallel with slot 0, and slot 0's way picks the result at the end
     // instead of feeding a second tag compare. A shared set reads the same
-    // words for both slots, so only the way slot 0 writes is replaced. On
-    // a set of its own both updates see slot 1's words and agree.
-    wire [63:0] before1_way0 = t2_share ? entry0_in_way0 : slot1_way0;
-    wire [63:0] before1_way1 = t2_share ? entry0_in_way1 : slot1_way1;
-    wire        way1_after_way0;
-    wire [63:0] entry1_after_way0;
-    wire        way1_after_way1;
-    wire [63:0] entry1_after_way1;
+    // words for both slots, so slot 0's new entry replaces the way it
+    // takes, and a miss of slot 0 ages the other way. On a set of its own
+    // both updates see slot 1's words and agree.
+    wire        aged    = t2_share & ~hit0;
+    wire [63:0] lowered1_way0 = {slot1_way0[63:44], slot1_way0[43:42] - {1'b0, |slot1_way0[43:42]}, slot1_way0[41:0]};
+    wire [63:0] lowered1_way1 = {slot1_way1[63:44], slot1_way1[43:42] - {1'b0, |slot1_way1[43:42]}, slot1_way1[41:0]};
+    wire [63:0] before1_way0  = t2_share ? entry0_in_way0 : slot1_way0;
+    wire [63:0] before1_way1  = t2_share ? entry0_in_way1 : slot1_way1;
+    wire [63:0] kept1_way0    = aged ? lowered1_way0 : slot1_way0;
+    wire [63:0] kept1_way1    = aged ? lowered1_way1 : slot1_way1;
+    wire [63:0] after1_way0_a;
+    wire [63:0] after1_way1_a;
+    wire [63:0] after1_way0_b;
+    wire [63:0] after1_way1_b;
 
     vp_l1_update u_update1_way0 (
         .way0_entry (before1_way0),
-        .way1_entry (slot1_way1),
+        .way1_entry (kept1_way1),
         .tag        (t2_tag[37:19]),
         .correct    (t2_correct[1]),
         .value_fold (t2_fold[31:16]),
-        .way        (way1_after_way0),
-        .entry      (entry1_after_way0)
+        .hit        (),
+        .way        (),
+        .entry      (),
+        .way0_after (after1_way0_a),
+        .way1_after (after1_way1_a)
     );
 
     vp_l1_update u_update1_way1 (
-        .way0_entry (slot1_way0),
+        .way0_entry (kept1_way0),
         .way1_entry (before1_way1),
         .tag        (t2_tag[37:19]),
         .correct    (t2_correct[1]),
         .value_fold (t2_fold[31:16]),
-        .way        (way1_after_way1),
-        .entry      (entry1_after_way1)
+        .hit        (),
+        .way        (),
+        .entry      (),
+        .way0_after (after1_way0_b),
+        .way1_after (after1_way1_b)
     );
 
     //------------------------------------------------------------------
     // T2 write data of slot 1
     //------------------------------------------------------------------
-    // The ways taken by both slots decode into one select per word, so a
-    // single level of wide muxes follows the decisions. Bit 2*w0 + w1 of
-    // taken is set when slot 0 takes way w0 and slot 1 way w1, and slot 0
-    // counts as way 0 when the sets differ.
-    wire       shared_way1 = t2_share & way0;
-    wire [3:0] taken;
-
-    assign taken[0] = ~shared_way1 & ~way1_after_way0;
-    assign taken[1] = ~shared_way1 & way1_after_way0;
-    assign taken[2] = shared_way1 & ~way1_after_way1;
-    assign taken[3] = shared_way1 & way1_after_way1;
-
-    wire [63:0] after1_way0 = ({64{taken[0]}} & entry1_after_way0)
-                            | ({64{taken[1]}} & before1_way0)
-                            | ({64{taken[2]}} & entry1_after_way1)
-                            | ({64{taken[3]}} & slot1_way0);
-    wire [63:0] after1_way1 = ({64{taken[0]}} & slot1_way1)
-                            | ({64{taken[1]}} & entry1_after_way0)
-                            | ({64{taken[2]}} & before1_way1)
-                            | ({64{taken[3]}} & entry1_after_way1);
+    // Slot 0 counts as way 0 when the sets differ.
+    wire        shared_way1 = t2_share & way0;
+    wire [63:0] after1_way0 = shared_way1 ? after1_way0_b : after1_way0_a;
+    wire [63:0] after1_way1 = shared_way1 ? after1_way1_b : after1_way1_a;
 
     assign t2_set_data = {after1_way1, after1_way0, after0_way1, after0_way0};
 

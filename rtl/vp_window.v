@@ -14,6 +14,7 @@ module vp_window #(
     output wire [3:0]   found,
     output wire [167:0] found_history,
     output wire [3:0]   found_good,
+    output wire [7:0]   found_missing,
     output wire [31:0]  found_seq,
     // Group written at the end of S4
     input  wire [3:0]   write_alive,
@@ -21,11 +22,13 @@ module vp_window #(
     input  wire [31:0]  write_seq,
     input  wire [167:0] write_history,
     input  wire [3:0]   write_good,
+    input  wire [7:0]   write_missing,
     // Newest group, read in S2
     output wire [167:0] newest_history,
     output wire [39:0]  newest_index,
     output wire [111:0] newest_tag,
-    output wire [3:0]   newest_usable
+    output wire [3:0]   newest_usable,
+    output wire [7:0]   newest_missing
 );
 
     localparam GROUPS  = WINDOW_ENTRIES / 4;
@@ -56,6 +59,7 @@ module vp_window #(
     wire [ENTRIES*8-1:0]  entry_seq;
     wire [ENTRIES*42-1:0] entry_history;
     wire [ENTRIES-1:0]    entry_good;
+    wire [ENTRIES*2-1:0]  entry_missing;
 
     //------------------------------------------------------------------
     // Group storage
@@ -67,6 +71,7 @@ module vp_window #(
             reg  [31:0]  seq;
             reg  [167:0] history;
             reg  [3:0]   good;
+            reg  [7:0]   missing;
 
             vp_clock_gate u_gate (
                 .clock       (clock),
@@ -80,12 +85,14 @@ module vp_window #(
                 seq     <= write_seq;
                 history <= write_history;
                 good    <= write_good;
+                missing <= write_missing;
             end
 
             assign entry_pc[group*192 +: 192]      = pc;
             assign entry_seq[group*32 +: 32]       = seq;
             assign entry_history[group*168 +: 168] = history;
             assign entry_good[group*4 +: 4]        = good;
+            assign entry_missing[group*8 +: 8]     = missing;
         end
     endgenerate
 
@@ -140,6 +147,7 @@ module vp_window #(
             wire [ENTRIES-1:0] entry_select;
             reg  [41:0]        history;
             reg                good;
+            reg  [1:0]         missing;
             reg  [7:0]         seq;
             integer            index;
 
@@ -159,10 +167,12 @@ module vp_window #(
             always @(*) begin
                 history = 42'b0;
                 good    = 1'b0;
+                missing = 2'b0;
                 seq     = 8'b0;
                 for (index = 0; index < ENTRIES; index = index + 1) begin
                     history = history | ({42{entry_select[index]}} & entry_history[index*42 +: 42]);
                     good    = good | (entry_select[index] & entry_good[index]);
+                    missing = missing | ({2{entry_select[index]}} & entry_missing[index*2 +: 2]);
                     seq     = seq | ({8{entry_select[index]}} & entry_seq[index*8 +: 8]);
                 end
             end
@@ -170,6 +180,7 @@ module vp_window #(
             assign found[slot]                 = |group_match;
             assign found_history[slot*42 +: 42] = history;
             assign found_good[slot]            = good;
+            assign found_missing[slot*2 +: 2]  = missing;
             assign found_seq[slot*8 +: 8]      = seq;
         end
     endgenerate
@@ -181,6 +192,7 @@ module vp_window #(
         for (slot = 0; slot < 4; slot = slot + 1) begin : newest
             reg  [41:0] history;
             reg         good;
+            reg  [1:0]  missing;
             reg         dead;
             wire [41:0] source;
             integer     index;
@@ -189,10 +201,12 @@ module vp_window #(
             always @(*) begin
                 history = 42'b0;
                 good    = 1'b0;
+                missing = 2'b0;
                 dead    = 1'b0;
                 for (index = 0; index < GROUPS; index = index + 1) begin
                     history = history | ({42{pointer[(index+1)%GROUPS]}} & entry_history[(index*4+slot)*42 +: 42]);
                     good    = good | (pointer[(index+1)%GROUPS] & entry_good[index*4+slot]);
+                    missing = missing | ({2{pointer[(index+1)%GROUPS]}} & entry_missing[(index*4+slot)*2 +: 2]);
                     dead    = dead | (pointer[(index+1)%GROUPS] & killed[index*4+slot]);
                 end
             end
@@ -207,6 +221,7 @@ module vp_window #(
 
             assign newest_history[slot*42 +: 42] = source;
             assign newest_usable[slot]           = good & ~dead;
+            assign newest_missing[slot*2 +: 2]   = missing;
         end
     endgenerate
 
