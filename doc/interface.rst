@@ -233,9 +233,13 @@ When both ways hit, way 0 is taken. The victim of a set is way 0 if it is
 invalid, else way 1 if it is invalid, else the way with the lower
 confidence, and way 0 when both confidences are equal.
 
-The L1 confidence counts correct predictions: training sets it to
-``min(c+1, 3)`` when the predicted value equalled the result and to 0
-otherwise. It chooses the victim and is reported in the context.
+The L1 confidence counts correct predictions and ages the entries that
+are no longer trained. A hit sets it to ``min(c+1, 3)`` when the predicted
+value equalled the result and to 0 otherwise. A new entry starts at 1,
+and the way that a new entry does not replace loses one step
+(``max(c-1, 0)``). An entry that is no longer trained therefore gives its
+way to addresses that miss in its set. The confidence chooses the victim
+and is reported in the context.
 
 4.4 Second-level table
 ----------------------
@@ -325,22 +329,30 @@ this or an earlier cycle (section 7). Of all candidates the youngest is
 the predecessor: the smallest distance, and within one distance the
 highest slot.
 
-A request uses the history below and is complete or incomplete as stated.
+A history can hold a missing value, which is the 0 shifted in for a
+predecessor that was not usable, or an unknown part of the history. Each
+request carries a gap ``g`` from 0 to 4, the number of shifts of known
+values that its history needs before it holds no missing value, since a
+value leaves the history after four shifts. A request is complete exactly
+when ``g`` is 0. It uses the history and gap below.
 
 - No predecessor. The history is the L1 entry's history when the L1 read
-  hit, and 0 when it missed or the bank was lost. The request is complete
-  unless it lost the L1 bank.
+  hit, and 0 when it missed. ``g`` is 0. When the L1 bank was lost the
+  history is 0 and ``g`` is 4.
 - Predecessor at distance 0 or 1. The history is taken as with no
-  predecessor, and the request is incomplete.
+  predecessor, and ``g`` is 4.
 - Predecessor at distance 2 or more. The history is
   ``shift(Hp, usable ? Vp : 0)``, where ``Hp`` is the history that the
-  predecessor used, ``Vp`` its predicted value, and ``usable`` its usable
-  bit in the request's S2 cycle. The request is complete exactly when the
-  predecessor is usable.
+  predecessor used, ``Vp`` its predicted value (its rspN_value), and
+  ``usable`` its usable bit in the request's S2 cycle. ``g`` is
+  ``max(gp-1, 0)`` when the predecessor is usable, where ``gp`` is its
+  gap, and 4 when it is not.
 
-An instance is usable when it was complete, won its L2 bank, hit in L2,
-was not formed during the sweep, and has not been killed by a squash that
-acted in or before the successor's S2 cycle.
+An instance is usable when it won its L2 bank, hit in L2, was not formed
+during the sweep, and has not been killed by a squash that acted in or
+before the successor's S2 cycle, whether or not it was complete. A chain
+that loses one value is therefore complete again after four usable
+instances.
 
 The L1 read is made whether or not a predecessor is found, and its result
 is always reported in the context.
@@ -435,10 +447,11 @@ after slot 0's update.
 
 - Hit in way ``w``: the entry becomes ``{1, tag, conf', shift(Hw, result)}``
   with ``conf'`` as in section 4.3.
-- Miss: the victim way becomes ``{1, tag, 0, shift(0, result)}``.
+- Miss: the victim way becomes ``{1, tag, 1, shift(0, result)}``, and the
+  other way's confidence ``c`` becomes ``max(c-1, 0)``.
 
-The entry is written at edge ``m+3``. When both slots write the same way,
-only slot 1's entry is written, since it already holds slot 0's update.
+The set is written at edge ``m+3``. When both slots write the same set,
+only slot 1's words are written, since they already hold slot 0's update.
 Whether a set is held changes only which requests lose the L1 bank, never
 the entry written. The L1 update does not depend on the context.
 
