@@ -216,10 +216,11 @@ core_rst_n and axi_rst_n are asynchronous at the pins and each enters a
 two-flop synchronizer of its own domain. Either may be asserted alone. A
 core reset also resets the AXI4-Lite domain and abandons an accepted
 transfer, which is why the master must follow axi_reset_out_n. No order
-between the two releases is required. Both are expected low at power-up
-for at least four core_clk cycles. After a core reset the block sweeps
-all 16 memories with zero words before it accepts requests (interface
-document, section 8).
+between the two releases is required. Both are expected low at power-up,
+and the core reset must last at least four core_clk cycles. axi_rst_n
+must stay low for at least four core_clk cycles (two axi_clk periods).
+After a core reset the block sweeps all 16 memories with zero words
+before it accepts requests (interface document, section 8).
 
 5 Port budgets
 ==============

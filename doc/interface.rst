@@ -110,7 +110,8 @@ s_axi_rresp      out    2
 The registers are listed in the table below. Addresses are byte
 addresses, and bits [1:0] of the address are ignored. Every access gets
 the OKAY response. A read of an address that is not listed returns 0, and
-a write to it, or to a read-only register, has no effect. A write changes
+a write to it, or to a read-only register, has no effect. Bits outside the
+listed fields read 0, and writes to them have no effect. A write changes
 a register only when s_axi_wstrb[0] is 1, because every writable field is
 in byte 0.
 
@@ -212,8 +213,9 @@ Shifting a value ``v`` into a history ``H`` gives ``shift(H, v)``:
 
 This is the Depth/Older/Last/Current scheme of the next-trace predictor
 (Evaluating the Energy Efficiency of Trace Caches, section 4.2) with a
-depth of four: the newest value keeps the most bits, and each value is
-folded further as it ages.
+depth of three (Depth, Older, Last and Current of 3, 7, 12 and 16). The
+newest value keeps the most bits, and each value is folded further as it
+ages.
 
 4.3 First-level table
 ---------------------
@@ -403,8 +405,9 @@ Bits      Name         Content
 [51:49]   l2_conf      Confidence of the hit entry, 0 on a miss
 ========  ===========  ===================================================
 
-Fields of a level that was not read are 0, and so is the whole context of
-a request formed during the sweep.
+Fields of a level that was not read are 0. The history belongs to neither
+level and is always given, except in a request formed during the sweep,
+whose whole context is 0.
 
 6 Training
 ==========
@@ -536,7 +539,8 @@ and every core register is cleared at edges ``a+1`` to ``e``. So:
   ``e-1`` are dropped, and the responses due at the pins in cycle ``a+1``
   or later are never given,
 - the pipelines, the window, the counters and the sweep state clear,
-- axi_clk runs at the core_clk rate and axi_phase is 0,
+- every edge from ``a+1`` to ``e`` is an axi_clk edge, and axi_phase is 0 in
+  cycles ``a+1`` to ``e``,
 - the AXI4-Lite domain is held in reset, so axi_reset_out_n falls, the
   slave accepts no transfer, and CONTROL and THRESHOLD return to their
   reset values.
@@ -545,7 +549,9 @@ The first cycle out of reset is ``e``. Inputs presented in that cycle are
 accepted. The sweep is active in the 256 cycles ``e`` to ``e+255`` and
 writes zero words into every entry of all 16 memories. axi_phase is 1 in
 cycles ``e+1``, ``e+3`` and so on, so the first axi_clk edge after the
-reset is ``e+2``, two core cycles after the last edge in reset.
+reset is ``e+2``, two core cycles after the last edge in reset. With
+axi_rst_n high, the AXI4-Lite domain leaves reset with the core, and
+axi_reset_out_n rises at edge ``e+2``.
 
 8.2 AXI4-Lite reset
 -------------------
@@ -555,14 +561,15 @@ is in reset while either synchronized reset is asserted, and its
 registers are cleared at every axi_clk edge at which it is. So an AXI
 reset alone takes effect at the third axi_clk edge after axi_rst_n falls
 and ends at the second edge after it rises. axi_reset_out_n is the
-inverted domain reset, registered on axi_clk, so it follows one axi_clk
-edge later.
+inverted domain reset, registered on axi_clk, so it falls at the first
+edge at which the domain's registers are cleared and rises at the edge
+after the last.
 
 In reset the slave drops every outstanding transfer, accepts none, and
 holds its ready and valid outputs at 0. CONTROL and THRESHOLD return to
 their reset values, so responses are not confident until software sets
 enable again. The core domain keeps answering requests and training
-throughout an AXI reset alone.
+throughout an AXI reset alone, and axi_clk keeps half the core_clk rate.
 
 The master connected to the port must be reset by axi_reset_out_n, since a
 core reset alone also abandons any accepted transfer. A transfer may start
@@ -573,7 +580,8 @@ at the first axi_clk edge after axi_reset_out_n rises.
 
 No order between core_rst_n and axi_rst_n is required. Both are expected
 low at power-up, and the core reset must last at least four core_clk
-cycles.
+cycles. axi_rst_n must stay low for at least four core_clk cycles (two
+axi_clk periods).
 
 9 Cases of contention
 =====================

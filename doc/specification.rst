@@ -173,11 +173,11 @@ are axi_clk edges.
 
 Each reset input enters a two-flip-flop synchronizer in its own domain,
 and the logic behind it uses synchronous reset, since no ASAP7 scan
-flip-flop has an asynchronous reset. Every clock gate is held open while
-the logic behind it is in reset, so that the synchronous reset reaches
-it. While the core reset is asserted, the divider's gate is held open as
-well, so axi_clk runs at the core rate and the AXI4-Lite domain is reset
-with the core.
+flip-flop has an asynchronous reset. Every clock gate but the divider's is
+held open while the logic behind it is in reset, so that the synchronous
+reset reaches it. While the core reset is asserted, the divider's gate
+is held open as well, so axi_clk runs at the core rate and the AXI4-Lite
+domain is reset with the core.
 
 Full scan is inserted after synthesis in eight balanced chains. Flops are
 mapped to DFFHQN types, swapped to SDFH by script and stitched in
