@@ -18,10 +18,16 @@ set_clock_uncertainty -hold  10 [get_clocks core_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
-# The SRAMs have only a typical view, so they carry twice the derate.
+# The SRAMs have only a typical view, so their cell delays carry twice
+# the derate and their setup and hold times 10%.
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# OpenSTA scales hold checks by the early factor, so it is above 1 here
+# to make hold stricter.
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
 
 #------------------------------------------------------------------
 # Mode

@@ -47,22 +47,25 @@ without its port delays, drivers and loads, which write_timing_model
 would otherwise count into every arc. scan_en is left free in the
 models, so it carries setup and hold arcs.
 
-The models carry the block's own on-chip variation, given by the
-derates of the functional SDC (0.95 early and 1.05 late on every cell
-and net, 0.90 and 1.10 on the SRAM cell delays). Setup and
-clock-to-output arcs take the late derate on the data and launching
-clock paths and the early derate on the capturing clock, and hold arcs
-the reverse, as the block itself is timed. write_timing_model drops the
-derates, so every arc is found again by a path search from or to its
-port, with the derates and without them. Without them the search must
-give each setup and hold arc of write_timing_model within 0.01 ps, or
-the model is not written, and the difference between the two searches
-is added to the arc. The load steps of a clock-to-output table are the
-driver's own delay and are scaled by its late derate. The clock tree
-path arcs are scaled by the global derates, because every cell and net
-of the tree takes them. On the database of run r31 the views check
-finds the models within 1.86 ps of the block's derated timing at SS and
-2.63 ps at FF, in 80 figures at 23 ports and the clock insertion.
+The models carry the block's own on-chip variation, given by the derates
+of the functional SDC (0.95 early and 1.05 late on every cell and net,
+0.90 and 1.10 on the SRAM cell delays, 1.10 on the setup and hold times
+of the SRAM pins). Setup and clock-to-output arcs take the late derate
+on the data and launching clock paths and the early derate on the
+capturing clock, and hold arcs the reverse, as the block itself is
+timed. write_timing_model drops the derates, so every arc is found again
+by a path search from or to its port, with the derates and without them.
+Without them the search must give each setup and hold arc of
+write_timing_model within 0.01 ps, or the model is not written, and the
+difference between the two searches is added to the arc. The load steps
+of a clock-to-output table are the driver's own delay and are scaled by
+its late derate. The clock tree path arcs are scaled by the global
+derates, because every cell and net of the tree takes them. The SRAM
+setup and hold factors would enter an input's arcs through the same
+search, but every input is registered before the SRAMs, so they change
+no arc. On the database of run r31 the views check finds the models
+within 1.86 ps of the block's derated timing at SS and 2.63 ps at FF, in
+80 figures at 23 ports and the clock insertion.
 
 The split of the boundary timing between the models and the top is
 given in the table below.
@@ -97,10 +100,10 @@ the top on a path from an output must not take the model's arc. It must
 take the hold budget of section 5 instead, which the block meets at
 every output.
 
-The SRAM macros have typical-only timing and power views. Every figure
-that rests on them is an estimate: timing of paths that start or end at
-a macro (derated by 10% in the SDC), the macro power, and the IR drop
-that includes it.
+The SRAM macros have typical-only timing and power views, so the timing
+of paths that start or end at a macro, the macro power and the IR drop
+that includes it are estimates. In both modes the SDC derates the macro
+cell delays and the setup and hold checks of the macro pins by 10%.
 
 2 Outline and pins
 ==================

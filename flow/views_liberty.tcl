@@ -114,7 +114,10 @@ proc stop {message} {
 
 # Derates of the delivered SDC. Only a global early and late factor and
 # cell delay factors on library cells are taken, the forms that the
-# model's clock tree and output driver scaling can follow.
+# model's clock tree and output driver scaling can follow, and check
+# factors on library cells. A check factor scales the setup and hold
+# times of its cells and enters no delay, so it reaches the model only
+# through the setup and hold arcs found by the path search below.
 proc sdc_derates {path} {
     set channel [open $path]
     set text [string map [list "\\\n" " "] [read $channel]]
@@ -128,6 +131,9 @@ proc sdc_derates {path} {
         } elseif {[regexp {^set_timing_derate -cell_delay -(early|late) ([0-9.]+) \[get_lib_cells \{\*/(\w+)\}\]$} \
                       $line -> side factor cell]} {
             dict set derates cell $cell $side $factor
+        } elseif {[regexp {^set_timing_derate -cell_check -(early|late) ([0-9.]+) \[get_lib_cells \{\*/(\w+)\}\]$} \
+                      $line -> side factor cell]} {
+            dict set derates check $cell $side $factor
         } else {
             stop "derate not handled by the model: $line"
         }
@@ -153,9 +159,10 @@ proc sdc_derates {path} {
 # axi_clk.
 if {$compare} {
     set derates [sdc_derates $sdc]
-    puts [format "measured derates early %s late %s, %d cells of their own" \
+    puts [format "measured derates early %s late %s, %d cells of their own, %d with check factors" \
               [dict get $derates global early] [dict get $derates global late] \
-              [expr {[dict exists $derates cell] ? [dict size [dict get $derates cell]] : 0}]]
+              [expr {[dict exists $derates cell] ? [dict size [dict get $derates cell]] : 0}] \
+              [expr {[dict exists $derates check] ? [dict size [dict get $derates check]] : 0}]]
 
     proc port_figure {port kind edge} {
         set worst ""
@@ -317,9 +324,11 @@ if {![regsub {\n  nom_voltage[^\n]*\n} $model "&$voltage_maps" model]} {
 # difference between the two is added to it.
 
 # Worst setup and hold from each edge at an input and latest arrival of
-# each edge at an output, keyed {port kind edge}, from dicts of ports
+# each edge at an output, keyed {port kind edge}, from dicts of ports.
+# The library cell at the end of each worst input path goes to end_cells.
 proc port_timing {inputs outputs} {
     set timing {}
+    set ::end_cells {}
     dict for {name port} $inputs {
         foreach edge {rise fall} {
             foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1] {
@@ -336,6 +345,7 @@ proc port_timing {inputs outputs} {
                 }
                 if {![dict exists $timing $key] || $value > [dict get $timing $key]} {
                     dict set timing $key $value
+                    dict set ::end_cells $key [[[[$path pin] instance] cell] name]
                 }
             }
         }
@@ -400,10 +410,23 @@ if {$derated} {
 
     set started [clock seconds]
     set with [port_timing $arc_inputs $arc_outputs]
+    set with_ends $end_cells
     unset_timing_derate
     set without [port_timing $arc_inputs $arc_outputs]
     puts "Timed [dict size $arc_inputs] inputs and [dict size $arc_outputs] outputs\
           with and without derates in [expr {[clock seconds] - $started}] s"
+
+    # The SRAM check factors enter an input arc only where its worst path
+    # ends at an SRAM pin. The inputs of this block are registered before
+    # the SRAMs, so the count is expected to be zero.
+    set checked_arcs {}
+    dict for {key cell} $with_ends {
+        if {[dict exists $derates check $cell]} {
+            lappend checked_arcs [join $key]
+        }
+    }
+    puts "[llength $checked_arcs] setup and hold arcs end at a cell with a check factor\
+          [lrange $checked_arcs 0 4]"
 
     # A scalar constraint takes the derated figure. A clock-to-output
     # table keeps its own load slope, the driver's delay at each load,
