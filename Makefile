@@ -220,7 +220,7 @@ MACRO_MODELS = $(wildcard macros/*.v)
 .PHONY: ci function early fourstate fourstate-bad signoff signoff-run own-checks
 
 # Test command of the repository, as CI runs it
-ci: function place check check-bad early fourstate fourstate-bad
+ci: function place check check-bad early fourstate fourstate-bad check-sdc-derate check-sdc-derate-bad
 
 # Bench, coverage and mutants on the RTL
 function:
@@ -365,3 +365,29 @@ check-cells-bad:
 	    echo "check_cells passed hold cells at a 1% limit"; exit 1; \
 	fi; grep "^FAIL hold_cells" $(BAD_CASES)/cells/hold.log
 	@echo "check_cells failed an SLVT-heavy copy and a tightened hold limit, as it must"
+
+#------------------------------------------------------------------
+# SRAM check derate
+#------------------------------------------------------------------
+# A netlist of one flop into each SRAM, timed with the derate lines of
+# the SDCs. It needs no database and runs in a few seconds.
+DERATE_DIR     ?= $(B)/sdc_derate
+DERATE_TIMEOUT ?= 120
+RUN_DERATE      = timeout $(DERATE_TIMEOUT) $(RUN_OR)
+
+.PHONY: check-sdc-derate check-sdc-derate-bad
+
+# SRAM setup and hold at 1.10 times the library in both modes and corners
+check-sdc-derate:
+	DERATE_DIR=$(DERATE_DIR) $(RUN_DERATE) scripts/check_sdc_derate.tcl 2>&1 \
+	    | tee $(call LOG,check_sdc_derate)
+
+# The SRAM derates as they were, on cell delays only, must fail
+check-sdc-derate-bad:
+	@mkdir -p $(BAD_CASES)/sdc_derate
+	@if DERATE_SDC=tests/cases/sdc_no_check_derate.sdc DERATE_DIR=$(BAD_CASES)/sdc_derate \
+	        $(RUN_DERATE) scripts/check_sdc_derate.tcl > $(BAD_CASES)/sdc_derate/no_check.log 2>&1; then \
+	    echo "check_sdc_derate passed SRAM derates on cell delays only"; exit 1; \
+	fi; grep -E "^FAIL .* setup:" $(BAD_CASES)/sdc_derate/no_check.log \
+	    && grep -E "^FAIL .* hold:" $(BAD_CASES)/sdc_derate/no_check.log
+	@echo "check_sdc_derate failed SRAM derates on cell delays only, as it must"

@@ -99,8 +99,11 @@ and mutants checks on the RTL, builds the flow through global and
 detailed placement, holds the placed design to the floorplan and scan
 targets (`scripts/check_floorplan.tcl`, which is also shown failing on a
 rotated macro and on a stale row of signoff/pending), runs `signoff run
---early` on the placed database, and runs the four-state simulation in
-both reset release orders (also shown failing without a reset).
+--early` on the placed database, runs the four-state simulation in both
+reset release orders (also shown failing without a reset), and times
+the SRAM setup and hold checks of both SDCs on a small netlist
+(`scripts/check_sdc_derate.tcl`, also shown failing when the SRAM
+derates cover the cell delays only).
 
 `make signoff` builds the release of the checkout from a clean checkout
 to GDS and the hand-off views (`make views`: LEF, Liberty per corner,
