@@ -460,8 +460,8 @@ change that, because the four requests of a group cover all four L1
 banks and each training read takes one of them. Training's L2 writes
 also rise from 0.64 to 1.11 a cycle, since a trained pair at pc and
 pc+4 now meets two banks and slot 1 no longer drops its write. A
-request whose predecessor lost a bank is incomplete, so one loss spoils
-the chain behind it.
+request whose predecessor lost a bank was incomplete in release 1.2, and
+so was every later instance of its chain (section 11 repairs this).
 
 The goal of 0.014 confident grouped responses therefore needs a change
 of the training's L1 read or of the arbitration, with more read ports,
@@ -537,7 +537,9 @@ bank to another request. 0.125 of the responses lose the L1 bank to a
 training read of a set not in its ring, and 0.305 lose the L2 bank to a
 training write. 0.490 of the responses win both banks but have a
 predecessor that is not usable, so the confident share stays low in
-absolute terms.
+absolute terms. In release 2.0 an incomplete instance made every later
+instance of its chain incomplete. Section 11 gives the figures of release
+2.1, which repairs this.
 
 10.2 Alternatives
 -----------------
@@ -586,3 +588,58 @@ against the 12 places and 9-bit compares against the two pending and the
 two T2 sets to the T1 path, all from registers, from the
 training port registers to the L1 read address, which had 215 ps of
 slack in run r28 at the slow corner with ideal clocks.
+
+11 Release 2.1
+==============
+
+Release 2.1 repairs three faults of release 2.0 and is built from its RTL
+through sign-off on the outline, pins and macro placement of release 2.0.
+
+- Predecessor value. A repeat at distance 2 or more shifts in its
+  predecessor's predicted value whenever the predecessor won its L2 bank
+  and hit, complete or not. Each instance carries a gap of 0 to 4 shifts
+  until its history holds no missing value (interface specification,
+  section 4.6), so a chain is complete again after four usable instances.
+  In release 2.0 the value was shifted in only from a complete
+  predecessor, so one lost bank or L2 miss left every later instance of a
+  loop incomplete and zero-filled for as long as the address recurred.
+  The gap costs 2 bits in each window entry and in S2 to S4 of each slot,
+  72 registers.
+- L1 ageing. A new L1 entry starts at confidence 1, and the way that it
+  does not replace loses one step of confidence (interface specification,
+  sections 4.3 and 6.1). In release 2.0 a confidence changed only when its
+  own address trained, so a set whose two ways reached 3 kept a dead way
+  until a core reset. The change is in the T2 update logic alone.
+- Macro check derate. The setup and hold times of the SRAM pins are
+  derated by 10% in both modes (55 ps against the views' 50 ps), as the
+  loop budget of section 3.1 counts. The SDC of release 2.0 derated only
+  the macro cell delays, which leaves OpenSTA's timing checks at 1.0.
+
+11.1 Predicted figures
+----------------------
+
+The reference model alone (the testbench's model-only build, seed 1,
+2,000 measured cycles) gives the figures in the table below, and the RTL
+of release 2.1 gives the same figures in every run of the testbench.
+
+================================  ======  ======  =============  =============
+Figure                            1.1     2.0     2.1            Goal
+================================  ======  ======  =============  =============
+Fetch group, confident            0.002   0.0150  0.0079         at least 0.014
+Fetch group, lost a bank          0.846   0.3474  0.3666         at most 0.5706
+Workload, confident               0.014   0.0478  0.0470         at least 0.014
+Workload, lost a bank             0.778   0.5847  0.5856         at most 0.7764
+Responses per cycle               4.0     4.0     4.0            4.0
+================================  ======  ======  =============  =============
+
+The grouped confident share misses its goal. The repair shifts real
+values into histories that release 2.0 filled with zeros, so the grouped
+instances spread over more L2 entries. L2 hits fall from 0.233 to 0.141
+of the grouped responses (trace of the model-only run, measured cycles),
+and 105 L2 writes are skipped in the whole run against 252, so training
+takes more L2 banks. The share of responses that win both banks but are
+incomplete stays at 0.485 against 0.489, because in this run few chains
+see four usable instances in a row. The L1 ageing changes none of the
+four figures. With no request losing a bank the model reaches 0.0551
+against 0.0751 for release 2.0.
+
