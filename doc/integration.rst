@@ -320,12 +320,12 @@ updates, so requests can still lose a bank and get no prediction from
 it. The bench measures this on two workloads, given in the table below
 for each release (seed 1, 2,000 measured cycles each).
 
-==========================================  ===========  ========  =========  ========  =========  ========  =========
-Workload                                    Responses    Lost 1.1  Conf. 1.1  Lost 1.2  Conf. 1.2  Lost 2.0  Conf. 2.0
-==========================================  ===========  ========  =========  ========  =========  ========  =========
-Independent requests (``workload``)         4.0 a cycle  0.778     0.014      0.776     0.0135     0.5847    0.0478
-One fetch group a cycle (``fetchgroup``)    4.0 a cycle  0.846     0.002      0.571     0.0015     0.3474    0.0150
-==========================================  ===========  ========  =========  ========  =========  ========  =========
+==========================================  ===========  ========  =========  ========  =========  ========  =========  ========  =========
+Workload                                    Responses    Lost 1.1  Conf. 1.1  Lost 1.2  Conf. 1.2  Lost 2.0  Conf. 2.0  Lost 2.1  Conf. 2.1
+==========================================  ===========  ========  =========  ========  =========  ========  =========  ========  =========
+Independent requests (``workload``)         4.0 a cycle  0.778     0.014      0.776     0.0135     0.5847    0.0478     0.5856    0.0470
+One fetch group a cycle (``fetchgroup``)    4.0 a cycle  0.846     0.002      0.571     0.0015     0.3474    0.0150     0.3666    0.0079
+==========================================  ===========  ========  =========  ========  =========  ========  =========  ========  =========
 
 In release 1.1, with four consecutive instructions of one fetch group in
 each cycle, the L2 hash maps the whole group to one L2 bank whenever the
@@ -335,7 +335,10 @@ spreads a group of equal histories over four L2 banks. Release 2.0 takes
 the L2 bank from the address, keeps the last three L1 sets written in
 each bank so that most updates of a running loop read no bank, and skips
 an L2 write that repeats its bank's last write (specification, section
-10).
+10). Release 2.1 shifts a predecessor's value into the history whether or
+not the predecessor was complete, so a chain recovers after a lost value,
+but its grouped instances spread over more L2 entries and hit less often
+(specification, section 11).
 
 8.1 Release 1.2 at the boundary
 -------------------------------
