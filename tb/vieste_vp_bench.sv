@@ -67,10 +67,21 @@ package vieste_vp_bench_pkg;
     return pc[27:0] ^ {pc[47:28], 8'b0} ^ h[41:14] ^ {h[13:0], 14'b0};
   endfunction
 
+  function automatic logic [18:0] spec_l1_tag(logic [47:0] pc);
+    return pc[29:11] ^ {1'b0, pc[47:30]};
+  endfunction
+
+  function automatic logic [41:0] spec_shift(logic [41:0] h, logic [63:0] v);
+    logic [15:0] folded;
+    folded = v[15:0] ^ v[31:16] ^ v[47:32] ^ v[63:48];
+    return {folded, h[37:26] ^ {8'b0, h[41:38]}, h[20:14] ^ {2'b0, h[25:21]}, h[13:7]};
+  endfunction
+
   typedef struct packed {
     logic        valid;
     logic [47:0] pc;
     logic [63:0] result;
+    logic [63:0] predicted;
     logic        l1_write;
     logic        l2_write;
     logic [7:0]  l2_index;
@@ -83,6 +94,13 @@ package vieste_vp_bench_pkg;
     logic [31:0] word;
     logic [63:0] value;
   } spec_write_t;
+
+  typedef struct packed {
+    logic        hit;
+    logic        way;
+    logic [1:0]  conf;
+    logic [41:0] history;
+  } spec_lookup_t;
 
   typedef struct {
     logic [11:0] addr;
@@ -154,6 +172,14 @@ package vieste_vp_bench_pkg;
     int unsigned    training_reads;
     int unsigned    skipped_writes;
     int unsigned    dropped_writes;
+
+    // table contents followed from the interface
+    logic [63:0]    l1_table  [4][128][2];
+    logic [31:0]    l2_words  [4][256];
+    logic [63:0]    l2_values [4][256];
+    spec_write_t    l2_replaced [LOG][4];
+    int unsigned    l2_replaced_stamp [LOG];
+    spec_lookup_t   l1_lookup [LOG][4];
 
     // window counts of the workload
     logic           measuring;
@@ -623,6 +649,121 @@ package vieste_vp_bench_pkg;
         end
       end
       trained_sets.delete();
+      foreach (l1_table[b, i, w]) l1_table[b][i][w] = '0;
+      foreach (l2_words[b, i]) begin
+        l2_words[b][i]  = '0;
+        l2_values[b][i] = '0;
+      end
+      foreach (l2_replaced_stamp[p]) begin
+        l2_replaced_stamp[p] = '1;
+        for (int b = 0; b < 4; b++) l2_replaced[p][b] = '0;
+      end
+      foreach (l1_lookup[p, s]) l1_lookup[p][s] = '0;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Table contents as the interface states them
+    //------------------------------------------------------------------
+
+    // hit way, way 0 when both hit, else the victim and confidence 0
+    function spec_lookup_t spec_l1_lookup(logic [47:0] pc);
+      spec_lookup_t found;
+      logic [63:0]  way [2];
+      logic         hit [2];
+      way[0] = l1_table[spec_bank(pc)][pc[10:4]][0];
+      way[1] = l1_table[spec_bank(pc)][pc[10:4]][1];
+      for (int w = 0; w < 2; w++) hit[w] = way[w][63] && way[w][62:44] == spec_l1_tag(pc);
+      found = '0;
+      if (hit[0] || hit[1]) begin
+        found.hit     = 1'b1;
+        found.way     = !hit[0];
+        found.conf    = way[found.way][43:42];
+        found.history = way[found.way][41:0];
+      end else if (!way[0][63]) found.way = 1'b0;
+      else if (!way[1][63]) found.way = 1'b1;
+      else found.way = way[1][43:42] < way[0][43:42];
+      return found;
+    endfunction
+
+    function void spec_l1_update(spec_update_t u);
+      spec_lookup_t found;
+      logic [63:0]  kept;
+      logic [1:0]   conf;
+      logic [1:0]   bank;
+      bank  = spec_bank(u.pc);
+      found = spec_l1_lookup(u.pc);
+      if (found.hit) begin
+        conf = (u.predicted != u.result) ? 2'd0 : (found.conf == 2'd3) ? 2'd3 : found.conf + 2'd1;
+        l1_table[bank][u.pc[10:4]][found.way] = {1'b1, spec_l1_tag(u.pc), conf, spec_shift(found.history, u.result)};
+      end else begin
+        kept = l1_table[bank][u.pc[10:4]][!found.way];
+        if (kept[43:42] != 2'd0) kept[43:42] = kept[43:42] - 2'd1;
+        l1_table[bank][u.pc[10:4]][!found.way] = kept;
+        l1_table[bank][u.pc[10:4]][found.way]  = {1'b1, spec_l1_tag(u.pc), 2'd1, spec_shift(42'b0, u.result)};
+      end
+    endfunction
+
+    // L1 lookup of a request, made in its S1 cycle
+    function spec_lookup_t l1_found(int unsigned presented, int slot);
+      if (spec_stamp[presented % LOG] != presented) fail($sformatf("no L1 lookup kept for cycle %0d", presented));
+      return l1_lookup[presented % LOG][slot];
+    endfunction
+
+    // An S3 read of cycle c sees the L2 writes of T3 cycles before c. The
+    // writes of the later T3 cycles up to now are undone, newest first.
+    function void l2_entry_before(logic [1:0] bank, logic [7:0] index, int unsigned read_cycle,
+                                  output logic [31:0] word, output logic [63:0] value);
+      int unsigned c;
+      word  = l2_words[bank][index];
+      value = l2_values[bank][index];
+      for (c = now - 1; c >= read_cycle && c + LOG > now; c--) begin
+        if (l2_replaced_stamp[c % LOG] == c && l2_replaced[c % LOG][bank].valid &&
+            l2_replaced[c % LOG][bank].index == index) begin
+          word  = l2_replaced[c % LOG][bank].word;
+          value = l2_replaced[c % LOG][bank].value;
+        end
+        if (c == 0) break;
+      end
+    endfunction
+
+    // L1 and L2 fields and the value of every response against the tables
+    function void check_tables(int unsigned presented);
+      int unsigned  p;
+      logic [47:0]  pc;
+      logic [51:0]  context_word;
+      logic [41:0]  history;
+      logic [31:0]  word;
+      logic [63:0]  value;
+      logic         hit;
+      spec_lookup_t found;
+      response_t    r;
+      p = presented % LOG;
+      if (spec_stamp[p] != presented) return;
+      for (int s = 0; s < 4; s++) begin
+        r = seen.rsp[s];
+        if (!r.valid || !spec_request[p][s].valid) continue;
+        checks++;
+        if (spec_sweep[p][s]) begin
+          if (r.context_word != '0 || r.value != '0 || r.confident)
+            fail($sformatf("request of cycle %0d slot %0d formed during the sweep: value %h context %h",
+                           presented, s, r.value, r.context_word));
+          continue;
+        end
+        pc           = spec_request[p][s].pc;
+        context_word = r.context_word;
+        found        = context_word[42] ? l1_lookup[p][s] : '0;
+        if (context_word[46:43] !== {found.conf, found.way, found.hit})
+          fail($sformatf("request of cycle %0d slot %0d: l1 hit %b way %b conf %0d, the first-level table gives %b %b %0d",
+                         presented, s, context_word[43], context_word[44], context_word[46:45],
+                         found.hit, found.way, found.conf));
+        history = context_word[41:0];
+        l2_entry_before(spec_bank(pc), spec_l2_index(pc, history), presented + 3, word, value);
+        hit = context_word[47] && word[31] && word[27:0] == spec_l2_tag(pc, history);
+        if (context_word[51:48] !== (hit ? {word[30:28], 1'b1} : 4'b0) || r.value !== (hit ? value : 64'b0))
+          fail($sformatf("request of cycle %0d slot %0d: l2 hit %b conf %0d value %h, the second-level table gives %b %0d %h",
+                         presented, s, context_word[48], context_word[51:49], r.value,
+                         hit, hit ? word[30:28] : 3'd0, hit ? value : 64'b0));
+      end
     endfunction
 
     function logic in_ring(logic [8:0] key);
@@ -655,13 +796,14 @@ package vieste_vp_bench_pkg;
       spec_update_t u;
       logic [41:0]  h;
       logic [2:0]   conf;
-      h          = t.context_word[41:0];
-      conf       = t.context_word[51:49];
-      u          = '0;
-      u.valid    = t.valid;
-      u.pc       = t.pc;
-      u.result   = t.result;
-      u.l2_index = spec_l2_index(t.pc, h);
+      h           = t.context_word[41:0];
+      conf        = t.context_word[51:49];
+      u           = '0;
+      u.valid     = t.valid;
+      u.pc        = t.pc;
+      u.result    = t.result;
+      u.predicted = t.predicted;
+      u.l2_index  = spec_l2_index(t.pc, h);
       if (t.context_word[47]) begin
         if (!t.context_word[48] || t.predicted != t.result) begin
           u.l2_write = 1'b1;
@@ -719,6 +861,7 @@ package vieste_vp_bench_pkg;
         q                  = spec_request[p][s];
         spec_sweep[p][s]   = sweep;
         spec_l1_read[p][s] = 1'b0;
+        l1_lookup[p][s]    = spec_l1_lookup(q.pc);
         if (q.valid && !sweep) begin
           bank               = spec_bank(q.pc);
           spec_l1_read[p][s] = !l1_busy[bank];
@@ -726,14 +869,24 @@ package vieste_vp_bench_pkg;
         end
       end
 
+      // L1 words of T2, written at edge c+1 after the reads of cycle c
+      for (int i = 0; i < 2; i++)
+        if (spec_t2[i].valid && spec_t2[i].l1_write) spec_l1_update(spec_t2[i]);
+
       // L2 in cycle c, training writes first, slot 1 dropped on slot 0's bank
       l2_busy = '0;
+      l2_replaced_stamp[c % LOG] = c;
+      for (int b = 0; b < 4; b++) l2_replaced[c % LOG][b] = '0;
       for (int i = 0; i < 2; i++) begin
         if (spec_t3[i].valid && spec_t3[i].l2_write) begin
           bank = spec_bank(spec_t3[i].pc);
           if (!l2_busy[bank]) begin
             l2_busy[bank]    = 1'b1;
             last_write[bank] = {1'b1, spec_t3[i].l2_index, spec_t3[i].l2_word, spec_t3[i].result};
+            l2_replaced[c % LOG][bank] = {1'b1, spec_t3[i].l2_index, l2_words[bank][spec_t3[i].l2_index],
+                                          l2_values[bank][spec_t3[i].l2_index]};
+            l2_words[bank][spec_t3[i].l2_index]  = spec_t3[i].l2_word;
+            l2_values[bank][spec_t3[i].l2_index] = spec_t3[i].result;
           end else dropped_writes++;
         end
       end
@@ -865,6 +1018,7 @@ package vieste_vp_bench_pkg;
       // responses of the requests presented five cycles ago
       presented = now - 5;
       check_banks(presented);
+      check_tables(presented);
       rsp_stamp[presented % LOG] = presented;
       for (int s = 0; s < 4; s++) begin
         rsp_log[presented % LOG][s] = expected.rsp[s];

@@ -1725,16 +1725,23 @@ module vieste_vp_tb;
       bench.train_response(1, a2, 2 + together, 64'h31);
       next_cycle();
       run(4);
+      // The first update of a takes c's way, which b's entry had aged, and
+      // ages b in turn. The second update hits a's entry and leaves b.
       t = bench.now;
       bench.request(2 + together, a, 0);
+      next_cycle();
+      bench.request(2 + together, b, 0);
       next_cycle();
       bench.request(2 + together, c, 0);
       next_cycle();
       run(8);
       r = bench.response_of(t, 2 + together);
-      bench.require(r.context_word[43] && r.context_word[41:0] == shift_history(shift_history(42'b0, 64'h31), 64'h31),
-              "address trained in both ways");
-      bench.require(bench.response_of(t + 1, 2 + together).context_word[44:43] == 2'b11, "other way lost to a duplicate");
+      bench.require(r.context_word[44:43] == 2'b11 &&
+                    r.context_word[41:0] == shift_history(shift_history(42'b0, 64'h31), 64'h31),
+                    "address trained in both ways");
+      bench.require(bench.response_of(t + 1, 2 + together).context_word[46:43] == 4'b0001,
+                    "other way lost to a duplicate");
+      bench.require(!bench.response_of(t + 2, 2 + together).context_word[43], "way of lower confidence kept");
     end
 
     // miss in a full set with unequal confidences, trained from either slot
@@ -1772,6 +1779,8 @@ module vieste_vp_tb;
       end
     end
 
+    running_set();
+
     // confidence rises to 3 and falls on a wrong prediction
     pc = bench.make_pc(KIND_CONSTANT, 0);
     for (int n = 0; n < 6; n++) begin
@@ -1787,6 +1796,75 @@ module vieste_vp_tb;
     run(8);
 
     test_ring();
+  endtask
+
+  // a request alone, trained with its own predicted value
+  task automatic request_alone(int slot, logic [47:0] pc, output response_t r);
+    int unsigned t;
+    t = bench.now;
+    bench.request(slot, pc, 0);
+    next_cycle();
+    run(4);
+    r = bench.response_of(t, slot);
+    bench.train(0, pc, r.value, r.context_word, r.value);
+    next_cycle();
+    run(4);
+  endtask
+
+  // Two addresses of one set stop running and two others keep missing in
+  // it. A new entry starts at 1 and ages the way it keeps, so that from the
+  // third round on c keeps way 0 and d way 1, both rising to confidence 3.
+  task automatic running_set();
+    logic [47:0] pcs [4];
+    logic        tags [logic [18:0]];
+    int unsigned tc;
+    int unsigned td;
+    response_t   r;
+    response_t   rc;
+    response_t   rd;
+    logic [4:0]  expected_c;
+    logic [4:0]  expected_d;
+
+    pcs[0] = bench.untrained_pc(KIND_CONSTANT, 1);
+    for (int i = 1; i < 4; i++) pcs[i] = bench.same_set_pc(pcs[0]);
+    foreach (pcs[i]) tags[spec_l1_tag(pcs[i])] = 1'b1;
+    bench.require(tags.size() == 4, "four tags of one set");
+
+    // a and b at confidence 2 and 3, then no longer requested
+    for (int i = 0; i < 2; i++) repeat (5) request_alone(1, pcs[i], r);
+
+    for (int round = 0; round < 40; round++) begin
+      tc = bench.now;
+      bench.request(1, pcs[2], 0);
+      next_cycle();
+      td = bench.now;
+      bench.request(1, pcs[3], 0);
+      next_cycle();
+      run(3);
+      rc = bench.response_of(tc, 1);
+      bench.train(0, pcs[2], rc.value, rc.context_word, rc.value);
+      next_cycle();
+      rd = bench.response_of(td, 1);
+      bench.train(0, pcs[3], rd.value, rd.context_word, rd.value);
+      next_cycle();
+      run(6);
+      expected_c = (round < 2) ? 5'b00001 : {2'(round >= 5 ? 3 : round - 2), 3'b011};
+      expected_d = (round == 0) ? 5'b00001 : (round == 1) ? 5'b01011 : {2'(round >= 4 ? 3 : round - 1), 3'b111};
+      bench.require(rc.context_word[46:42] == expected_c && rd.context_word[46:42] == expected_d,
+                    $sformatf("running addresses of one set in round %0d: c l1 hit %b way %b conf %0d, d %b %b %0d",
+                                round + 1, rc.context_word[43], rc.context_word[44], rc.context_word[46:45],
+                                rd.context_word[43], rd.context_word[44], rd.context_word[46:45]));
+    end
+
+    // the stopped addresses have lost their ways
+    for (int i = 0; i < 2; i++) begin
+      tc = bench.now;
+      bench.request(1, pcs[i], 0);
+      next_cycle();
+      run(5);
+      bench.require(!bench.response_of(tc, 1).context_word[43], "address that stopped kept its way");
+      run(4);
+    end
   endtask
 
   // The training of a set beside a request on its L1 bank takes the bank

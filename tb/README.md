@@ -10,6 +10,8 @@ Besides the comparison, each test checks some outcomes directly against the inte
 
 The bench also follows the training unit and the bank arbitration from the interface alone (Vieste-VP interface and behaviour, sections 4.5, 6.1 and 6.2), with its own ring of held sets for each L1 bank and its own last L2 write of each bank. In every run, l1_read and l2_read of every response must show the banks that this gives. Each run prints how many training updates found their set held or read L1, and how many L2 writes were skipped or dropped.
 
+The bench follows the contents of both tables in the same way (sections 4.3, 4.4, 6.1 and 6.2). It makes every L1 update at its edge from the update's own fields and keeps every L2 write that takes its bank with the cycle in which it was made. The L1 fields of every response must equal the lookup of the request's S1 cycle, and its L2 fields and value must equal the entry that its history finds in its S3 cycle. A level that was not read must leave its fields at 0, and a request formed during the sweep must be answered with value 0 and context 0, not confident.
+
 ## Runs
 
 | Plusargs | Content |
@@ -23,7 +25,7 @@ The bench also follows the training unit and the bank arbitration from the inter
 | `+test=banks` | Bank losses later trained, all requests and both trainings on one bank, training conflicts, the L2 write skip for a repeat one or four cycles later and for a change of index, tag, confidence or value, the skip beside training slot 1 and after a core reset, then groups of four 4-byte instructions, aligned, unaligned and across a 4 KiB boundary, with one history for the four or one each, requested cold, after L1 training and after L2 training from their own responses |
 | `+test=chain` | Unconfident mispredictions inside chains at distances 2 and 3, chain requests beside the training of their own held set, and two instances trained from one stale context |
 | `+test=axi` | Every register, write strobes, unmapped addresses, protocol variants, CONTROL and THRESHOLD changed under traffic |
-| `+test=l1train` | Results 1 to 4 trained after four far-apart requests, two updates of one set, training in both ways of a set, then the rings of held sets: first and repeated training, sets trained one to three cycles before, a slot 1 update that leaves L1 unchanged, a set with two or three newer sets of its bank in every bank, alone and among 21 to 24 sets of other banks, two sets of one edge in two banks, a set written by both slots at one edge, a set trained again inside its ring, also with its L1 history, sets displaced or entering at the edge that ends the read cycle, and a core reset in every bank |
+| `+test=l1train` | Results 1 to 4 trained after four far-apart requests, two updates of one set, training in both ways of a set, then the rings of held sets: first and repeated training, sets trained one to three cycles before, a slot 1 update that leaves L1 unchanged, a set with two or three newer sets of its bank in every bank, alone and among 21 to 24 sets of other banks, two sets of one edge in two banks, a set written by both slots at one edge, a set trained again inside its ring, also with its L1 history, sets displaced or entering at the edge that ends the read cycle, a core reset in every bank, and two addresses that stopped running beside two that keep missing in their set |
 | `+test=random +seed=1` | Mixed random traffic with squashes, odd contexts, register traffic and an AXI reset |
 | `+test=random +seed=2` | The same with another seed |
 
@@ -32,6 +34,8 @@ The interface does not fix an instruction size, so the fetchgroup run uses 4-byt
 The ring and skip checks use a probe, which is a request presented in the same cycle as a training update and on the update's bank. In the l1train run the update reads L1 exactly when its set is not held, so the probe's l1_read shows whether the set was held. In the banks run the update writes L2, and the probe's l2_read shows whether the write was skipped. A set trained in cycle m enters its bank's ring at edge m+4, and the training of a probe presented in cycle p matches the ring as it stands after edge p+2. The run therefore leaves two idle cycles after the sets that must be in a ring before a probe, and probes the edge p+2 itself with a set displaced there and with a set that enters there at the place of its own older copy. The chain run checks the same two rules where they arise in practice. A request beside the training of an earlier instance of its address keeps its L1 bank, and of two instances that read one history and one L2 entry and are trained with one result, only the first write takes the bank.
 
 The second part of the banks run checks the bank selection of the second-level table (Vieste-VP interface and behaviour, section 4.4) without the model. Each request of a group of four 4-byte instructions must win its L2 bank, whether the group is aligned, unaligned or across a 4 KiB boundary and whether the four share one history or have one each. L2 is then trained from the group's own responses, two updates per cycle, and the same addresses with the same histories must hit the written entries and return the trained results. The histories are restored before the last request by replaying the L1 training values, because four shifts leave nothing of an older history.
+
+The l1train run checks the aging of section 4.3 in one set. Two addresses are trained five times and then no longer requested, and two others are requested and trained in 40 rounds. The L1 fields of every round must be those that the rule gives, so that from the third round on the two running addresses hit, in way 0 and way 1.
 
 `+trace` prints every request, training update, squash and response with the model's view of it.
 
@@ -64,6 +68,8 @@ The model has its own check of hand-computed values, `vieste_vp_model_check` in 
 
 The counters are not run to their wrap at 2^32. Only the design's default of 24 window entries (WINDOW_ENTRIES) is checked, since the bench does not override parameters; other window sizes are not run.
 
-The bench takes the cycles of a core reset and of the sweep from the model when it follows the banks, since the model's own checks cover them. The rings are checked at their stated size of three places only. The place numbers cannot be seen at the ports, so the order of the places is checked but not that every ring starts again at place 0 after a core reset. An older copy of a set that stayed in its ring would change no held set, because it always leaves before the newer copy, so it is checked only through the L1 history of a set trained while that copy would still be there. A held set changes which requests lose the L1 bank, which the bench checks directly, but the entry written from it is checked directly only by the L1 history checks of the l1train run. Elsewhere the comparison with the model covers it.
+The bench takes the cycles of a core reset and of the sweep from the model when it follows the banks, since the model's own checks cover them. The rings are checked at their stated size of three places only. The place numbers cannot be seen at the ports, so the order of the places is checked but not that every ring starts again at place 0 after a core reset. An older copy of a set that stayed in its ring would change no held set, because it always leaves before the newer copy, so it is checked only through the L1 history of a set trained while that copy would still be there. A held set changes which requests lose the L1 bank, which the bench checks directly. The tag and confidence of the entry written from it are checked through the L1 fields of every later response, but its history only by the L1 history checks of the l1train run and elsewhere by the comparison with the model.
+
+The table check takes the history of each response from its context, so it checks the L2 fields against that history but not the history itself. Histories are checked directly only in the distance, squash, chain, l1train and banks runs.
 
 A change that only adds work whose result no output uses cannot be seen at the ports, so no run can detect it. Examples are a memory read enable or a register clock enable held on, or the reset term of such an enable inverted. Each extra read or load is overwritten or ignored before any response depends on it, so only power differs.
