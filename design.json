@@ -69,6 +69,7 @@
       "+test=chain",
       "+test=axi",
       "+test=l1train",
+      "+test=recovery",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -1523,6 +1523,232 @@ module vieste_vp_tb;
   endtask
 
   //------------------------------------------------------------------
+  // Loops that lose a value
+  //------------------------------------------------------------------
+
+  localparam logic [2:0] LOOP_THRESHOLD = 3'd0;
+  localparam int         LOOP_LOST      = 40;
+
+  // four shifts of the value or of 0, the oldest in bit 3
+  function automatic logic [41:0] loop_history(logic [63:0] value, logic [3:0] shifts);
+    logic [41:0] history;
+    history = '0;
+    for (int k = 3; k >= 0; k--) history = spec_shift(history, shifts[k] ? value : 64'b0);
+    return history;
+  endfunction
+
+  // A loop's histories hold only its value and the missing 0. The address
+  // is chosen so that all sixteen fall on different L2 indices, and no entry
+  // of the loop replaces another.
+  function automatic logic [47:0] loop_pc(int bank, output logic [63:0] value);
+    logic [47:0] pc;
+    logic        used [logic [7:0]];
+    for (int tries = 0; tries < 200; tries++) begin
+      pc    = bench.untrained_pc(KIND_CONSTANT, bank);
+      value = bench.pattern(pc, 0);
+      used.delete();
+      for (int shifts = 0; shifts < 16; shifts++) used[spec_l2_index(pc, loop_history(value, 4'(shifts)))] = 1'b1;
+      if (used.size() == 16) return pc;
+    end
+    bench.fail($sformatf("no address of bank %0d with sixteen loop indices", bank));
+    return pc;
+  endfunction
+
+  // History, gap and confidence of an instance, from the response of its
+  // predecessor or, without one, from its L1 lookup
+  function automatic void check_loop_instance(string name, logic has_predecessor, response_t r,
+                                              response_t older, spec_lookup_t found, inout int gap);
+    logic        usable;
+    logic        confident;
+    logic [41:0] history;
+    if (!has_predecessor) begin
+      history = (r.context_word[42] && found.hit) ? found.history : 42'b0;
+      gap     = r.context_word[42] ? 0 : 4;
+    end else begin
+      usable  = older.context_word[47] && older.context_word[48];
+      history = spec_shift(older.context_word[41:0], usable ? older.value : 64'b0);
+      gap     = !usable ? 4 : (gap > 0) ? gap - 1 : 0;
+    end
+    bench.require(r.context_word[41:0] == history,
+                  $sformatf("%s: history %h, not %h (predecessor %0d, l2 read %0d hit %0d value %h)",
+                            name, r.context_word[41:0], history, has_predecessor, older.context_word[47],
+                            older.context_word[48], older.value));
+    confident = gap == 0 && r.context_word[42] && r.context_word[48:47] == 2'b11 &&
+                r.context_word[51:49] > LOOP_THRESHOLD;
+    bench.require(r.confident == confident,
+                  $sformatf("%s: confident %0d with gap %0d, l1 read %0d, l2 read %0d hit %0d conf %0d",
+                            name, r.confident, gap, r.context_word[42], r.context_word[47],
+                            r.context_word[48], r.context_word[51:49]));
+  endfunction
+
+  // Lone requests far apart, each trained with the value, up to the first
+  // confident one
+  task automatic train_alone(string name, logic [47:0] pc, logic [63:0] value, output int count);
+    int unsigned t;
+    int          gap;
+    response_t   r;
+    count = 0;
+    do begin
+      t = bench.now;
+      bench.request(1, pc, 0);
+      next_cycle();
+      run(4);
+      r = bench.response_of(t, 1);
+      check_loop_instance($sformatf("%s lone request %0d", name, count + 1), 1'b0, r, '0, bench.l1_found(t, 1), gap);
+      bench.train(0, pc, value, r.context_word, r.value);
+      next_cycle();
+      run(REACH);
+      count++;
+    end while (!r.confident && count < 10);
+  endtask
+
+  // Instances in slot 1 every distance cycles from an even cycle. Beside
+  // instance lost a request of another set of the bank in slot 0 takes both
+  // banks, and beside instance l1_lost the first training of a set of the
+  // bank takes the L1 bank only. In the other cycles the oldest instance
+  // answered at least six cycles earlier is trained with its own context
+  // and predicted value, so that training takes no bank from an instance.
+  task automatic run_loop(string name, logic [47:0] pc, logic [63:0] value, int distance, int count,
+                          int lost, int l1_lost, ref response_t responses [$]);
+    int unsigned  times [$];
+    int unsigned  start;
+    logic [47:0]  other;
+    response_t    r;
+    int           presented;
+    int           gap;
+
+    responses.delete();
+    do other = bench.make_pc(KIND_STRIDE, int'(spec_bank(pc)));
+    while (other[10:4] == pc[10:4]);
+    while (bench.now % 2 != 0) next_cycle();
+    start     = bench.now;
+    presented = 0;
+    while (responses.size() < count) begin
+      if ((bench.now - start) % distance == 0) begin
+        if (presented < count) begin
+          bench.request(1, pc, 0);
+          if (presented == lost) bench.request(0, other, 0);
+          if (presented == l1_lost)
+            bench.train(0, bench.untrained_pc(KIND_STRIDE, int'(spec_bank(pc))), bench.random64(), 52'b0, 64'h0);
+          times.push_back(bench.now);
+          presented++;
+        end
+      end else if (responses.size() < presented && bench.now >= times[responses.size()] + 11) begin
+        r = bench.response_of(times[responses.size()], 1);
+        check_loop_instance($sformatf("%s instance %0d", name, responses.size()), responses.size() > 0, r,
+                            (responses.size() > 0) ? responses[$] : '0,
+                            bench.l1_found(times[responses.size()], 1), gap);
+        bench.train(0, pc, value, r.context_word, r.value);
+        responses.push_back(r);
+      end
+      next_cycle();
+    end
+    run(REACH + 2);
+  endtask
+
+  // A gap above 0 alone holds back an instance that hits an entry above
+  // the threshold.
+  function automatic void expect_gap(string name, int k, response_t r, int gap);
+    if (gap > 0)
+      bench.require(r.context_word[48:47] == 2'b11 && r.context_word[51:49] > LOOP_THRESHOLD && !r.confident,
+                    $sformatf("%s instance %0d with gap %0d: l2 hit %0d conf %0d confident %0d, not a hit above the threshold and not confident",
+                              name, k, gap, r.context_word[48], r.context_word[51:49], r.confident));
+    else
+      bench.require(r.confident, $sformatf("%s instance %0d with gap 0 not confident", name, k));
+  endfunction
+
+  // A warm loop loses one value to a lost bank. The next three histories
+  // hold the missing 0 and miss in L2, the fourth is 0 and hits, and from
+  // there the gap counts four usable instances down to 0. The entries they
+  // hit were trained twice, so only the gap holds them back.
+  task automatic lost_value_loop(int bank, int distance);
+    logic [47:0] pc;
+    logic [63:0] value;
+    response_t   responses [$];
+    response_t   r;
+    string       name;
+    int          count;
+
+    name = $sformatf("loop of bank %0d at distance %0d", bank, distance);
+    pc   = loop_pc(bank, value);
+
+    // The first five lone requests miss in L2, with none to four shifts of
+    // the value in their histories. The sixth finds the last entry at
+    // confidence 0 and the seventh at 1.
+    train_alone(name, pc, value, count);
+    bench.require(count == 7, $sformatf("%s: first confident lone request %0d, not 7", name, count));
+
+    // Two new entries of the set push the address out of L1, so that the
+    // same five histories are trained once more and hit from the first.
+    for (int i = 0; i < 2; i++) begin
+      bench.train(0, bench.same_set_pc(pc), bench.random64(), 52'b0, 64'h0);
+      next_cycle();
+    end
+    run(REACH);
+    train_alone(name, pc, value, count);
+    bench.require(count == 5, $sformatf("%s: first confident lone request after leaving L1 %0d, not 5", name, count));
+
+    run_loop(name, pc, value, distance, 260, LOOP_LOST, -1, responses);
+    foreach (responses[k]) begin
+      r = responses[k];
+      if (k != LOOP_LOST)
+        bench.require(r.context_word[44:42] == 3'b111, $sformatf("%s instance %0d: not found in L1 way 1", name, k));
+      if (k < LOOP_LOST)
+        bench.require(r.confident, $sformatf("%s instance %0d before the lost bank not confident", name, k));
+      else if (k == LOOP_LOST)
+        bench.require(r.context_word[47:42] == 6'b0 && r.value == 0 && !r.confident,
+                      $sformatf("%s instance %0d kept a bank beside an older slot", name, k));
+      else if (k < LOOP_LOST + 4)
+        bench.require(r.context_word[48:47] == 2'b01,
+                      $sformatf("%s instance %0d: history with the missing value found in L2", name, k));
+      else
+        expect_gap(name, k, r, LOOP_LOST + 8 - k);
+    end
+
+    // The first instance loses only its L1 bank. It has no predecessor, so
+    // its history is 0 with a gap of 4, and it hits the entry of that
+    // history. Being usable, it starts the count of four.
+    name = {name, " after a lost L1 bank"};
+    run_loop(name, pc, value, distance, 20, -1, 0, responses);
+    bench.require(!responses[0].context_word[42] && responses[0].context_word[47],
+                  $sformatf("%s: first instance kept its L1 bank or lost its L2 bank", name));
+    foreach (responses[k]) expect_gap(name, k, responses[k], 4 - k);
+  endtask
+
+  // A loop from a cold start, whose first instance misses in both levels
+  task automatic cold_loop(int bank, int distance);
+    logic [47:0] pc;
+    logic [63:0] value;
+    response_t   responses [$];
+    string       name;
+    int          first;
+
+    name  = $sformatf("cold loop of bank %0d at distance %0d", bank, distance);
+    pc    = loop_pc(bank, value);
+    first = -1;
+    run_loop(name, pc, value, distance, 200, -1, -1, responses);
+    foreach (responses[k]) begin
+      if (first < 0 && responses[k].confident) first = k;
+      if (first >= 0)
+        bench.require(responses[k].confident, $sformatf("%s instance %0d not confident after %0d", name, k, first));
+    end
+    bench.require(first >= 0, $sformatf("%s never confident in %0d instances", name, responses.size()));
+    $display("%s first confident at instance %0d", name, first);
+  endtask
+
+  task automatic test_recovery();
+    power_up(0);
+    configure(1'b1, LOOP_THRESHOLD);
+    lost_value_loop(0, 2);
+    lost_value_loop(1, 2);
+    lost_value_loop(2, 3);
+    lost_value_loop(3, 5);
+    cold_loop(2, 2);
+    cold_loop(3, 3);
+    run(8);
+  endtask
+
+  //------------------------------------------------------------------
   // Registers
   //------------------------------------------------------------------
 
@@ -2154,6 +2380,7 @@ module vieste_vp_tb;
       "chain":      test_chain();
       "axi":        test_axi();
       "l1train":    test_l1train();
+      "recovery":   test_recovery();
       "random":     test_random();
       default:      bench.fail({"unknown test ", name});
     endcase
