@@ -230,3 +230,28 @@ L2 bank from the address takes the hash off the arbitration, and the
 two-cycle loop keeps its index path. Training and the sweep are the only
 writers of both tables, so the rings and the last writes always equal
 the macros.
+
+5 Faults of release 2.0
+=======================
+
+Three faults of release 2.0 were found after its sign-off and are
+repaired in release 2.1 (specification, section 11). Each is covered by
+a bench check that fails on the RTL and model of release 2.0, or by a
+project check that fails on release 2.0's SDC.
+
+======  ======================================================  ========  ======================================================  ==============================
+Item    Failing case                                            Severity  Fix                                                     Covered by
+======  ======================================================  ========  ======================================================  ==============================
+G1      A loop at distance 2 that lost one L2 bank, or started  High      A usable predecessor no longer needs to be complete,    bench ``recovery``
+        cold, was never confident again: the value of an                  and each instance carries a gap of 0 to 4 shifts
+        incomplete predecessor was shifted in as 0 and its                until its history holds no missing value (interface,
+        successor was incomplete, for as long as the address              section 4.6)
+        recurred
+G2      Two running addresses of one L1 set replaced each       Medium    A new entry starts at confidence 1 and ages the way     bench ``l1train``, and the
+        other in way 0 while a way trained to confidence 3                it keeps by one step (interface, sections 4.3 and       bench's own copy of both
+        by an address that stopped kept its place until a                 6.1)                                                    tables in every run
+        core reset
+G3      The SRAM setup and hold checks were timed at the        Medium    ``-cell_check`` derates of 1.10 on the three SRAM       ``make check-sdc-derate``
+        views' 50 ps, because the SDC derated only the macro              cells in both modes, so both checks are 55 ps           (and ``check-sdc-derate-bad``
+        cell delays, against the 55 ps of the loop budget                                                                         on the former lines)
+======  ======================================================  ========  ======================================================  ==============================
