@@ -69,7 +69,6 @@
       "+test=chain",
       "+test=axi",
       "+test=l1train",
-      "+test=recovery",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

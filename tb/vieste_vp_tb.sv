@@ -2377,10 +2377,12 @@ module vieste_vp_tb;
         test_banks();
         test_groupbanks();
       end
-      "chain":      test_chain();
+      "chain": begin
+        test_chain();
+        test_recovery();
+      end
       "axi":        test_axi();
       "l1train":    test_l1train();
-      "recovery":   test_recovery();
       "random":     test_random();
       default:      bench.fail({"unknown test ", name});
     endcase

@@ -23,10 +23,9 @@ The bench follows the contents of both tables in the same way (sections 4.3, 4.4
 | `+test=resets +order=0` | Core released first at power-up, each reset alone with transfers in flight, both resets together |
 | `+test=resets +order=1` | The same with the AXI reset released first at power-up |
 | `+test=banks` | Bank losses later trained, all requests and both trainings on one bank, training conflicts, the L2 write skip for a repeat one or four cycles later and for a change of index, tag, confidence or value, the skip beside training slot 1 and after a core reset, then groups of four 4-byte instructions, aligned, unaligned and across a 4 KiB boundary, with one history for the four or one each, requested cold, after L1 training and after L2 training from their own responses |
-| `+test=chain` | Unconfident mispredictions inside chains at distances 2 and 3, chain requests beside the training of their own held set, and two instances trained from one stale context |
+| `+test=chain` | Unconfident mispredictions inside chains at distances 2 and 3, chain requests beside the training of their own held set, and two instances trained from one stale context, then, after a core reset, warm loops at distances 2, 3 and 5 in all four banks that lose one value to a lost bank after 40 confident instances, the same loops after a lost L1 bank only, and two loops from a cold start |
 | `+test=axi` | Every register, write strobes, unmapped addresses, protocol variants, CONTROL and THRESHOLD changed under traffic |
 | `+test=l1train` | Results 1 to 4 trained after four far-apart requests, two updates of one set, training in both ways of a set, then the rings of held sets: first and repeated training, sets trained one to three cycles before, a slot 1 update that leaves L1 unchanged, a set with two or three newer sets of its bank in every bank, alone and among 21 to 24 sets of other banks, two sets of one edge in two banks, a set written by both slots at one edge, a set trained again inside its ring, also with its L1 history, sets displaced or entering at the edge that ends the read cycle, a core reset in every bank, and two addresses that stopped running beside two that keep missing in their set |
-| `+test=recovery` | Warm loops at distances 2, 3 and 5 in all four banks that lose one value to a lost bank after 40 confident instances, the same loops after a lost L1 bank only, and two loops from a cold start |
 | `+test=random +seed=1` | Mixed random traffic with squashes, odd contexts, register traffic and an AXI reset |
 | `+test=random +seed=2` | The same with another seed |
 
@@ -38,7 +37,7 @@ The second part of the banks run checks the bank selection of the second-level t
 
 The l1train run checks the aging of section 4.3 in one set. Two addresses are trained five times and then no longer requested, and two others are requested and trained in 40 rounds. The L1 fields of every round must be those that the rule gives, so that from the third round on the two running addresses hit, in way 0 and way 1.
 
-The recovery run checks how a chain of instances of one address becomes confident again (section 4.6). Each loop presents its address in slot 1 every two, three or five cycles and trains each instance in a cycle without a request, so that training takes no bank from the loop. The address is chosen so that the sixteen histories made of its constant value and the missing 0 fall on sixteen different L2 indices, and no entry of the loop replaces another. For every instance the bench computes the history from the response of the instance before it, as shift(Hp, Vp) when that instance won its L2 bank and hit and as shift(Hp, 0) otherwise, and counts the gap down from 4. The response must be confident exactly when the gap is 0, both banks were won and the L2 entry hit above THRESHOLD.
+The second part of the chain run checks how a chain of instances of one address becomes confident again (section 4.6). Each loop presents its address in slot 1 every two, three or five cycles and trains each instance in a cycle without a request, so that training takes no bank from the loop. The address is chosen so that the sixteen histories made of its constant value and the missing 0 fall on sixteen different L2 indices, and no entry of the loop replaces another. For every instance the bench computes the history from the response of the instance before it, as shift(Hp, Vp) when that instance won its L2 bank and hit and as shift(Hp, 0) otherwise, and counts the gap down from 4. The response must be confident exactly when the gap is 0, both banks were won and the L2 entry hit above THRESHOLD.
 
 A warm loop is first trained by lone requests, which must be confident from the seventh on. Two new entries then push it out of L1 and the lone requests train the same histories again, so that their entries hold a confidence above THRESHOLD. In the loop a request of another set in slot 0 takes both banks from instance 40. Instances 41 to 43 must miss in L2, instances 44 to 47 must hit above THRESHOLD and stay not confident, and every instance from 48 on must be confident. A second loop, whose first instance loses only its L1 bank, must be confident from its fifth instance. The cold loops must become confident within 200 instances and stay so, and the run prints the first confident instance of each.
 
@@ -75,6 +74,6 @@ The counters are not run to their wrap at 2^32. Only the design's default of 24 
 
 The bench takes the cycles of a core reset and of the sweep from the model when it follows the banks, since the model's own checks cover them. The rings are checked at their stated size of three places only. The place numbers cannot be seen at the ports, so the order of the places is checked but not that every ring starts again at place 0 after a core reset. An older copy of a set that stayed in its ring would change no held set, because it always leaves before the newer copy, so it is checked only through the L1 history of a set trained while that copy would still be there. A held set changes which requests lose the L1 bank, which the bench checks directly. The tag and confidence of the entry written from it are checked through the L1 fields of every later response, but its history only by the L1 history checks of the l1train run and elsewhere by the comparison with the model.
 
-The table check takes the history of each response from its context, so it checks the L2 fields against that history but not the history itself. Histories are checked directly only in the distance, squash, chain, l1train, banks and recovery runs. The gap cannot be seen at the ports and is checked only through rspN_confident, so it goes unseen wherever another condition already makes a response not confident. The recovery loops use one constant value, THRESHOLD 0 and slot 1, and lose a value only to a lost bank, never to a squash or to the sweep. They run at distances 2, 3 and 5, so a gap carried through the window at other distances is checked only by the comparison with the model.
+The table check takes the history of each response from its context, so it checks the L2 fields against that history but not the history itself. Histories are checked directly only in the distance, squash, chain, l1train and banks runs. The gap cannot be seen at the ports and is checked only through rspN_confident, so it goes unseen wherever another condition already makes a response not confident. The loops of the chain run use one constant value, THRESHOLD 0 and slot 1, and lose a value only to a lost bank, never to a squash or to the sweep. They run at distances 2, 3 and 5, so a gap carried through the window at other distances is checked only by the comparison with the model.
 
 A change that only adds work whose result no output uses cannot be seen at the ports, so no run can detect it. Examples are a memory read enable or a register clock enable held on, or the reset term of such an enable inverted. Each extra read or load is overwritten or ignored before any response depends on it, so only power differs.
