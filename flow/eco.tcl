@@ -109,6 +109,76 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 #------------------------------------------------------------------
+# Macro clock taps
+#------------------------------------------------------------------
+# An endpoint still within the margin at a macro pin after the swaps
+# above has every cell of its path at SLVT, and only a later clock at the
+# macro can help it. A tap buffer that clocks that macro pin alone takes
+# its slower twin (SL to L), and keeps it only while every input of the
+# macro keeps 10 ps of hold at FF, every path launched at that pin keeps
+# the setup margin, and the clock arrives by 340 ps with at most 70 ps of
+# slew at SS, within the insertion target of 350 ps and the clock slew
+# step above. In run r32 two L1 write data pins missed sign-off by 1.3
+# and 0.2 ps with SLVT paths.
+set tap_hold_margin   10
+set tap_arrival_limit 340
+set tap_slew_limit    70
+set tap_swaps         0
+# The path ends are read before any swap, since a swap rebuilds the
+# timing graph under them.
+set tap_pins {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+                 -slack_max $margin -corner slow] {
+    set target [$end target_clk_path]
+    if {$target eq "NULL"} continue
+    set clock_pin [get_full_name [$target pin]]
+    if {![dict exists $tap_pins $clock_pin]} {
+        dict set tap_pins $clock_pin [get_full_name [$end pin]]
+    }
+}
+dict for {clock_pin_name endpoint} $tap_pins {
+    set clock_pin [get_pins [string map {[ \\[ ] \\]} $clock_pin_name]]
+    set macro [sta::sta_to_db_inst [$clock_pin instance]]
+    if {![[$macro getMaster] isBlock]} continue
+    set net [get_nets -of_objects $clock_pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] != 1} continue
+    set tap [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+    if {![regexp {^(.*)_ASAP7_75t_SL$} [[$tap getMaster] getName] -> base]} continue
+    set old_master [$tap getMaster]
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    if {$twin eq "NULL"} continue
+    $tap swapMaster $twin
+
+    set hold 1e9
+    set inputs [get_pins -of_objects [$clock_pin instance] -filter "direction == input"]
+    foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 1 -corner fast] {
+        set hold [expr {min($hold, [sta::time_sta_ui [$path slack]])}]
+    }
+    set launched 1e9
+    foreach path [find_timing_paths -path_delay max -from $clock_pin -group_path_count 1 -corner slow] {
+        set launched [expr {min($launched, [sta::time_sta_ui [$path slack]])}]
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set slew    [get_property $clock_pin slew_max]
+    set verdict [format "hold %.1f ps, clock %.1f ps, slew %.1f ps" $hold $arrival $slew]
+    if {$launched < 1e9} {
+        append verdict [format ", launched paths %.1f ps" $launched]
+    }
+    if {$hold < $tap_hold_margin || $launched < $margin || $arrival > $tap_arrival_limit
+            || $slew > $tap_slew_limit} {
+        $tap swapMaster $old_master
+        puts "eco: tap [$tap getName] kept, $verdict"
+        continue
+    }
+    puts $swap_list [list swap_master [$tap getName] [$twin getName]]
+    puts "eco: tap [$tap getName] to [$twin getName] for $endpoint, $verdict"
+    incr tap_swaps
+}
+puts "eco: $tap_swaps macro clock taps to a slower twin"
+
+#------------------------------------------------------------------
 # Slew by threshold voltage
 #------------------------------------------------------------------
 # A net whose routed wiring came longer than its global route can leave a
