@@ -1,22 +1,22 @@
 name,figure,value
-vieste_vp,bench_confident_share,0.0478
+vieste_vp,bench_confident_share,0.047
 vieste_vp,bench_cycles,2000
-vieste_vp,bench_group_confident_share,0.015
+vieste_vp,bench_group_confident_share,0.0079
 vieste_vp,bench_group_cycles,2000
-vieste_vp,bench_group_lost_bank_share,0.3474
+vieste_vp,bench_group_lost_bank_share,0.3666
 vieste_vp,bench_group_responses_per_cycle,4
-vieste_vp,bench_lost_bank_share,0.5847
+vieste_vp,bench_lost_bank_share,0.5856
 vieste_vp,bench_responses_per_cycle,4
-vieste_vp,cell_area_um2,9308.75
+vieste_vp,cell_area_um2,9462.19
 vieste_vp,core_area_um2,23967.2
 vieste_vp,die_area_um2,25370.6
 vieste_vp,excepted_endpoints,8
 vieste_vp,exceptions,6
-vieste_vp,hold_slack_ns,0.009212
+vieste_vp,hold_slack_ns,0.011031
 vieste_vp,max_delays_ns,1.25
 vieste_vp,period_ns,1.25
-vieste_vp,power_mw,105.352
-vieste_vp,setup_slack_ns,0.012903
-vieste_vp,synth_cells,59137
-vieste_vp,timed_endpoints,38938
-vieste_vp,wire_length_um,808984
+vieste_vp,power_mw,105.693
+vieste_vp,setup_slack_ns,0.007643
+vieste_vp,synth_cells,59684
+vieste_vp,timed_endpoints,39138
+vieste_vp,wire_length_um,820664
