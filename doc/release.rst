@@ -372,22 +372,10 @@ Workload confident share           0.014           0.0135          0.0478
 4.3 Rebuilding a release
 ------------------------
 
-Each release is rebuilt from its own commit with the command in the
-table below, from a clean checkout into an empty build folder. Release
-2.0's flow, RTL and constraints are those of c03acd8; the later commits
-of the release add its views, its recorded figures and documents, and
-change no input of a flow stage. From 7bd2892 on, the sign-off run of
-such a rebuild compares it with 2.0's views and figures. A second build
-at 10 threads was not run from these commits; runs r30 and r31, whose
-flow inputs up to detailed routing were equal, gave equal figures there.
-
-=======  ========  =====================================  ====================================
-Release  Commit    Command                                Run that built it
-=======  ========  =====================================  ====================================
-1.1      1ca70cc   ``make signoff THREADS=12 CORES=12``   r24
-1.2      08fa994   ``make signoff THREADS=12 CORES=12``   r28 (builds 1.1, then 1.2 on it)
-2.0      9efe0af   ``make signoff THREADS=10 CORES=10``   r30
-=======  ========  =====================================  ====================================
+Release 2.0's flow, RTL and constraints are those of c03acd8; the later
+commits of the release add its views, its recorded figures and
+documents, and change no input of a flow stage. The command that
+rebuilds each release is given in section 5.3.
 
 4.4 Open
 --------
@@ -406,6 +394,130 @@ Router marker of finish    the router's own report keeps one M2 spacing marker b
                            0 violations. Routing that net again without the ECO's spacing
                            rule cleared it in a separate session, which the flow does not do
 DRC coverage               the deck ran on windows of the die, not on all of it
+SRAM views                 typical only, so macro paths, macro power and the drop are estimates
+Trunk layers               as in release 1.1
+Mutant survivor            the L2 tag macro enable held at 1 is not seen at the ports
+                           (tb/README.md, limits)
+=========================  ==================================================================
+
+5 Release 2.1
+=============
+
+Release 2.1 repairs three faults of release 2.0 (specification, section
+11; design review, section 5). It is built from its RTL through
+sign-off in the outline of release 1.1, with its pins, pin order, macro
+placement and port budgets, and its LEF is byte-equal to that of
+releases 1.1 and 2.0. Run r32, one ``make gds views THREADS=10`` from a
+clean checkout of 5d8a84b into an empty build folder, built it to the
+views. Its sign-off missed setup by 1.3 ps on two L1 write data pins
+whose paths were all SLVT, so run r33 redid the ECO stage onward on the
+same build folder with the macro clock tap step of f40e0d4
+(runs/r33_release21.rst). Release 2.1 is **not signed off**: on run
+r33, with its views committed, ``signoff run --record`` gave SIGNOFF
+OPEN, and the one open item is the grouped confident share of 0.0079
+against the goal of 0.014.
+
+5.1 Changes from release 2.0
+----------------------------
+
+- Function: a repeat at distance 2 or more shifts in its predecessor's
+  predicted value whenever the predecessor won its L2 bank and hit,
+  complete or not, and each instance carries a gap of 0 to 4 shifts
+  until its history holds no missing value (interface specification,
+  section 4.6). A new L1 entry starts at confidence 1 and ages the way
+  that it keeps by one step (sections 4.3 and 6.1).
+- RTL: the gap adds 2 bits to each window entry and to S2 to S4 of each
+  slot (72 registers), and the T2 update forms both ways of a set.
+- Reference model: the same rules.
+- Testbench: the bench keeps its own copy of both tables and checks the
+  L1 and L2 fields and the value of every response against it. The chain
+  run adds loops that lose a value or start cold and must be confident
+  exactly when their gap reaches 0, and the l1train run adds two
+  addresses that run in a set whose ways were trained by two that
+  stopped (tb/README.md). Each new check fails on release 2.0's RTL and
+  model.
+- Constraints: ``-cell_check`` derates of 1.10 on the three SRAM cells in
+  both modes, so their setup and hold times are 55 ps, as the loop
+  budget counts. ``make check-sdc-derate`` shows them at both corners and
+  fails on the former lines (``check-sdc-derate-bad``).
+- Flow: after the setup swaps, an endpoint still within the margin at a
+  macro pin gets a later clock from the tap buffer that clocks that pin
+  alone, which takes its LVT twin while the macro keeps 10 ps of hold at
+  FF and the pin's clock stays within 340 ps and 70 ps of slew at SS. In
+  run r33 three L1 write clock taps took it.
+- Views: the LEF is unchanged. The SS and FF models are rebuilt.
+
+5.2 Results
+-----------
+
+The figures of run r33 are given in the table below beside release
+2.0's run r31. Sign-off's figures come from its ``--record`` run and the
+others from the own checks on the final database, which all passed.
+
+=================================  ==============  ==============
+Figure                             r31 (2.0)       r33 (2.1)
+=================================  ==============  ==============
+Cells at synthesis                 59,137          59,684
+Utilization at floorplan           57.5%           57.9%
+Global route WNS                   \-83.0 ps       \-208.6 ps
+Extracted setup before the ECO     \-68.8 ps       \-88.7 ps
+ECO swaps to SLVT for setup        268             2,089
+Setup at SS                        +12.9 ps        +7.6 ps
+Hold, worst                        +9.2 ps         +11.0 ps
+Worst slew at SS                   306.1 ps        319.7 ps
+core_clk insertion, latest         341.9 ps        332.4 ps
+core_clk skew (check-clocks)       62.1 ps         58.5 ps
+axi_clk insertion                  360.8 ps        385.4 ps
+Logic cells                        60,016          61,187
+Final utilization                  66.0%           66.7%
+Hold cells                         7.20%           7.58%
+SLVT cells                         2.99%           5.76%
+Power, workload                    105.4 mW        105.7 mW
+Static drop                        1.186%          1.187%
+Wire                               808,980 um      820,660 um
+Grouped lost-bank share            0.3474          0.3666
+Grouped confident share            0.0150          0.0079
+Workload lost-bank share           0.5847          0.5856
+Workload confident share           0.0478          0.0470
+=================================  ==============  ==============
+
+5.3 Rebuilding a release
+------------------------
+
+Each release is rebuilt from its own commit with the command in the
+table below, from a clean checkout into an empty build folder. Release
+2.1's flow is that of f40e0d4 and its RTL that of d07c833. Its build
+was made in two runs: r32 up to the views with 5d8a84b, whose flow
+differs from f40e0d4's only in flow/eco.tcl, and r33 from the ECO stage
+on. The later commits change no input of a flow stage and add views,
+figures and documents. A single clean ``make signoff`` of release 2.1's
+commit was not run.
+
+=======  ========  =====================================  ====================================
+Release  Commit    Command                                Run that built it
+=======  ========  =====================================  ====================================
+1.1      1ca70cc   ``make signoff THREADS=12 CORES=12``   r24
+1.2      08fa994   ``make signoff THREADS=12 CORES=12``   r28 (builds 1.1, then 1.2 on it)
+2.0      c03acd8   ``make signoff THREADS=10 CORES=10``   r31
+2.1      846ba8c   ``make signoff THREADS=10 CORES=10``   r32 and r33
+=======  ========  =====================================  ====================================
+
+5.4 Open
+--------
+
+The items in the table below are open in release 2.1.
+
+=========================  ==================================================================
+Item                       State
+=========================  ==================================================================
+Grouped confident share    0.0079 against the goal of 0.014, listed in signoff/pending
+                           (specification, section 11.1)
+Starting utilization       57.9% at the floorplan and 62.0% after placement, against the 52%
+                           of the requirements and the floorplan check's 60%, because 2.1
+                           keeps release 1.1's outline; listed in signoff/pending
+Single clean build         release 2.1 was built by runs r32 and r33, not by one clean
+                           ``make signoff`` (section 5.3)
+DRC coverage               the deck ran on 55 of the die's 273 windows
 SRAM views                 typical only, so macro paths, macro power and the drop are estimates
 Trunk layers               as in release 1.1
 Mutant survivor            the L2 tag macro enable held at 1 is not seen at the ports

@@ -26,7 +26,9 @@ ECO's route alone at 3 threads, judged by sign-off's routing and frozen
 checks only. From r29 on the rows are release 2.0, built from its own
 RTL, with sign-off's figures, except r30's final row, which gives the
 ECO's extracted setup and sign-off's routing markers; r29 and later ran
-at 10 threads.
+at 10 threads. From r32 on the rows are release 2.1; r33 is r32's
+database from the ECO stage on, and the global-route hold of r32 is the
+flow's figure with both corners loaded, as for r15 to r17.
 
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -71,4 +73,7 @@ r30   fd536c5  groute  \-83.0    \-5.0     \-39.4     0         \-      \-      
 r30   fd536c5  final   12.9      0.0       \-         0         1       \-      \-        r30_route_clock_slew.rst
 r31   fd536c5  groute  \-83.0    \-5.0     \-39.4     0         \-      \-      \-        r31_release20.rst
 r31   fd536c5  final   12.9      0.0       9.2        0         0       60,016  9,309     r31_release20.rst
+r32   d07c833  groute  \-208.6   \-61.4    \-122.4    0         \-      \-      \-        r33_release21.rst
+r32   d07c833  final   \-1.3     \-0.0015  11.0       0         0       61,187  9,462     r33_release21.rst
+r33   d07c833  final   7.6       0.0       11.0       0         0       61,187  9,462     r33_release21.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================

@@ -9,62 +9,67 @@ SRAM macros are indexed per slot, and a 24-entry speculative window in
 flip-flops supplies the history of instances still in flight. The block
 is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
 
-![Floorplan of run r31: cells, the macro row on the south edge, M8 and M9 straps and the pins by bus](doc/images/vieste_vp_routed.png)
+![Floorplan of run r33: cells, the macro row on the south edge, M8 and M9 straps and the pins by bus](doc/images/vieste_vp_routed.png)
 
-Three releases are kept, each rebuilt from its own commit
-(doc/release.rst, section 4.3). **Release 2.0 is signed off.** It changes
-how training shares the banks with the requests (Vieste-VP block
-specification, section 10): training keeps the sets of its last three L1
-writes in a ring for each L1 bank and reads a bank only for a set not
-held there, the L2 bank is the L1 bank of the address, and an L2 write
-equal to the last write of its bank is skipped. It is built from its RTL
-through sign-off in release 1.1's outline, with its pins, pin order,
-macro placement and port budgets, so it replaces 1.1 at the chip without
-change to the LEF. Run r31, one `make signoff THREADS=10 CORES=10` from a clean
-checkout of c03acd8, built it; with its views committed, `signoff run
---release` on that build gave SIGNOFF PASS with 30 checks
-(runs/r31_signoff.txt), and every own check passed
-(runs/r31_release20.rst).
+Four releases are kept, each rebuilt from its own commit
+(doc/release.rst, section 5.3). **Release 2.1 is not signed off.** It
+repairs three faults of release 2.0 (Vieste-VP block specification,
+section 11): a repeat now shifts in its predecessor's predicted value
+whenever the predecessor won its L2 bank and hit, and a chain is
+complete again after four usable instances; a new L1 entry ages the way
+that it keeps, so addresses that stopped give their ways to running
+ones; and the SRAM setup and hold checks carry the 10% derate of the
+loop budget in both modes. It is built from its RTL through sign-off in
+release 1.1's outline, with its pins, pin order, macro placement and
+port budgets, and its LEF is byte-equal to 1.1's. Run r32, one `make gds
+views THREADS=10` from a clean checkout of 5d8a84b, built it, and run
+r33 redid its ECO stage onward with the macro clock tap step of
+f40e0d4. With its views committed, `signoff run --record` on that build
+gave SIGNOFF OPEN: every check passed except the grouped confident
+share, 0.0079 against the goal of 0.014, which stands in
+signoff/pending. Every own check passed (runs/r33_release21.rst).
 
-Release 1.1 (run r24, 1ca70cc) is signed off: SIGNOFF PASS with
-`--release` (30 checks, runs/r24_signoff.txt). Release 1.2, an
-engineering change on 1.1's database that changed the L2 bank selection
-(run r28, 08fa994), is not signed off: its grouped confident share was
-0.0015 against 0.014, which release 2.0 now meets.
+Release 2.0 (run r31, c03acd8) is signed off with SIGNOFF PASS under
+`--release` (runs/r31_signoff.txt), but carries the three faults that
+2.1 repairs. Release 1.1 (run r24, 1ca70cc) is signed off. Release 1.2,
+an engineering change on 1.1's database (run r28, 08fa994), is not. Its
+ECO scripts, patch and sign-off configuration stay in eco/, outside the
+build and CI, and run at commit 08fa994, where the configuration sits in
+signoff/.
 
-The table below gives each target against run r31 (release 2.0), from its `--release` sign-off run and the own checks on its final database.
+The table below gives each target against run r33 (release 2.1), from its sign-off run and the own checks on its final database.
 
-| Target | Specification | Measured (run r31, release 2.0) |
+| Target | Specification | Measured (run r33, release 2.1) |
 | --- | --- | --- |
 | Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle (sign-off bench) |
 | Latency | at most 6 cycles | 5 cycles |
-| Setup at SS, 1.250 ns | slack at least 0 | +12.9 ps extracted |
-| Hold at SS, TT and FF, both modes | slack at least 0 | +9.2 ps at FF |
-| Slew and capacitance | at most 320 ps, Liberty limits | 0 pins over, worst 306.1 ps |
-| Placed cells | about 48,000 | 60,016 logic cells (59,137 at synthesis) |
+| Setup at SS, 1.250 ns | slack at least 0 | +7.6 ps extracted |
+| Hold at SS, TT and FF, both modes | slack at least 0 | +11.0 ps |
+| SRAM setup and hold checks | derated by 10% | 55 ps in both modes (`make check-sdc-derate`) |
+| Slew and capacitance | at most 320 ps, Liberty limits | 0 pins over, worst 319.7 ps |
+| Placed cells | about 48,000 | 61,187 logic cells (59,684 at synthesis) |
 | Macros | 16 | 16 |
 | Die area | at most 25,371 um2 | 25,370.6 um2 (206.064 x 123.12 um), frozen |
-| Starting utilization | 52% | **57.5%, open** (release 1.1's outline kept; signoff/pending) |
-| Final utilization | | 66.0% |
-| Routing | M1 to M7, no violation | sign-off: 0 violations, 0 shorts (808,980 um of wire); the router's own report keeps 1 marker (open items) |
-| DRC, LVS | pass | pass (DRC on windows of the die) |
-| core_clk insertion | at most 350 ps | 341.9 ps latest (a macro clock pin) |
-| core_clk skew, flops and 24 macro pins | at most 80 ps | 62.1 ps |
-| axi_clk insertion | at most 420 ps | 360.8 ps |
-| Clock slew at TT (sign-off) | at most 60 ps | 52.7 ps |
-| Port skew (sign-off) | at most 62.5 ps (core_clk), 125 ps (axi_clk) | 16.6 ps core_clk, 37.9 ps axi_clk |
-| Hold buffers | under 10% of cell area | 7.20% |
-| SLVT cells | at most 35% | 2.99% |
-| Scan | eight chains | 8 chains of 1,059 or 1,060 flops, shift simulation passes on the final netlist |
-| Static IR drop | at most 2% per rail | 1.186% at 105.4 mW |
-| Views | LEF, Liberty per corner, netlist, SPEF, SDC | LEF byte-equal to release 1.1's; models within 1.86 ps (SS) and 2.63 ps (FF) of the block |
-| Grouped confident share (2.0 goal) | at least 0.014 | 0.0150 (1.2: 0.0015) |
-| Workload confident share (2.0 goal) | at least 0.014 | 0.0478 (1.2: 0.0135) |
-| Grouped lost-bank share (2.0 goal) | at most 0.5706 | 0.3474 |
-| Workload lost-bank share (2.0 goal) | at most 0.7764 | 0.5847 |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks |
+| Starting utilization | 52% | **57.9%, open** (release 1.1's outline kept; signoff/pending) |
+| Final utilization | | 66.7% |
+| Routing | M1 to M7, no violation | sign-off: 0 violations, 0 shorts (820,660 um of wire) |
+| DRC, LVS | pass | pass (DRC on 55 of 273 windows of the die) |
+| core_clk insertion | at most 350 ps | 332.4 ps latest (a macro clock pin) |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 58.5 ps |
+| axi_clk insertion | at most 420 ps | 385.4 ps |
+| Clock slew at TT (sign-off) | at most 60 ps | pass |
+| Hold buffers | under 10% of cell area | 7.58% |
+| SLVT cells | at most 35% | 5.76% |
+| Scan | eight chains | 8 chains, shift simulation passes on the final netlist (1,325 cycles) |
+| Static IR drop | at most 2% per rail | 1.187% at 105.7 mW |
+| Views | LEF, Liberty per corner, netlist, SPEF, SDC | LEF byte-equal to release 1.1's; models within 1.60 ps (SS) and 1.43 ps (FF) of the block |
+| Grouped confident share (goal) | at least 0.014 | **0.0079, open** (2.0: 0.0150) |
+| Workload confident share (goal) | at least 0.014 | 0.0470 (2.0: 0.0478) |
+| Grouped lost-bank share (goal) | at most 0.5706 | 0.3666 |
+| Workload lost-bank share (goal) | at most 0.7764 | 0.5856 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF OPEN**, one open goal |
 
-The RTL of release 2.0 is that of fd536c5. The outline is frozen since
+The RTL of release 2.1 is that of d07c833. The outline is frozen since
 release 1.0 and recorded in flow/outline.tcl.
 
 ## Documents
@@ -73,12 +78,13 @@ release 1.0 and recorded in flow/outline.tcl.
 | --- | --- |
 | doc/specification.rst | The plan as the block's specification: pipeline, memories, floorplan, clocking, budgets |
 | doc/interface.rst | Ports, registers and the behaviour seen at them, cycle by cycle |
-| doc/design_review.rst | Faults found in the plan, their fixes and the runs that cover them |
+| doc/design_review.rst | Faults found in the plan and in releases, their fixes and the runs that cover them |
 | doc/integration.rst | Datasheet for chip integration: outline, pins, clocks, budgets, power, scan |
-| doc/release.rst | Release notes: releases 1.0, 1.1, 1.2 and 2.0, their views, the command that rebuilds each, and what is open |
-| views/ | LEF abstract and derated SS and FF timing models of release 2.0 (`make views`); the LEF is that of release 1.1 |
-| doc/images/ | Floorplan, routed crops at the core_clk entry and slot 0, global-route congestion by direction, clock tree and placement by unit (runs r31 and r24; `make picture`, `make pictures`) |
+| doc/release.rst | Release notes: releases 1.0, 1.1, 1.2, 2.0 and 2.1, their views, the command that rebuilds each, and what is open |
+| views/ | LEF abstract and derated SS and FF timing models of release 2.1 (`make views`); the LEF is that of release 1.1 |
+| doc/images/ | Floorplan, routed crops at the core_clk entry and slot 0, global-route congestion by direction, clock tree and placement by unit (runs r33, r31 and r24; `make picture`, `make pictures`) |
 | runs/ | Table of runs and a record of each run that decided something |
+| eco/ | Release 1.2's ECO, kept outside the build and CI; it runs at commit 08fa994 |
 | tb/README.md | Testbench runs |
 
 ## Tools
@@ -113,7 +119,7 @@ command does not measure: `make scan-shift`, `check-clocks` (which also
 writes the per-sink clock arrival report), `check-cells`, `fourstate`
 and the views check, each with a `-bad` target that shows it failing on
 a bad input. It fails while the sign-off run finds views or figures
-other than the committed ones. Run r31 is one such run from a clean checkout at 10 threads (about 125 minutes). Single stages are `make
+other than the committed ones. Run r31 was one such run from a clean checkout at 10 threads (about 125 minutes). Single stages are `make
 synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`,
 `gds` and `views`; `make picture` draws the routed block and `make
 pictures` the clock tree, the placement by unit and the congestion maps.
@@ -125,19 +131,23 @@ the checkout, for example under /var/cache.
 
 ## Open items
 
-Release 2.0 keeps release 1.1's outline, so that it drops into 1.1's
-place, and starts at 57.5% utilization (61.5% after placement) against
-the 52% of the requirements and the floorplan check's 60%; the item
-stands in signoff/pending (Vieste-VP block specification, section 10).
+The grouped confident share of release 2.1 is 0.0079 against the goal
+of 0.014, which release 2.0 met with 0.0150 under the faulty
+completeness rule. Shifting a predecessor's value in whether or not it
+was complete spreads the grouped instances over more L2 entries, and L2
+hits fall from 0.233 to 0.141 of the grouped responses. The goal stays
+as set, and the miss stands in signoff/pending (Vieste-VP block
+specification, section 11.1).
 
-The finish stage's router keeps one M2 spacing marker of its own between
-slew_net_0, the net of its one slew buffer, and the obstruction of an
-L2 value macro, after three rounds of routing that net again.
-Sign-off's routing check reads 0 violations on the same layout. The
-ECO's 0.072 um spacing rule sent that net on a detour past the macro;
-routed again without the rule, in a separate session on r31's database,
-it left no marker. The flow is unchanged, so that release 2.0 rebuilds
-as it was built (runs/r31_release20.rst).
+Releases 2.0 and 2.1 keep release 1.1's outline, so that they drop into
+1.1's place. Release 2.1 starts at 57.9% utilization (62.0% after
+placement) against the 52% of the requirements and the floorplan
+check's 60%. The item stands in signoff/pending.
+
+Release 2.0's finish stage left one router marker of its own on the net
+of its slew buffer, which sign-off's routing check did not find (runs/r31_release20.rst).
+Release 2.1's ECO inserted no slew buffer, so its finish stage routed
+nothing.
 
 The trunk rule's nets run on M4 and M5, as in release 1.1: the global
 router gives every clock net that drives no register clock pin the clock
@@ -150,6 +160,6 @@ that rests on them (macro paths, macro power, IR drop) is an estimate.
 
 Weaknesses found so far are listed where they apply: one mutant, the L2
 tag macro enable held at 1, survives, since an extra idle read is not
-seen at the ports (tb/README.md); at the full rate 58% of the workload's
-responses and 35% of a fetch group's still lose a bank; and the group
+seen at the ports (tb/README.md); at the full rate 59% of the workload's
+responses and 37% of a fetch group's still lose a bank; and the group
 check of the banks run covers the cases listed in tb/README.md only.
