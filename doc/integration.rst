@@ -12,12 +12,15 @@ Vieste-VP integration notes
 Vieste-VP is one flat hard block, ``vieste_vp``, placed once per core
 between rename/dispatch and retire. It is closed at 800 MHz (1.250 ns) at
 the slow corner (SS, 0.63 V, 100 C) and checked for hold at the fast
-corner (FF, 0.77 V, 0 C). This datasheet describes release 2.0. Its
-figures come from run r31, built by ``make signoff`` at 10 threads from
-a clean checkout of c03acd8, unless another run is named. On the
-extracted layout of that run setup is met by 12.9 ps at SS and hold by
-9.2 ps at FF. Release 2.0 keeps release 1.1's outline, pins, pin order,
-macro placement and port budgets (section 8.2).
+corner (FF, 0.77 V, 0 C). This datasheet describes release 2.1. Its
+figures come from run r33 unless another run is named. Run r32 built the
+release by ``make gds views`` at 10 threads from a clean checkout of
+5d8a84b, and run r33 redid its ECO stage onward in the same build folder
+with the flow of f40e0d4. On the extracted layout of run r33 setup is
+met by 7.6 ps at SS and hold by 11.0 ps at FF. Its sign-off run gave
+SIGNOFF OPEN, with the grouped confident share of section 8 below its
+goal. Release 2.1 keeps the outline, pins, pin order, macro placement and
+port budgets of releases 1.1 and 2.0 (section 8.3).
 
 The block is delivered as the views in the table below. ``make views``
 builds them in views/ of the build folder from the final database
@@ -63,9 +66,9 @@ its late derate. The clock tree path arcs are scaled by the global
 derates, because every cell and net of the tree takes them. The SRAM
 setup and hold factors would enter an input's arcs through the same
 search, but every input is registered before the SRAMs, so they change
-no arc. On the database of run r31 the views check finds the models
-within 1.86 ps of the block's derated timing at SS and 2.63 ps at FF, in
-80 figures at 23 ports and the clock insertion.
+no arc. On the database of run r33 the views check finds the models
+within 1.60 ps of the block's derated timing at SS and 1.43 ps at FF, in
+82 figures at 24 ports and the clock insertion.
 
 The split of the boundary timing between the models and the top is
 given in the table below.
@@ -140,37 +143,45 @@ the macro row and drives an entry buffer in the first rows above it,
 which feeds the root of the tree. Every clock gate of the netlist but
 the divider's is copied once for each cluster of at most 20 of its
 registers within 30 um and placed at the cluster's centre, which gives
-896 gates in run r31 (601 in release 1.1's run r24). Every gate on
-core_clk is a leaf of the tree and
-drives its registers with no buffer below it. The divider's gate is
+852 gates in run r33 (896 in release 2.0's run r31, 601 in release 1.1's
+run r24). Every gate on core_clk is a leaf of the tree and drives its
+registers with no buffer below it. The divider's gate is
 tapped from the trunk and drives the copies of the AXI4-Lite gate
 without a tree. The 24 macro clock pins are taken off the clock net
 before the tree is built and are then tapped from it, each through a
-buffer of its own, at an arrival near the registers' mean.
+buffer of its own, at an arrival near the registers' mean. In release
+2.1 the ECO gives three of these buffers, clock_tap_11_buffer,
+clock_tap_13_buffer and clock_tap_15_buffer, their LVT twin. They clock
+the write clock pins of L1 bank 2 way 1 and bank 3 ways 0 and 1, which
+now arrive at 287.7 to 298.9 ps. The data paths into these macros were
+all SLVT and still within the setup margin, and only a later clock could
+help them.
 
 The nets driven by the entry buffer, the root and the first tree level
 carry a non-default rule of 0.12 um wires on M4 and M5 and 0.16 um wires
 on M6 and M7, with 0.072 um spacing. In releases 1.1 and 2.0 these nets
-run on M4 and M5. The global router gives every clock net that drives no register
-clock pin the clock layer range of flow/setup.tcl, M4 to M7, and chose
-the lower pair for them. With a range of M6 to M7 (run r25, global route
-only) the root and first-level nets ran on M6 and M7 and the first level
-came 11.8 ps earlier, but the entry net stayed on M5 and the hold
-estimate at global route got 19.9 ps worse, so the range is left for a
-later release. The port net keeps the default rule; in run r31 it runs
-on M4 and M5 (in r24, 40.5 um of it ran on M6 and M7). The trunk stages
-of run r31 are given in the table below, on the final database and its
-SPEF at SS with the SDC's derate (report_trunk of flow/clock_report.tcl
-in a session of its own), each with the routed length of the net it
-drives.
+ran on M4 and M5. In run r33 the entry and root nets have no wire on
+M6 or M7, and the first-level net of the table below has 3.9 um of its
+58.6 um there. The global router gives every clock net that drives no
+register clock pin the clock layer range of flow/setup.tcl, M4 to M7,
+and chose mostly the lower pair for them. With a range of M6 to M7 (run
+r25, global route only) the root and first-level nets ran on M6 and M7
+and the first level came 11.8 ps earlier, but the entry net stayed on M5
+and the hold estimate at global route got 19.9 ps worse, so the range is
+left for a later release. The port net keeps the default rule, and in
+run r33 none of it runs on M6 or M7 (in r24, 40.5 um of it did). The
+trunk stages of run r33 are given in the table below, on the final
+database and its SPEF at SS with the SDC's derate (report_trunk of
+flow/clock_report.tcl in a session of its own), each with the
+detailed-route length of the net it drives.
 
 =============  ===========  ===========
 Stage          Net length   Arrival
 =============  ===========  ===========
-core_clk pin   41.2 um      \-
-Entry buffer   98.7 um      73.9 ps
-Root buffer    153.3 um     111.1 ps
-First level    102.4 um     148.2 ps
+core_clk pin   40.7 um      \-
+Entry buffer   55.8 um      72.2 ps
+Root buffer    74.3 um      107.8 ps
+First level    58.6 um      143.8 ps
 =============  ===========  ===========
 
 axi_clk is not a port: it is core_clk divided by two inside the block by
@@ -186,30 +197,30 @@ must time the AXI4-Lite ports as two-cycle paths
 line with the sampling rule above.
 
 The clock insertion that the top's tree must balance against is given in
-the table below, at SS on the extracted database of run r31, latest
+the table below, at SS on the extracted database of run r33, latest
 rising arrival with the SDC's derate (scripts/check_clocks.tcl).
 
 ============================  ========  ========  ========  ======
 Sinks (ps)                    Min       Mean      Max       Count
 ============================  ========  ========  ========  ======
-Flops on core_clk             279.7     311.3     330.3     8,432
-Flops on axi_clk              307.0     348.3     360.8     43
-Macro clock pins              306.2     321.2     341.9     24
+Flops on core_clk             273.9     307.6     329.8     8,504
+Flops on axi_clk              354.9     378.1     385.4     43
+Macro clock pins              279.0     312.2     332.4     24
 ============================  ========  ========  ========  ======
 
 The per-sink report lists every flop and all 24 macro clock pins, and
 places each macro clock pin against the minimum, mean and maximum
-arrival of its own bank's flops. Its first lines for run r31 are kept
-in runs/r31_clock_sinks.txt. Over the core_clk flops and the macro clock
-pins together the skew is 62.1 ps by that check. Sign-off's clock check
-gives 16.6 ps of port skew on core_clk and 37.9 ps on axi_clk at SS,
-and a worst clock slew of 52.7 ps at TT.
+arrival of its own bank's flops. Its first lines for run r33 are kept
+in runs/r33_clock_sinks.txt. Over the core_clk flops and the macro clock
+pins together the skew is 58.5 ps by that check. Sign-off's clock check
+gives 11.9 ps of port skew on core_clk and 20.8 ps on axi_clk at SS,
+and a worst clock slew of 47.3 ps at TT.
 
 The core_clk pin of each timing model carries the insertion as minimum
 and maximum clock tree path arcs. They are timed from an ideal edge at
 the pin, without the SDC's BUFx2 driving cell that the table above
-includes, so they read lower: 203.7 ps and 315.2 ps for a rising edge at
-SS, 131.7 ps and 203.8 ps at FF. Port budgets count from the mean
+includes, so they read lower: 200.4 ps and 341.5 ps for a rising edge at
+SS, 131.5 ps and 215.3 ps at FF. Port budgets count from the mean
 arrival at the registers (section 5).
 
 4 Resets
@@ -231,7 +242,7 @@ before it accepts requests (interface document, section 8).
 The port budgets of the specification are given in the table below,
 each counted from the mean clock arrival at the registers, with the worst
 setup slack of the port paths in the functional mode, on the extracted
-database of run r31 at SS with propagated clocks
+database of run r33 at SS with propagated clocks
 (scripts/report_ports.tcl; the AXI4-Lite outputs include
 axi_reset_out_n and the scan inputs scan_en). Hold is met at
 every port at FF in both modes (sign-off's slack check).
@@ -239,15 +250,15 @@ every port at FF in both modes (sign-off's slack check).
 =====================  ========  ========  ========  ==============
 Interface              Clock     Outside   Inside    Setup slack
 =====================  ========  ========  ========  ==============
-Request inputs         core_clk  500 ps    750 ps    +175.7 ps
-Training inputs        core_clk  560 ps    690 ps    +179.0 ps
-Squash inputs          core_clk  500 ps    750 ps    +366.0 ps
-Response outputs       core_clk  625 ps    625 ps    +331.3 ps
-axi_phase              core_clk  625 ps    625 ps    +359.8 ps
-AXI4-Lite inputs       axi_clk   1,000 ps  1,500 ps  +123.2 ps
-AXI4-Lite outputs      axi_clk   1,000 ps  1,500 ps  +1,066.4 ps
-Scan inputs            core_clk  500 ps    750 ps    +266.9 ps
-Scan outputs           core_clk  625 ps    625 ps    +216.1 ps
+Request inputs         core_clk  500 ps    750 ps    +185.2 ps
+Training inputs        core_clk  560 ps    690 ps    +48.8 ps
+Squash inputs          core_clk  500 ps    750 ps    +351.9 ps
+Response outputs       core_clk  625 ps    625 ps    +265.7 ps
+axi_phase              core_clk  625 ps    625 ps    +349.8 ps
+AXI4-Lite inputs       axi_clk   1,000 ps  1,500 ps  +72.4 ps
+AXI4-Lite outputs      axi_clk   1,000 ps  1,500 ps  +1,052.0 ps
+Scan inputs            core_clk  500 ps    750 ps    +165.3 ps
+Scan outputs           core_clk  625 ps    625 ps    +235.9 ps
 =====================  ========  ========  ========  ==============
 
 Every request, training and squash input goes straight into a port
@@ -268,22 +279,21 @@ M8 straps                   1.6 um wide, 5.4 um pitch per rail
 Bump pitch                  40 um on each rail, VSS offset by 20 um in x and y
 Pad                         16 x 16 um
 Feed points                 135 per rail, on M9 under the pads
-Block power, estimate       105.4 mW at TT on the workload run
-Static drop, estimate       1.186% on the worse rail (8.3 mV), block only
+Block power, estimate       105.7 mW at TT on the workload run
+Static drop, estimate       1.187% on the worse rail (8.3 mV), block only
 ==========================  ==========================================
 
-The power and drop figures are sign-off's on the database of run r31
-(run r24 of release 1.1 gave 101.6 mW and 1.205%). The block power
-includes the macros, whose share was not read in that run. In run r13,
-with release 1.0's RTL and the same macros, the macro share was
-79.3 mW; it was not read for release 2.0. The drop
-is the block's own, from the bumps to the cells and the macro pins, at
-0.7 V with ideal bumps. The chip's grid and package add their drop above
-the bumps, and the total must stay within the chip's budget. The macro
-power is the macros' own Liberty power plus the specification's
-estimates (2.0 mW per fakeram_256x64, 1.2 mW per fakeram7_256x32,
-1.5 mW per fakeregfile_128x64), so the block power and the drop are
-estimates.
+The power and drop figures are sign-off's on the database of run r33
+(run r31 of release 2.0 gave 105.4 mW and 1.186%, and run r24 of
+release 1.1 gave 101.6 mW and 1.205%). The block power includes the
+macros, whose share is 79.4 mW in run r33 (79.3 mW in run r13, with
+release 1.0's RTL and the same macros). The drop is the block's own,
+from the bumps to the cells and the macro pins, at 0.7 V with ideal
+bumps. The chip's grid and package add their drop above the bumps, and
+the total must stay within the chip's budget. The macro power is the
+macros' own Liberty power plus the specification's estimates (2.0 mW
+per fakeram_256x64, 1.2 mW per fakeram7_256x32, 1.5 mW per
+fakeregfile_128x64), so the block power and the drop are estimates.
 
 7 Scan
 ======
@@ -295,19 +305,19 @@ shift. scan_en must be held at 0 by case analysis in the top's functional
 mode. The kit's scan flop has only an inverted output, so a chain's
 polarity depends on the number of inversions along it. A shift simulation
 of the final netlist checks each chain's length and polarity
-(``make scan-shift``), and it passed on the database of run r31.
+(``make scan-shift``), and it passed on the database of run r33.
 
 ======  ==========  =============
 Chain   Length      Polarity
 ======  ==========  =============
-0       1,059       inverting
-1       1,059       inverting
-2       1,060       non-inverting
-3       1,059       inverting
-4       1,059       inverting
-5       1,060       non-inverting
-6       1,059       inverting
-7       1,060       non-inverting
+0       1,068       non-inverting
+1       1,068       non-inverting
+2       1,069       inverting
+3       1,068       non-inverting
+4       1,068       non-inverting
+5       1,069       inverting
+6       1,068       non-inverting
+7       1,069       inverting
 ======  ==========  =============
 
 8 Behaviour at the full rate
@@ -372,6 +382,28 @@ for integration is listed below.
   the block was placed and routed again. The scan chains keep their
   number and their ports, but their lengths follow the new register
   count.
+
+8.3 Release 2.1 at the boundary
+-------------------------------
+
+Release 2.1 is rebuilt from its RTL in the outline of release 2.0. The
+LEF abstract of run r33 is equal byte for byte to release 2.0's, so the
+block drops into the place of release 2.0 with the same pins, pin order,
+macro placement and port budgets. Training updates are accepted as
+before. The values, L1 confidences and confident bits of the responses
+follow the predecessor value and L1 ageing rules of the specification,
+section 11, with the full-rate figures of section 8.
+
+The timing models, the power figures, the scan chains and the clock
+arrivals come from the 2.1 build. The training inputs now have the
+least setup slack of the ports, +48.8 ps against +179.0 ps in run r31
+(section 5). The block power is 105.7 mW against 105.4 mW. The eight
+chains hold 1,068 or 1,069 flops against 1,059 or 1,060, and chains 0,
+1, 3, 4 and 6 are now non-inverting (section 7). The latest macro clock
+pin arrives at 332.4 ps against 341.9 ps, and the latest axi_clk flop at
+385.4 ps against 360.8 ps (section 3). The delivered SDC files derate
+the SRAM setup and hold checks by 10% (section 1), which changes no arc
+of the models.
 
 9 Core rules
 ============
