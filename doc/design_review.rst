@@ -242,7 +242,7 @@ project check that fails on release 2.0's SDC.
 ======  ======================================================  ========  ======================================================  ==============================
 Item    Failing case                                            Severity  Fix                                                     Covered by
 ======  ======================================================  ========  ======================================================  ==============================
-G1      A loop at distance 2 that lost one L2 bank, or started  High      A usable predecessor no longer needs to be complete,    bench ``chain``   
+G1      A loop at distance 2 that lost one L2 bank, or started  High      A usable predecessor no longer needs to be complete,    bench ``chain``
         cold, was never confident again: the value of an                  and each instance carries a gap of 0 to 4 shifts
         incomplete predecessor was shifted in as 0 and its                until its history holds no missing value (interface,
         successor was incomplete, for as long as the address              section 4.6)

@@ -100,7 +100,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 9 minutes at 4 threads (539 s on a clean clone of c03acd8, with an empty HOME). It runs the sign-off command's lock, design, bench, coverage
+It takes about 12 minutes at 8 threads (740 s on a clean clone of c46fb97, with an empty HOME, beside other jobs). It runs the sign-off command's lock, design, bench, coverage
 and mutants checks on the RTL, builds the flow through global and
 detailed placement, holds the placed design to the floorplan and scan
 targets (`scripts/check_floorplan.tcl`, which is also shown failing on a
