@@ -186,9 +186,10 @@ First level    58.6 um      143.8 ps
 
 axi_clk is not a port: it is core_clk divided by two inside the block by
 a clock gate, and clocks the AXI4-Lite register block. axi_phase is high
-in each core cycle that ends with an axi_clk edge. The AXI4-Lite master
-must sample and drive the port only at the core_clk edges that end such a
-cycle, and must be reset by axi_reset_out_n.
+in each core cycle that ends with an axi_clk edge, except in the first
+cycle of a core reset (interface specification, section 8.1). The
+AXI4-Lite master must sample and drive the port only at the core_clk
+edges that end such a cycle, and must be reset by axi_reset_out_n.
 
 At the boundary a port on the divided clock has the core_clk pin as its
 only clock. The timing models relate every arc to core_clk, so the top

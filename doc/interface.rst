@@ -539,8 +539,9 @@ and every core register is cleared at edges ``a+1`` to ``e``. So:
   ``e-1`` are dropped, and the responses due at the pins in cycle ``a+1``
   or later are never given,
 - the pipelines, the window, the counters and the sweep state clear,
-- every edge from ``a+1`` to ``e`` is an axi_clk edge, and axi_phase is 0 in
-  cycles ``a+1`` to ``e``,
+- every edge from ``a+1`` to ``e`` is an axi_clk edge. axi_phase in cycle
+  ``a`` is as before the reset, so it can be 0 although edge ``a+1`` is an
+  axi_clk edge, and it is 0 in cycles ``a+1`` to ``e``,
 - the AXI4-Lite domain is held in reset, so axi_reset_out_n falls, the
   slave accepts no transfer, and CONTROL and THRESHOLD return to their
   reset values.

@@ -261,7 +261,7 @@ package vieste_vp_model_pkg;
     logic        rdata_loaded;
     logic        rsp_sweep [4];
 
-    // outputs whose value the interface leaves open at reset entry
+    // outputs the bench does not compare at reset entry
     logic        phase_open;
     logic        slave_open;
 
@@ -401,7 +401,7 @@ package vieste_vp_model_pkg;
       axi_edge     = phase || in_reset;
       domain_reset = in_reset || !axi_sync2;
 
-      // reset entry leaves the first cycles of the AXI outputs open
+      // AXI outputs not compared in the first cycles of a reset
       phase_open = core_sync2 && !core_sync1;
       slave_open = in_reset && (reset_entry_cycle == cycle);
       if (core_sync2 && !core_sync1) reset_entry_cycle = cycle + 1;

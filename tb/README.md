@@ -4,7 +4,7 @@
 
 The top module `vieste_vp_tb` (vieste_vp_tb.sv) generates core_clk from `+period_ns`, holds the design under test and runs one test, chosen with `+test=NAME`. The class `vieste_vp_bench` (vieste_vp_bench.sv) keeps the stimulus state, the AXI4-Lite master and the comparison. The reference model `vieste_vp_model` (model/vieste_vp_model.sv) is stepped once per core_clk edge with the inputs of the ending cycle and predicts every output of the next cycle.
 
-Inputs change a quarter period after each rising edge, and outputs are sampled at the same moment. Every response output, axi_phase, axi_reset_out_n and every AXI4-Lite output is compared with the model in every cycle from cycle 6 on, and an unknown output fails the run. The interface leaves two things open at the entry of a core reset. axi_phase is not compared in the first cycle of the reset, and the AXI4-Lite outputs are not compared in the cycle after it. s_axi_rdata is compared whenever the model knows it, which is from the first read after a reset.
+Inputs change a quarter period after each rising edge, and outputs are sampled at the same moment. Every response output, axi_phase, axi_reset_out_n and every AXI4-Lite output is compared with the model in every cycle from cycle 6 on, and an unknown output fails the run. At the entry of a core reset, axi_phase is not compared in the first cycle of the reset, where it is as before the reset, and the AXI4-Lite outputs are not compared in the cycle after it, where they follow the registers cleared at the first edge in reset. The interface gives both. s_axi_rdata is compared whenever the model knows it, which is from the first read after a reset.
 
 Besides the comparison, each test checks some outcomes directly against the interface specification, so that a fault common to the model and the design is still caught. The stimulus comes from a seeded generator inside the bench, and the runs read and write no files.
 
