@@ -475,14 +475,36 @@ l2_hit = 1, predicted /= result                 ``{1, 0, tag}``, result
 l2_hit = 0                                      ``{1, 0, tag}``, result
 ==============================================  ==============================
 
-The training unit keeps the last L2 write made to each bank, with its
-index, tag word and value. In T2 (cycle ``m+2``) a write whose index, tag
-word and value all equal those of the last write to its bank, counting
-the write made at edge ``m+3``, is skipped. The entry already holds that
-word and value, so the skipped write itself changes nothing. It takes no
+The training unit keeps the two entries of each bank that it wrote last,
+each with its index, tag word and value. A written entry becomes the newer
+kept entry of its bank, and the former newer entry becomes the older one,
+unless it has the index just written, in which case the older entry
+stays. The two kept entries of a bank therefore have different indices
+and hold what the table holds there. After a core reset no entry is
+kept, and a dropped write is never kept.
+
+In T2 (cycle ``m+2``) the write is compared with the kept entry of its
+bank and index, if there is one, as the kept entries stand after edge
+``m+3``, so the write made at that edge counts. An increment is a write
+decided from l2_hit = 1 and predicted = result. The outcomes are given in
+the table below, the first row that applies.
+
+=====================================================  =================================
+Write and kept entry of its index                      L2 write at edge ``m+4``
+=====================================================  =================================
+No kept entry                                          as decided in T1
+Increment, kept tag and value equal, kept conf ``c``   ``{1, c+1, tag}``, result, or
+                                                       skipped when ``c`` is 7
+Tag word and value equal to the kept entry's           skipped
+Otherwise                                              as decided in T1
+=====================================================  =================================
+
+Instances that read one entry before training has written it carry the
+same l2_conf in their contexts, so without the kept entries each correct
+one of them would write the same confidence. A skipped write changes
+nothing, since the entry already holds that word and value. It takes no
 bank, so a training slot 1 write to the same bank in the same T3 cycle is
-then made instead of dropped. After a core reset no bank has a last
-write. A dropped write is not a last write.
+then made instead of dropped.
 
 A write that is not skipped takes the bank in T3 under section 4.5.
 Training slot 1 that loses the bank to slot 0 drops its L2 write. Since
@@ -604,7 +626,8 @@ Two training updates on one L1 bank, other set        Slot 0 updates, slot 1 lea
 Two training updates on one L1 way                    Slot 1's entry, which includes slot 0's update
 Two training updates on one L2 bank                   Slot 0 writes, slot 1 drops its write, unless slot
                                                       0's write is skipped, when slot 1 writes
-Training L2 write equal to its bank's last write      Skipped, takes no bank (section 6.2)
+Training L2 write equal to a kept entry               Skipped, takes no bank (section 6.2)
+Training L2 increment of a kept entry                 Counts from the kept confidence (section 6.2)
 Training write and request read of one L1 entry       The read returns the old entry
 in one cycle
 Squash with requests in the same cycle                Those requests come after the squash

@@ -141,7 +141,7 @@ package vieste_vp_model_pkg;
     logic [7:0]  index;
     logic [31:0] word;
     logic [63:0] value;
-  } l2_last_t;
+  } l2_kept_t;
 
   //------------------------------------------------------------------
   // Hashes and history
@@ -238,8 +238,8 @@ package vieste_vp_model_pkg;
     logic [8:0]  pending_key   [2];
     logic [3:0]  training_reads;
 
-    // last L2 write of each bank
-    l2_last_t    l2_last [4];
+    // two L2 entries of each bank last written, newer first
+    l2_kept_t    l2_kept [4][2];
     logic        squash_valid_q;
     logic [7:0]  squash_seq_q;
     response_t   rsp_q    [4];
@@ -312,7 +312,7 @@ package vieste_vp_model_pkg;
       pending_valid  = '{2{1'b0}};
       pending_key    = '{2{9'b0}};
       training_reads = '0;
-      foreach (l2_last[b]) l2_last[b] = '0;
+      foreach (l2_kept[b, k]) l2_kept[b][k] = '0;
       foreach (rsp_q[i]) begin
         rsp_q[i]     = '0;
         rsp_sweep[i] = 1'b0;
@@ -615,18 +615,13 @@ package vieste_vp_model_pkg;
         if (stage_t3[i].valid && stage_t3[i].l2_write) begin
           l2_word[stage_t3[i].l2_bank][stage_t3[i].l2_index]  = stage_t3[i].l2_word;
           l2_value[stage_t3[i].l2_bank][stage_t3[i].l2_index] = stage_t3[i].result;
-          l2_last[stage_t3[i].l2_bank] = {1'b1, stage_t3[i].l2_index, stage_t3[i].l2_word,
-                                          stage_t3[i].result};
+          keep_l2_write(stage_t3[i]);
         end
       end
 
-      // T2 skips a write equal to the last one of its bank
-      for (int i = 0; i < 2; i++) begin
-        if (stage_t2[i].valid && stage_t2[i].l2_write &&
-            l2_last[stage_t2[i].l2_bank] == {1'b1, stage_t2[i].l2_index, stage_t2[i].l2_word,
-                                              stage_t2[i].result})
-          stage_t2[i].l2_write = 1'b0;
-      end
+      // T2 compares each write with the kept entry of its index
+      for (int i = 0; i < 2; i++)
+        if (stage_t2[i].valid && stage_t2[i].l2_write) follow_kept_entry(stage_t2[i]);
 
       // T1 second-level decision
       for (int i = 0; i < 2; i++)
@@ -785,6 +780,34 @@ package vieste_vp_model_pkg;
         l1_table[bank][l1_victim(way0, way1)][set] =
           {1'b1, l1_tag(u.pc), 2'd1, shift_history(42'b0, u.result)};
         l1_table[bank][!l1_victim(way0, way1)][set] = kept;
+      end
+    endfunction
+
+    // The written entry becomes the newer one of its bank. The former newer
+    // entry becomes the older, unless it had the same index.
+    function void keep_l2_write(update_t u);
+      logic [1:0] bank;
+      bank = u.l2_bank;
+      if (!(l2_kept[bank][0].valid && l2_kept[bank][0].index == u.l2_index))
+        l2_kept[bank][1] = l2_kept[bank][0];
+      l2_kept[bank][0] = {1'b1, u.l2_index, u.l2_word, u.result};
+    endfunction
+
+    // An increment of a kept entry with its tag and value counts from the
+    // kept confidence. Any other write equal to the kept entry is skipped.
+    function void follow_kept_entry(ref update_t u);
+      logic     increment;
+      l2_kept_t kept;
+      increment = u.context_word[48] && u.predicted == u.result;
+      for (int k = 0; k < 2; k++) begin
+        kept = l2_kept[u.l2_bank][k];
+        if (!kept.valid || kept.index != u.l2_index) continue;
+        if (increment && kept.word[27:0] == u.l2_word[27:0] && kept.value == u.result) begin
+          if (kept.word[30:28] == 3'd7) u.l2_write = 1'b0;
+          else u.l2_word[30:28] = kept.word[30:28] + 3'd1;
+        end else if (kept.word == u.l2_word && kept.value == u.result) begin
+          u.l2_write = 1'b0;
+        end
       end
     endfunction
 
