@@ -643,3 +643,69 @@ see four usable instances in a row. The L1 ageing changes none of the
 four figures. With no request losing a bank the model reaches 0.0551
 against 0.0751 for release 2.0.
 
+
+12 Release 2.2
+==============
+
+Release 2.2 changes how training raises an L2 confidence, so that grouped
+requests reach the confident share of section 10.1 again. It is built
+from its RTL through sign-off on the outline, pins and macro placement of
+release 2.0.
+
+In the fetch-group run an instruction of a loop body of 2 to 6 groups
+comes back every 2 to 6 cycles. The update of an instance presented in
+cycle ``n`` is presented four cycles after its response and writes L2 at
+edge ``n+13``, so one to four later instances of the same instruction
+read the entry before that write. Each of them carries the same l2_conf
+in its context and writes the same confidence, so the confidence rises
+by one step only once in every two to five correct instances. In
+release 2.1, 356 of the grouped responses of trained instructions with
+repeating values were complete, won both banks and hit in L2, but stayed
+at or below the threshold, against 63 confident ones (model-only run
+with counters added for the purpose, which are not kept).
+
+The training unit already kept the last L2 write of each bank to skip a
+repeated one. Release 2.2 keeps the last two written entries of each bank,
+and an increment of a kept entry with the same tag and value counts from
+the kept confidence (interface specification, section 6.2). A skip is
+then made against either kept entry. The second entry costs 420
+registers, 105 bits in each bank.
+
+12.1 Predicted figures
+----------------------
+
+The reference model alone (the testbench's model-only build, seed 1,
+2,000 measured cycles) gives the figures in the table below.
+
+================================  ======  ======  =============  =============
+Figure                            2.0     2.1     2.2            Goal
+================================  ======  ======  =============  =============
+Fetch group, confident            0.0150  0.0079  0.0155         at least 0.014
+Fetch group, lost a bank          0.3474  0.3666  0.3646         at most 0.5706
+Workload, confident               0.0478  0.0470  0.0478         at least 0.014
+Workload, lost a bank             0.5847  0.5856  0.5867         at most 0.7764
+Responses per cycle               4.0     4.0     4.0            4.0
+================================  ======  ======  =============  =============
+
+12.2 Alternatives
+-----------------
+
+The alternatives below were run in the same model on the fetch-group run,
+with the model changed for each and the change not kept. Each figure is
+the grouped confident share.
+
+- Kept entries with the increment rule: one entry, which is release 2.1's
+  storage, gives 0.0095, and two, three and four give 0.0155, 0.0194 and
+  0.0211. Two entries meet the goal for 420 registers, and each further
+  entry costs as many again in an outline that already starts above its
+  utilization target (section 10).
+- Two kept entries that only skip equal writes: 0.0083.
+- The increment rule applied also to a write after an L2 miss whose kept
+  entry already holds its tag and result: 0.0155 with two entries, no
+  gain.
+- No increment above the threshold, with release 2.1's single entry:
+  0.0071. Few entries reach the threshold, so few writes are saved.
+- No L2 write after a miss from an instance whose L1 entry is at
+  confidence 0: 0.0059. The lost-bank share falls to 0.2467, but
+  instructions with repeating values lose their L1 confidence to every
+  lost bank and are then not written either.
