@@ -84,6 +84,7 @@ package vieste_vp_bench_pkg;
     logic [63:0] predicted;
     logic        l1_write;
     logic        l2_write;
+    logic        increment;
     logic [7:0]  l2_index;
     logic [31:0] l2_word;
   } spec_update_t;
@@ -159,7 +160,7 @@ package vieste_vp_bench_pkg;
     int             ring_next  [4];
     logic           entering_valid [2];
     logic [8:0]     entering_key   [2];
-    spec_write_t    last_write [4];
+    spec_write_t    kept_entries [4][2];
     request_t       spec_request [LOG][4];
     logic           spec_sweep   [LOG][4];
     logic           spec_l1_read [LOG][4];
@@ -172,6 +173,7 @@ package vieste_vp_bench_pkg;
     int unsigned    training_reads;
     int unsigned    skipped_writes;
     int unsigned    dropped_writes;
+    int unsigned    raised_writes;
 
     // table contents followed from the interface
     logic [63:0]    l1_table  [4][128][2];
@@ -232,6 +234,7 @@ package vieste_vp_bench_pkg;
       training_reads     = 0;
       skipped_writes     = 0;
       dropped_writes     = 0;
+      raised_writes      = 0;
       clear_banks();
     endfunction
 
@@ -636,7 +639,7 @@ package vieste_vp_bench_pkg;
         ring_set[b][p]   = '0;
       end
       foreach (ring_next[b]) ring_next[b] = 0;
-      foreach (last_write[b]) last_write[b] = '0;
+      foreach (kept_entries[b, k]) kept_entries[b][k] = '0;
       foreach (spec_stamp[p]) begin
         spec_stamp[p]  = '1;
         spec_reads[p]  = '0;
@@ -809,11 +812,44 @@ package vieste_vp_bench_pkg;
           u.l2_write = 1'b1;
           u.l2_word  = {1'b1, 3'd0, spec_l2_tag(t.pc, h)};
         end else if (conf != 3'd7) begin
-          u.l2_write = 1'b1;
-          u.l2_word  = {1'b1, conf + 3'd1, spec_l2_tag(t.pc, h)};
+          u.l2_write  = 1'b1;
+          u.increment = 1'b1;
+          u.l2_word   = {1'b1, conf + 3'd1, spec_l2_tag(t.pc, h)};
         end
       end
       return u;
+    endfunction
+
+    // The former newer entry becomes the older one unless the write has its
+    // index, in which case the older one stays.
+    function void keep_write(logic [1:0] bank, spec_write_t written);
+      if (!kept_entries[bank][0].valid || kept_entries[bank][0].index != written.index)
+        kept_entries[bank][1] = kept_entries[bank][0];
+      kept_entries[bank][0] = written;
+    endfunction
+
+    // first row of the T2 table that applies
+    function void compare_kept(inout spec_update_t u);
+      spec_write_t kept;
+      logic [1:0]  bank;
+      bank = spec_bank(u.pc);
+      kept = '0;
+      for (int k = 0; k < 2; k++)
+        if (kept_entries[bank][k].valid && kept_entries[bank][k].index == u.l2_index) kept = kept_entries[bank][k];
+      if (!kept.valid) return;
+
+      if (u.increment && kept.word[27:0] == u.l2_word[27:0] && kept.value == u.result) begin
+        if (kept.word[30:28] == 3'd7) begin
+          u.l2_write = 1'b0;
+          skipped_writes++;
+        end else begin
+          if (kept.word[30:28] + 3'd1 != u.l2_word[30:28]) raised_writes++;
+          u.l2_word[30:28] = kept.word[30:28] + 3'd1;
+        end
+      end else if (kept.word == u.l2_word && kept.value == u.result) begin
+        u.l2_write = 1'b0;
+        skipped_writes++;
+      end
     endfunction
 
     // One cycle c of the training unit and the bank arbitration, with the
@@ -882,7 +918,7 @@ package vieste_vp_bench_pkg;
           bank = spec_bank(spec_t3[i].pc);
           if (!l2_busy[bank]) begin
             l2_busy[bank]    = 1'b1;
-            last_write[bank] = {1'b1, spec_t3[i].l2_index, spec_t3[i].l2_word, spec_t3[i].result};
+            keep_write(bank, {1'b1, spec_t3[i].l2_index, spec_t3[i].l2_word, spec_t3[i].result});
             l2_replaced[c % LOG][bank] = {1'b1, spec_t3[i].l2_index, l2_words[bank][spec_t3[i].l2_index],
                                           l2_values[bank][spec_t3[i].l2_index]};
             l2_words[bank][spec_t3[i].l2_index]  = spec_t3[i].l2_word;
@@ -902,15 +938,9 @@ package vieste_vp_bench_pkg;
         end
       end
 
-      // T2 skip, counting the writes just made
-      for (int i = 0; i < 2; i++) begin
-        bank = spec_bank(spec_t2[i].pc);
-        if (spec_t2[i].valid && spec_t2[i].l2_write &&
-            last_write[bank] == {1'b1, spec_t2[i].l2_index, spec_t2[i].l2_word, spec_t2[i].result}) begin
-          spec_t2[i].l2_write = 1'b0;
-          skipped_writes++;
-        end
-      end
+      // T2 against the kept entries, counting the writes just made
+      for (int i = 0; i < 2; i++)
+        if (spec_t2[i].valid && spec_t2[i].l2_write) compare_kept(spec_t2[i]);
 
       // sets of T2, written at edge c+1
       for (int i = 0; i < 2; i++) begin

@@ -1304,9 +1304,11 @@ module vieste_vp_tb;
               "read saw the entry written at its own edge");
     end
 
-    // L2 write skip. A write equal to its bank's last write, counting the one
-    // made at the edge that ends its T2 cycle, takes no bank. A write that
-    // differs in index, tag word or value goes ahead. Flipping history bits
+    // L2 write skip. A write equal to a kept entry of its bank, counting the
+    // one made at the edge that ends its T2 cycle, takes no bank. A write that
+    // differs in index, tag word or value goes ahead. The first word stays
+    // kept, as the older entry, after the write to another index, and leaves
+    // once its own index is written with another tag. Flipping history bits
     // 0 and 28 changes the index and keeps the tag, bits 0 and 10 the reverse.
     drain_training();
     choose_probes();
@@ -1319,10 +1321,7 @@ module vieste_vp_tb;
       next_cycle();
       run(2);
       for (int variant = 0; variant < 5; variant++) begin
-        gap = 1 + 3 * ((variant + i) % 2);
-        bench.train(0, pc, value, {5'b00001, 5'b0, history}, 64'h0);
-        next_cycle();
-        run(gap - 1);
+        gap     = 1 + 3 * ((variant + i) % 2);
         changed = history;
         draw    = value;
         case (variant)
@@ -1345,9 +1344,13 @@ module vieste_vp_tb;
             draw  = ~value;
           end
         endcase
+        write_beside_probe(0, pc, {5'b00001, 5'b0, history}, value, 64'h0, variant <= 2,
+                           $sformatf("first word of bank %0d again before the %s", i, label));
+        next_cycle();
+        run(gap - 1);
         context_word = (variant == 3) ? {5'b00011, 5'b0, history} : {5'b00001, 5'b0, changed};
         write_beside_probe((variant + i) % 2, pc, context_word, draw, draw, variant == 0,
-                           $sformatf("%s %0d cycles after the last write of bank %0d", label, gap, i));
+                           $sformatf("%s %0d cycles after the first word of bank %0d", label, gap, i));
         next_cycle();
         check_probes();
       end
@@ -1364,7 +1367,7 @@ module vieste_vp_tb;
     end
 
     // Slot 1 dropping its write on slot 0's bank leaves slot 0's write as the
-    // last one, and a skipped slot 0 leaves the bank to slot 1.
+    // newer kept entry, and a skipped slot 0 leaves the bank to slot 1.
     for (int i = 0; i < 4; i++) begin
       for (int k = 0; k < 3; k++) begin
         writers[k]  = bench.untrained_pc(KIND_STRIDE, i);
@@ -1402,7 +1405,7 @@ module vieste_vp_tb;
     bench.traffic = TRAFFIC_NONE;
     run(12);
 
-    // after a core reset no bank has a last write
+    // after a core reset no entry is kept
     drain_training();
     pc           = bench.untrained_pc(KIND_STRIDE, 2);
     draw         = bench.random64();
@@ -1419,6 +1422,195 @@ module vieste_vp_tb;
     check_probes();
     configure(1'b1, 3'd5);
     read_all_registers();
+  endtask
+
+  //------------------------------------------------------------------
+  // Kept L2 entries
+  //------------------------------------------------------------------
+
+  localparam logic [2:0] KEPT_THRESHOLD = 3'd5;
+
+  // A lone request in slot 1. The idle cycles before it leave it without a
+  // predecessor, whose value would move its history off the steady one.
+  task automatic read_entry(logic [47:0] pc, output response_t r);
+    int unsigned t;
+    run(REACH);
+    t = bench.now;
+    bench.request(1, pc, 0);
+    next_cycle();
+    run(4);
+    r = bench.response_of(t, 1);
+  endtask
+
+  function automatic void require_entry(response_t r, logic [41:0] history, logic [63:0] value,
+                                        logic [2:0] conf, string what);
+    bench.require(r.valid && r.context_word[41:0] == history,
+                  $sformatf("%s: history %h, not %h", what, r.context_word[41:0], history));
+    bench.require(r.context_word[48:47] == 2'b11 && r.context_word[51:49] == conf && r.value == value,
+                  $sformatf("%s: l2 read %0d hit %0d conf %0d value %h, not a hit at %0d with %h", what,
+                            r.context_word[47], r.context_word[48], r.context_word[51:49], r.value, conf, value));
+  endfunction
+
+  task automatic expect_entry(logic [47:0] pc, logic [41:0] history, logic [63:0] value, logic [2:0] conf,
+                              string what);
+    response_t r;
+    read_entry(pc, r);
+    require_entry(r, history, value, conf, what);
+    bench.require(r.context_word[42] && r.confident == (conf > KEPT_THRESHOLD),
+                  $sformatf("%s: l1 read %0d confident %0d at conf %0d", what, r.context_word[42], r.confident,
+                            conf));
+  endtask
+
+  // stale contexts of one confidence
+  task automatic read_stale(logic [47:0] pc, logic [41:0] history, logic [63:0] value, logic [2:0] conf,
+                            int count, ref response_t stale [$]);
+    int unsigned t;
+    run(REACH);
+    t = bench.now;
+    repeat (count) begin
+      bench.request(1, pc, 0);
+      next_cycle();
+    end
+    run(5);
+    stale.delete();
+    for (int k = 0; k < count; k++) begin
+      stale.push_back(bench.response_of(t + k, 1));
+      require_entry(stale[k], history, value, conf, $sformatf("stale read %0d of %0d", k + 1, count));
+    end
+  endtask
+
+  // lone increments
+  task automatic raise_entry(logic [47:0] pc, logic [41:0] history, logic [63:0] value, logic [2:0] from,
+                             int count);
+    response_t r;
+    for (int k = 0; k < count; k++) begin
+      read_entry(pc, r);
+      require_entry(r, history, value, from + 3'(k), $sformatf("lone increment %0d from %0d", k + 1, from));
+      bench.train(0, pc, value, r.context_word, r.value);
+      next_cycle();
+    end
+  endtask
+
+  // miss beside a probe
+  task automatic miss_beside_probe(logic [47:0] pc, logic [41:0] history, logic [63:0] value, logic skipped,
+                                   string what);
+    write_beside_probe(0, pc, {5'b00001, 5'b0, history}, value, 64'h0, skipped, what);
+    next_cycle();
+    next_cycle();
+  endtask
+
+  task automatic test_kept();
+    logic [47:0] pcs [4];
+    logic [47:0] warmed [$];
+    logic [63:0] values [4];
+    logic [41:0] steady [4];
+    logic [41:0] histories [5];
+    logic [63:0] words [7];
+    logic [7:0]  index;
+    logic        used [logic [7:0]];
+    logic [63:0] draw;
+    logic [47:0] pc;
+    response_t   stale [$];
+
+    configure(1'b1, KEPT_THRESHOLD);
+    choose_probes();
+
+    // one steady entry per bank, at 0
+    for (int b = 0; b < 4; b++) begin
+      pcs[b]    = loop_pc(b, values[b]);
+      steady[b] = loop_history(values[b], 4'hF);
+      warmed.push_back(pcs[b]);
+    end
+    warm(warmed, 5);
+
+    // stale increments three cycles apart
+    for (int round = 0; round < 2; round++) begin
+      read_stale(pcs[0], steady[0], values[0], 3'(3 * round), 3, stale);
+      foreach (stale[k]) begin
+        write_beside_probe(0, pcs[0], stale[k].context_word, values[0], stale[k].value, 1'b0,
+                           $sformatf("increment %0d of 3 from stale confidence %0d", k + 1, 3 * round));
+        next_cycle();
+        run(2);
+      end
+      check_probes();
+      expect_entry(pcs[0], steady[0], values[0], 3'(3 * round + 3),
+                   $sformatf("after three increments from stale confidence %0d", 3 * round));
+    end
+
+    // The same in consecutive cycles. Each T2 must see the write made at
+    // the edge that ends it, or the entry ends a step lower.
+    read_stale(pcs[2], steady[2], values[2], 3'd0, 3, stale);
+    foreach (stale[k]) begin
+      write_beside_probe(0, pcs[2], stale[k].context_word, values[2], stale[k].value, 1'b0,
+                         $sformatf("increment %0d of 3 in consecutive cycles", k + 1));
+      next_cycle();
+    end
+    check_probes();
+    expect_entry(pcs[2], steady[2], values[2], 3'd3, "after three increments in consecutive cycles");
+
+    // stale context against a kept 7
+    read_stale(pcs[1], steady[1], values[1], 3'd0, 1, stale);
+    raise_entry(pcs[1], steady[1], values[1], 3'd0, 7);
+    expect_entry(pcs[1], steady[1], values[1], 3'd7, "after seven lone increments");
+    write_beside_probe(0, pcs[1], stale[0].context_word, values[1], stale[0].value, 1'b1,
+                       "increment from confidence 0 that finds its kept entry at 7");
+    next_cycle();
+    check_probes();
+    expect_entry(pcs[1], steady[1], values[1], 3'd7, "after an increment skipped at 7");
+
+    // kept entry of another value
+    raise_entry(pcs[3], steady[3], values[3], 3'd0, 2);
+    read_stale(pcs[3], steady[3], values[3], 3'd2, 2, stale);
+
+    // The mispredicted write goes in slot 1 beside slot 0 on another set of
+    // the bank, so that L1 keeps the steady history.
+    bench.train(0, bench.untrained_pc(KIND_STRIDE, 3), bench.random64(), 52'b0, 64'h0);
+    write_beside_probe(1, pcs[3], stale[0].context_word, ~values[3], values[3], 1'b0,
+                       "mispredicted write of another value");
+    next_cycle();
+    check_probes();
+    expect_entry(pcs[3], steady[3], ~values[3], 3'd0, "after a mispredicted write of another value");
+    write_beside_probe(0, pcs[3], stale[0].context_word, values[3], values[3], 1'b0,
+                       "increment whose kept entry holds another value");
+    next_cycle();
+    check_probes();
+    expect_entry(pcs[3], steady[3], values[3], 3'd3, "after an increment beside a kept entry of another value");
+    write_beside_probe(0, pcs[3], stale[1].context_word, values[3], values[3], 1'b0,
+                       "second increment from confidence 2");
+    next_cycle();
+    check_probes();
+    expect_entry(pcs[3], steady[3], values[3], 3'd4, "after a second increment from confidence 2");
+
+    // five histories on five indices
+    pc = bench.untrained_pc(KIND_STRIDE, 0);
+    for (int k = 0; k < 5; k++) begin
+      do begin
+        draw  = bench.random64();
+        index = spec_l2_index(pc, draw[41:0]);
+      end while (used.exists(index));
+      used[index]  = 1'b1;
+      histories[k] = draw[41:0];
+    end
+    foreach (words[k]) words[k] = bench.random64();
+
+    // X and Y kept, then Y and Z
+    miss_beside_probe(pc, histories[0], words[0], 1'b0, "X");
+    miss_beside_probe(pc, histories[1], words[1], 1'b0, "Y after X");
+    miss_beside_probe(pc, histories[0], words[0], 1'b1, "X after X and Y");
+    miss_beside_probe(pc, histories[1], words[1], 1'b1, "Y after X, Y and a skipped X");
+    miss_beside_probe(pc, histories[2], words[2], 1'b0, "Z after X and Y");
+    miss_beside_probe(pc, histories[0], words[0], 1'b0, "X after X, Y and Z");
+    check_probes();
+
+    // rewrites of either index
+    miss_beside_probe(pc, histories[3], words[3], 1'b0, "U");
+    miss_beside_probe(pc, histories[4], words[4], 1'b0, "V after U");
+    miss_beside_probe(pc, histories[3], words[5], 1'b0, "U's index with another value after U and V");
+    miss_beside_probe(pc, histories[4], words[4], 1'b1, "V after U, V and U's index again");
+    miss_beside_probe(pc, histories[4], words[6], 1'b0, "V's index with another value");
+    miss_beside_probe(pc, histories[4], ~words[6], 1'b0, "V's index with a third value");
+    miss_beside_probe(pc, histories[3], words[5], 1'b1, "U's last word after two writes to V's index");
+    check_probes();
   endtask
 
   //------------------------------------------------------------------
@@ -2375,6 +2567,7 @@ module vieste_vp_tb;
       "resets":     test_resets(order);
       "banks": begin
         test_banks();
+        test_kept();
         test_groupbanks();
       end
       "chain": begin
@@ -2387,8 +2580,9 @@ module vieste_vp_tb;
       default:      bench.fail({"unknown test ", name});
     endcase
 
-    $display("training updates %0d of held sets, %0d reading L1, L2 writes %0d skipped, %0d dropped",
-             bench.held_updates, bench.training_reads, bench.skipped_writes, bench.dropped_writes);
+    $display("training updates %0d of held sets, %0d reading L1, L2 writes %0d skipped, %0d dropped, %0d raised from a kept entry",
+             bench.held_updates, bench.training_reads, bench.skipped_writes, bench.dropped_writes,
+             bench.raised_writes);
     $display("test=%s cycles %0d confident %0d checks %0d axi writes %0d reads %0d aborted %0d",
              name, bench.now, bench.confident_total, bench.checks, bench.writes_done,
              bench.reads_done, bench.axi_aborted);
