@@ -485,9 +485,10 @@ kept, and a dropped write is never kept.
 
 In T2 (cycle ``m+2``) the write is compared with the kept entry of its
 bank and index, if there is one, as the kept entries stand after edge
-``m+3``, so the write made at that edge counts. An increment is a write
-decided from l2_hit = 1 and predicted = result. The outcomes are given in
-the table below, the first row that applies.
+``m+3``, so the write made at that edge counts. An increment is the
+write ``{1, l2_conf+1, tag}`` decided from l2_hit = 1, predicted = result
+and l2_conf < 7. The outcomes are given in the table below, the first row
+that applies. The kept tag is bits [27:0] of the kept tag word.
 
 =====================================================  =================================
 Write and kept entry of its index                      L2 write at edge ``m+4``
@@ -626,8 +627,8 @@ Two training updates on one L1 bank, other set        Slot 0 updates, slot 1 lea
 Two training updates on one L1 way                    Slot 1's entry, which includes slot 0's update
 Two training updates on one L2 bank                   Slot 0 writes, slot 1 drops its write, unless slot
                                                       0's write is skipped, when slot 1 writes
-Training L2 write equal to a kept entry               Skipped, takes no bank (section 6.2)
-Training L2 increment of a kept entry                 Counts from the kept confidence (section 6.2)
+Training L2 increment of a kept entry, same value     Counts from the kept confidence (section 6.2)
+Other training L2 write equal to a kept entry         Skipped, takes no bank (section 6.2)
 Training write and request read of one L1 entry       The read returns the old entry
 in one cycle
 Squash with requests in the same cycle                Those requests come after the squash
