@@ -33,6 +33,7 @@ module vp_training (
     genvar slot;
     genvar ring;
     genvar place;
+    genvar kept;
 
     //------------------------------------------------------------------
     // T1 address fields and L2 decision
@@ -487,64 +488,126 @@ module vp_training (
     endgenerate
 
     //------------------------------------------------------------------
-    // T2 skip of repeated L2 writes
+    // Kept L2 writes
     //------------------------------------------------------------------
-    // Each bank keeps its last write. A T2 write equal to it, counting the
-    // T3 write made at this edge, would leave the entry as it is, so it
-    // takes no bank.
-    wire [1:0]  t3_done;
-    wire [3:0]  last_valid;
-    wire [31:0] last_index;
-    wire [127:0] last_tag;
-    wire [255:0] last_value;
-    wire [1:0]  t2_skip;
+    // Each bank keeps its last two writes, at different indices, in two
+    // entries. A write replaces the newer entry when that has its index,
+    // else the older one, which then becomes the newer. A pointer marks
+    // the newer entry, so no entry is ever copied.
+    wire [1:0]   t3_done;
+    wire [839:0] kept_entries;
+    wire [7:0]   kept_load;
 
+    // Writes made at this edge, without a slot 1 write that lost its bank
     assign t3_done = {t3_write[1] & ~(t3_write[0] & (t3_bank[1:0] == t3_bank[3:2])), t3_write[0]};
 
     generate
-        for (slot = 0; slot < 2; slot = slot + 1) begin : skip
-            wire [1:0]   bank = t2_l2_address[slot*10 +: 2];
-            wire         by0  = t3_done[0] & (t3_bank[1:0] == bank);
-            wire         by1  = t3_done[1] & (t3_bank[3:2] == bank);
-            wire [104:0] latest = by0 ? {1'b1, t3_index[7:0], t3_tag[31:0], t3_value[63:0]}
-                                : by1 ? {1'b1, t3_index[15:8], t3_tag[63:32], t3_value[127:64]}
-                                : {last_valid[bank], last_index[bank*8 +: 8], last_tag[bank*32 +: 32],
-                                   last_value[bank*64 +: 64]};
+        for (place = 0; place < 4; place = place + 1) begin : kept_write
+            wire         by0     = t3_done[0] & (t3_bank[1:0] == place);
+            wire         by1     = t3_done[1] & (t3_bank[3:2] == place);
+            wire [209:0] entries = kept_entries[place*210 +: 210];
+            wire [8:0]   newer;
+            wire         same_index;
+            wire         target;
+            reg          newest;
 
-            assign t2_skip[slot] = latest == {1'b1, t2_l2_address[slot*10+2 +: 8], t2_l2_tag[slot*32 +: 32],
-                                              t2_value[slot*64 +: 64]};
-        end
+            // Valid and index of the newer entry
+            assign newer      = newest ? entries[209:201] : entries[104:96];
+            assign same_index = newer[8] & (newer[7:0] == (by1 ? t3_index[15:8] : t3_index[7:0]));
+            assign target     = same_index ? newest : ~newest;
 
-        for (place = 0; place < 4; place = place + 1) begin : last_write
-            wire        last_clock;
-            wire        by0 = t3_done[0] & (t3_bank[1:0] == place);
-            wire        by1 = t3_done[1] & (t3_bank[3:2] == place);
-            reg         valid;
-            reg  [7:0]  index;
-            reg  [31:0] tag;
-            reg  [63:0] value;
+            assign kept_load[place*2 +: 2] = {2{by0 | by1}} & {target, ~target};
 
-            vp_clock_gate u_gate (
-                .clock       (clock),
-                .enable      (by0 | by1 | reset),
-                .test_enable (scan_en),
-                .gated_clock (last_clock)
-            );
-
-            always @(posedge last_clock) begin
+            // Any pointer value works after a reset, which leaves both
+            // entries invalid. It is reset only to stay known in simulation.
+            always @(posedge clock) begin
                 if (reset)
-                    valid <= 1'b0;
-                else
-                    valid <= 1'b1;
-                index <= by1 ? t3_index[15:8] : t3_index[7:0];
-                tag   <= by1 ? t3_tag[63:32] : t3_tag[31:0];
-                value <= by1 ? t3_value[127:64] : t3_value[63:0];
+                    newest <= 1'b0;
+                else if (by0 | by1)
+                    newest <= target;
             end
 
-            assign last_valid[place]           = valid;
-            assign last_index[place*8 +: 8]    = index;
-            assign last_tag[place*32 +: 32]    = tag;
-            assign last_value[place*64 +: 64]  = value;
+            // Valid, index, tag word, value
+            for (kept = 0; kept < 2; kept = kept + 1) begin : kept_entry
+                wire        entry_clock;
+                reg         valid;
+                reg  [7:0]  index;
+                reg  [31:0] tag;
+                reg  [63:0] value;
+
+                vp_clock_gate u_gate (
+                    .clock       (clock),
+                    .enable      (kept_load[place*2 + kept] | reset),
+                    .test_enable (scan_en),
+                    .gated_clock (entry_clock)
+                );
+
+                always @(posedge entry_clock) begin
+                    if (reset)
+                        valid <= 1'b0;
+                    else
+                        valid <= 1'b1;
+                    index <= by1 ? t3_index[15:8] : t3_index[7:0];
+                    tag   <= by1 ? t3_tag[63:32] : t3_tag[31:0];
+                    value <= by1 ? t3_value[127:64] : t3_value[63:0];
+                end
+
+                assign kept_entries[(place*2 + kept)*105 +: 105] = {valid, index, tag, value};
+            end
+        end
+    endgenerate
+
+    //------------------------------------------------------------------
+    // T2 compare with the kept L2 writes
+    //------------------------------------------------------------------
+    // Each write meets its bank's entries as they stand after this edge,
+    // with the T3 write of the bank in place of the entry that it loads.
+    // At most one of them has the write's index, since the entry that a
+    // write does not replace never has that index.
+    wire [1:0]  t2_skip;
+    wire [5:0]  t2_l2_conf;
+
+    generate
+        for (slot = 0; slot < 2; slot = slot + 1) begin : follow
+            wire [1:0]   bank       = t2_l2_address[slot*10 +: 2];
+            wire [7:0]   index      = t2_l2_address[slot*10+2 +: 8];
+            wire [31:0]  word       = t2_l2_tag[slot*32 +: 32];
+            wire [63:0]  value      = t2_value[slot*64 +: 64];
+            wire         from0      = t3_done[0] & (t3_bank[1:0] == bank) & (t3_index[7:0] == index);
+            wire         from1      = t3_done[1] & (t3_bank[3:2] == bank) & (t3_index[15:8] == index);
+            wire [7:0]   from_kept;
+
+            // Each entry is matched on its own before the bank is chosen,
+            // so that no bank select fans out over whole entries.
+            for (kept = 0; kept < 8; kept = kept + 1) begin : kept_match
+                assign from_kept[kept] = ~from0 & ~from1 & (bank == 2'(kept / 2)) & kept_entries[kept*105 + 104]
+                                       & (kept_entries[kept*105 + 96 +: 8] == index);
+            end
+
+            wire [94:0]  found      = ({95{from0}} & {t3_tag[30:0], t3_value[63:0]})
+                                    | ({95{from1}} & {t3_tag[62:32], t3_value[127:64]})
+                                    | ({95{from_kept[0]}} & kept_entries[94:0])
+                                    | ({95{from_kept[1]}} & kept_entries[199:105])
+                                    | ({95{from_kept[2]}} & kept_entries[304:210])
+                                    | ({95{from_kept[3]}} & kept_entries[409:315])
+                                    | ({95{from_kept[4]}} & kept_entries[514:420])
+                                    | ({95{from_kept[5]}} & kept_entries[619:525])
+                                    | ({95{from_kept[6]}} & kept_entries[724:630])
+                                    | ({95{from_kept[7]}} & kept_entries[829:735]);
+            wire [2:0]   found_conf = found[94:92];
+
+            // An entry loaded at this edge drops out after the compare,
+            // which keeps the load decision off the select path.
+            wire         present    = from0 | from1 | |(from_kept & ~kept_load);
+            wire         same       = present & (found[91:0] == {word[27:0], value});
+
+            // Only an increment leaves T1 with a nonzero confidence. It
+            // counts on from the kept confidence and is skipped at 7, and
+            // any other write equals a kept word only at confidence 0.
+            wire         increment  = |word[30:28];
+
+            assign t2_skip[slot]           = same & (found_conf == {3{increment}});
+            assign t2_l2_conf[slot*3 +: 3] = (same & increment) ? found_conf + 3'd1 : word[30:28];
         end
     endgenerate
 
@@ -574,7 +637,7 @@ module vp_training (
 
             always @(posedge t3_clock) begin
                 l2_address <= t2_l2_address[slot*10 +: 10];
-                l2_tag     <= t2_l2_tag[slot*32 +: 32];
+                l2_tag     <= {t2_l2_tag[slot*32+31], t2_l2_conf[slot*3 +: 3], t2_l2_tag[slot*32 +: 28]};
                 l2_value   <= t2_value[slot*64 +: 64];
             end
 
