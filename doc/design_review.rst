@@ -255,3 +255,21 @@ G3      The SRAM setup and hold checks were timed at the        Medium    ``-cel
         views' 50 ps, because the SDC derated only the macro              cells in both modes, so both checks are 55 ps           (and ``check-sdc-derate-bad``
         cell delays, against the 55 ps of the loop budget                                                                         on the former lines)
 ======  ======================================================  ========  ======================================================  ==============================
+
+6 Weakness of release 2.1
+=========================
+
+Release 2.1 meets its function but misses the grouped confident share
+(specification, section 11.1). The cause found in the model is given
+below with its fix in release 2.2 (specification, section 12). The bench
+check named fails on the model of release 2.1.
+
+======  ======================================================  ========  ======================================================  ==============================
+Item    Failing case                                            Severity  Fix                                                     Covered by
+======  ======================================================  ========  ======================================================  ==============================
+H1      Instances of a loop that read one L2 entry before       Medium    Training keeps the two entries of each bank that it     bench ``banks`` (kept entries
+        training wrote it carried the same l2_conf, and each              wrote last, and an increment of a kept entry with the   and stale increments), and the
+        correct one wrote the same confidence, so a confidence            same tag and value counts from the kept confidence      bench's own copy of the L2
+        rose one step in every two to five instances and the              (interface, section 6.2)                                table in every run
+        grouped confident share stayed at 0.0079
+======  ======================================================  ========  ======================================================  ==============================

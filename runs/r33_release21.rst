@@ -94,9 +94,22 @@ files beside it (clock tree, units, congestion by direction, crops at
 the core_clk entry and slot 0). No gcell of its global route is over
 capacity.
 
-3 Not done
-==========
+3 Rebuild
+=========
 
-A single clean ``make signoff`` of the final commit was not run. The
-flow inputs of the final commit equal f40e0d4's, and r33's stages up to
-routing are those of the clean build r32.
+Run r35 was one clean ``make signoff THREADS=10 CORES=10`` of 9cf4d9e,
+whose flow inputs equal f40e0d4's, from an empty build folder. It gave
+r32's global route to the last digit (-208.62 ps, -61.4 ns, hold
+-122.42 ps), the ECO stage's macro clock taps, and r33's final figures,
+setup +7.64 ps among them. Its sign-off run gave the verdict below, and
+every own check passed.
+
+.. code-block:: text
+
+   OPEN  goals        5 of 6 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF OPEN vieste_vp (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+
+The record check compares the run with runs/signoff.csv of r33, so
+release 2.1 rebuilds from its commit in one command. The earlier
+attempt r34 was stopped after global route, where it equalled r32.

@@ -76,4 +76,7 @@ r31   fd536c5  final   12.9      0.0       9.2        0         0       60,016  
 r32   d07c833  groute  \-208.6   \-61.4    \-122.4    0         \-      \-      \-        r33_release21.rst
 r32   d07c833  final   \-1.3     \-0.0015  11.0       0         0       61,187  9,462     r33_release21.rst
 r33   d07c833  final   7.6       0.0       11.0       0         0       61,187  9,462     r33_release21.rst
+r34   d07c833  groute  \-208.6   \-61.4    \-122.4    0         \-      \-      \-        r33_release21.rst
+r35   d07c833  groute  \-208.6   \-61.4    \-122.4    0         \-      \-      \-        r33_release21.rst
+r35   d07c833  final   7.6       0.0       11.0       0         0       61,187  9,462     r33_release21.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
