@@ -490,8 +490,9 @@ table below, from a clean checkout into an empty build folder. Release
 was made in two runs: r32 up to the views with 5d8a84b, whose flow
 differs from f40e0d4's only in flow/eco.tcl, and r33 from the ECO stage
 on. The later commits change no input of a flow stage and add views,
-figures and documents. A single clean ``make signoff`` of release 2.1's
-commit was not run.
+figures and documents. Run r35, one clean ``make signoff THREADS=10
+CORES=10`` of 9cf4d9e, rebuilt release 2.1 to r33's figures, and its
+sign-off record check passed against them.
 
 =======  ========  =====================================  ====================================
 Release  Commit    Command                                Run that built it
@@ -499,7 +500,7 @@ Release  Commit    Command                                Run that built it
 1.1      1ca70cc   ``make signoff THREADS=12 CORES=12``   r24
 1.2      08fa994   ``make signoff THREADS=12 CORES=12``   r28 (builds 1.1, then 1.2 on it)
 2.0      c03acd8   ``make signoff THREADS=10 CORES=10``   r31
-2.1      846ba8c   ``make signoff THREADS=10 CORES=10``   r32 and r33
+2.1      846ba8c   ``make signoff THREADS=10 CORES=10``   r32 and r33, rebuilt by r35
 =======  ========  =====================================  ====================================
 
 5.4 Open
@@ -515,8 +516,6 @@ Grouped confident share    0.0079 against the goal of 0.014, listed in signoff/p
 Starting utilization       57.9% at the floorplan and 62.0% after placement, against the 52%
                            of the requirements and the floorplan check's 60%, because 2.1
                            keeps release 1.1's outline; listed in signoff/pending
-Single clean build         release 2.1 was built by runs r32 and r33, not by one clean
-                           ``make signoff`` (section 5.3)
 DRC coverage               the deck ran on 55 of the die's 273 windows
 SRAM views                 typical only, so macro paths, macro power and the drop are estimates
 Trunk layers               as in release 1.1
