@@ -349,7 +349,10 @@ an L2 write that repeats its bank's last write (specification, section
 10). Release 2.1 shifts a predecessor's value into the history whether or
 not the predecessor was complete, so a chain recovers after a lost value,
 but its grouped instances spread over more L2 entries and hit less often
-(specification, section 11).
+(specification, section 11). Release 2.2 keeps the last two L2 entries
+written in each bank, so that instances trained from one stale context
+each raise the entry's confidence by one step (specification, section
+12).
 
 8.1 Release 1.2 at the boundary
 -------------------------------

@@ -154,9 +154,11 @@ chosen from the current tags, so one address never occupies both ways
 of a set.
 
 The L2 write is decided from the context alone, so the L2 read port is
-never used by training. A write that confirms a saturated entry is
-skipped, and so is a write equal to the last write of its bank, so that
-neither takes a bank from a request. The L2 bank is the L1 bank of the
+never used by training. Training keeps the two entries of each bank that
+it wrote last. A write that confirms a saturated entry is skipped, and
+so is a write equal to a kept entry, so that neither takes a bank from a
+request. An increment of a kept entry counts from the kept confidence
+rather than the context's (section 12). The L2 bank is the L1 bank of the
 address, so four consecutive 4-byte instructions never meet on an L2
 bank.
 
