@@ -28,7 +28,9 @@ RTL, with sign-off's figures, except r30's final row, which gives the
 ECO's extracted setup and sign-off's routing markers; r29 and later ran
 at 10 threads. From r32 on the rows are release 2.1; r33 is r32's
 database from the ECO stage on, and the global-route hold of r32 is the
-flow's figure with both corners loaded, as for r15 to r17.
+flow's figure with both corners loaded, as for r15 to r17. From r36 on
+the rows are release 2.2; r36 was stopped in placement, and r37
+continued in its build folder from global placement on.
 
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -79,4 +81,8 @@ r33   d07c833  final   7.6       0.0       11.0       0         0       61,187  
 r34   d07c833  groute  \-208.6   \-61.4    \-122.4    0         \-      \-      \-        r33_release21.rst
 r35   d07c833  groute  \-208.6   \-61.4    \-122.4    0         \-      \-      \-        r33_release21.rst
 r35   d07c833  final   7.6       0.0       11.0       0         0       61,187  9,462     r33_release21.rst
+r36   fba1864  place   \-        \-        \-         \-        \-      \-      \-        r37_release22.rst
+r37   fba1864  place   \-15.4    \-0.08    \-         \-        \-      \-      \-        r37_release22.rst
+r37   fba1864  groute  \-142.3   \-23.2    \-151.3    0         \-      \-      \-        r37_release22.rst
+r37   fba1864  final   \-8.7     \-0.0087  4.4        0         0       60,994  9,753     r37_release22.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
