@@ -21,7 +21,7 @@ RUN_OR    = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 LOG       = $(B)/logs/$(1).log
 SETTINGS  = THREADS=$(THREADS)
 
-.PHONY: all flow synth floorplan macros pdn global place report check cts groute route eco finish picture \
+.PHONY: all flow synth floorplan macros pdn global place report check cts groute route eco finish final picture \
         gds outline check-bad clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -143,7 +143,8 @@ cts:    $(B)/cts.odb
 groute: $(B)/groute.odb
 route:  $(B)/route.odb
 eco:    $(B)/eco_swaps.tcl
-finish: $(B)/6_final.odb
+finish: $(B)/5_finish.odb
+final:  $(B)/6_final.odb
 gds:    $(B)/6_final.gds
 
 $(B)/cts.hash: FORCE $(B)/place.odb
@@ -166,7 +167,7 @@ $(B)/route.odb: $(B)/route.hash
 	$(RUN_OR) flow/route.tcl 2>&1 | tee $(call LOG,route)
 
 $(B)/eco.hash: FORCE $(B)/route.odb
-	@$(STAMP) $@ "$(SETTINGS)" $(B)/route.odb $(SETUP_TCL) $(FUNC_SDC) flow/eco.tcl
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/route.odb $(SETUP_TCL) $(FUNC_SDC) flow/eco.tcl flow/eco_rounds.tcl
 
 $(B)/eco_swaps.tcl: $(B)/eco.hash
 	$(RUN_OR) flow/eco.tcl 2>&1 | tee $(call LOG,eco)
@@ -182,8 +183,14 @@ LEF_FILES := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 GDS_FILES := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(B)/6_final.odb: $(B)/finish.hash
+$(B)/5_finish.odb: $(B)/finish.hash
 	$(RUN_OR) flow/finish.tcl 2>&1 | tee $(call LOG,finish)
+
+$(B)/final.hash: FORCE $(B)/5_finish.odb
+	@$(STAMP) $@ "$(SETTINGS)" $(B)/5_finish.odb $(SETUP_TCL) $(FUNC_SDC) flow/final.tcl flow/eco_rounds.tcl
+
+$(B)/6_final.odb: $(B)/final.hash
+	$(RUN_OR) flow/final.tcl 2>&1 | tee $(call LOG,final)
 
 $(B)/6_final.gds: $(B)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
