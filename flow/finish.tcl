@@ -130,13 +130,14 @@ if {[llength $slew_requests]} {
             lappend locked $inst
         }
     }
-    # Every net that the ECO routes again keeps 0.072 um from other wires
-    # on M4 to M7, the spacing that the LEF asks next to the trunk's wide
-    # wires. On run r22's routed database the ECO route had left a 0.024
-    # um gap on M5 between slew_net_0 and clock_entry, with no router
-    # marker.
-    create_ndr -name eco_spacing -width {M2:M3 0.018 M4:M5 0.024 M6:M7 0.032} \
-        -spacing {M2:M3 0.018 M4:M7 0.072}
+    # The nets that the ECO routes again take the default rule. Up to run
+    # r38 they had 0.072 um of spacing on M4 to M7, which the LEF asks next
+    # to the trunk's wide wires, a rule older than the wide patches below,
+    # which show the router those wires at their drawn size. In
+    # run r38 that spacing left M4 to M7 too dear for the global router:
+    # slew_net_0 and its input net came 83% on M2 and M3 and 2.4 to 3.5
+    # times their span, and their loads stayed at 345 to 357 ps of slew
+    # behind a BUFx4 that gave 91 ps.
     wide_patches
     global_route -start_incremental
     set touched {}
@@ -165,9 +166,6 @@ if {[llength $slew_requests]} {
         }
         lappend touched $net_name slew_net_$count
         incr count
-    }
-    foreach name $touched {
-        assign_ndr -ndr eco_spacing -net $name
     }
     set_padding
     detailed_placement
@@ -209,7 +207,6 @@ if {[llength $slew_requests]} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        assign_ndr -ndr eco_spacing -net [$net getName]
         lappend touched [$net getName]
         puts "finish: no access point at $pin_name, wires of [$net getName] removed, route again"
     }
