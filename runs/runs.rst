@@ -30,7 +30,10 @@ at 10 threads. From r32 on the rows are release 2.1; r33 is r32's
 database from the ECO stage on, and the global-route hold of r32 is the
 flow's figure with both corners loaded, as for r15 to r17. From r36 on
 the rows are release 2.2; r36 was stopped in placement, and r37
-continued in its build folder from global placement on.
+continued in its build folder from global placement on. r38 rebuilt
+r37 in a clean folder and continued from the ECO stage on with the final
+stage, and its final row gives the flow's figures, with the hold of both
+corners loaded; r39 is r38's build from the finish stage on.
 
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
 Run   RTL      Stage   WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC     Cells   Area um2  Record
@@ -85,4 +88,8 @@ r36   fba1864  place   \-        \-        \-         \-        \-      \-      
 r37   fba1864  place   \-15.4    \-0.08    \-         \-        \-      \-      \-        r37_release22.rst
 r37   fba1864  groute  \-142.3   \-23.2    \-151.3    0         \-      \-      \-        r37_release22.rst
 r37   fba1864  final   \-8.7     \-0.0087  4.4        0         0       60,994  9,753     r37_release22.rst
+r38   fba1864  place   \-15.4    \-0.08    \-         \-        \-      \-      \-        r39_release22.rst
+r38   fba1864  groute  \-142.3   \-23.2    \-151.3    0         \-      \-      \-        r39_release22.rst
+r38   fba1864  final   10.6      0.0       \-78.9     0         0       \-      \-        r39_release22.rst
+r39   fba1864  final   10.7      0.0       3.7        0         0       60,994  9,753     r39_release22.rst
 ====  =======  ======  ========  ========  =========  ========  ======  ======  ========  =========================
