@@ -501,6 +501,7 @@ Release  Commit    Command                                Run that built it
 1.2      08fa994   ``make signoff THREADS=12 CORES=12``   r28 (builds 1.1, then 1.2 on it)
 2.0      c03acd8   ``make signoff THREADS=10 CORES=10``   r31
 2.1      846ba8c   ``make signoff THREADS=10 CORES=10``   r32 and r33, rebuilt by r35
+2.2      0b20789   ``make signoff THREADS=10 CORES=10``   r38 and r39
 =======  ========  =====================================  ====================================
 
 5.4 Open
@@ -516,6 +517,101 @@ Grouped confident share    0.0079 against the goal of 0.014, listed in signoff/p
 Starting utilization       57.9% at the floorplan and 62.0% after placement, against the 52%
                            of the requirements and the floorplan check's 60%, because 2.1
                            keeps release 1.1's outline; listed in signoff/pending
+DRC coverage               the deck ran on 55 of the die's 273 windows
+SRAM views                 typical only, so macro paths, macro power and the drop are estimates
+Trunk layers               as in release 1.1
+Mutant survivor            the L2 tag macro enable held at 1 is not seen at the ports
+                           (tb/README.md, limits)
+=========================  ==================================================================
+
+6 Release 2.2
+=============
+
+Release 2.2 changes how training raises an L2 confidence, so that
+grouped requests reach the confident share of the goals again
+(specification, section 12). It is built from its RTL through sign-off
+in the outline of release 1.1, with its pins, pin order, macro placement
+and port budgets, and its LEF is byte-equal to that of releases 1.1 to
+2.1. Run r38 built it from a clean checkout of c3ada51 to
+the detailed route and took the ECO stage onward with the flow of
+7e9cfb5, and run r39 redid the finish stage onward with the flow of
+f18201a, each on a copy of the build folder (runs/r39_release22.rst).
+Release 2.2 is **signed off**: on run r39, with its views committed,
+``signoff run --record`` gave SIGNOFF PASS with 29 checks
+(runs/r39_signoff.txt), and every own check passed.
+
+6.1 Changes from release 2.1
+----------------------------
+
+- Function: training keeps the two L2 entries of each bank that it
+  wrote last. An increment of a kept entry with the same tag and value
+  counts from the kept confidence, and a write equal to a kept entry is
+  skipped (interface specification, section 6.2).
+- RTL: the second kept entry and the pointer to the newer one add 420
+  registers; synthesis gives 60,637 cells (release 2.1: 59,684).
+- Reference model and testbench: the same rule. The banks run adds cases
+  of the kept entries, each of which fails on release 2.1's model
+  (tb/README.md).
+- Flow: global placement stops at an overflow of 0.2, since below it the
+  wirelength of 2.2's netlist grew by half within a hundred iterations
+  (runs/r37_release22.rst). A final stage runs the ECO's setup, slew and
+  hold swap rounds again on the finish stage's routed database, and the
+  nets that the finish stage routes again take the default rule, no
+  longer 0.072 um of spacing on M4 to M7 (runs/r39_release22.rst).
+- Views: the LEF is unchanged. The SS and FF models are rebuilt.
+
+6.2 Results
+-----------
+
+The figures of run r39 are given in the table below beside release
+2.1's run r35, which rebuilt r33. Sign-off's figures come from its
+``--record`` run and the others from the own checks on the final
+database, which all passed. The models are within 1.85 ps of the block
+at SS and 1.53 ps at FF (82 figures at 24 ports and the clock
+insertion). The ECO list of r38 and r39 is byte-equal to the one that
+c3ada51's flow wrote from the same route.
+
+=================================  =====================  =====================
+Figure                             r35 (2.1)              r39 (2.2)
+=================================  =====================  =====================
+Cells at synthesis                 59,684                 60,637
+Utilization at floorplan           57.9%                  58.7%
+Utilization after placement        62.0%                  62.2%
+Global route WNS, TNS              \-208.6 ps, -61.4 ns   \-142.3 ps, -23.2 ns
+Extracted setup before the ECO     \-88.7 ps              \-124.5 ps
+ECO swaps to SLVT for setup        2,089                  1,516
+Setup at SS                        +7.6 ps                +10.7 ps
+Hold, worst                        +11.0 ps               +3.7 ps
+Worst slew at SS                   319.7 ps               318.3 ps (flow)
+core_clk insertion, latest         332.4 ps               338.8 ps
+core_clk skew (check-clocks)       58.5 ps                60.8 ps
+axi_clk insertion                  385.4 ps               404.6 ps
+Logic cells                        61,187                 60,994
+Final utilization                  66.7%                  67.9%
+Hold cells                         7.58%                  7.19%
+SLVT cells                         5.76%                  6.95%
+Power, workload                    105.7 mW               106.4 mW
+Wire                               820,660 um             836,621 um
+Grouped lost-bank share            0.3666                 0.3646
+Grouped confident share            0.0079                 0.0155
+Workload lost-bank share           0.5856                 0.5867
+Workload confident share           0.0470                 0.0478
+=================================  =====================  =====================
+
+6.3 Open
+--------
+
+The items in the table below are open in release 2.2.
+
+=========================  ==================================================================
+Item                       State
+=========================  ==================================================================
+Starting utilization       58.7% at the floorplan and 62.2% after placement, against the 52%
+                           of the requirements and the floorplan check's 60%, because 2.2
+                           keeps release 1.1's outline; listed in signoff/pending
+Single clean build         no single ``make signoff`` of one commit built release 2.2; r38
+                           and r39 continued on copies of one build folder
+Integration notes          still give release 2.1's figures (run r33), as do the pictures
 DRC coverage               the deck ran on 55 of the die's 273 windows
 SRAM views                 typical only, so macro paths, macro power and the drop are estimates
 Trunk layers               as in release 1.1

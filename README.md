@@ -9,27 +9,26 @@ SRAM macros are indexed per slot, and a 24-entry speculative window in
 flip-flops supplies the history of instances still in flight. The block
 is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
 
-![Floorplan of run r33: cells, the macro row on the south edge, M8 and M9 straps and the pins by bus](doc/images/vieste_vp_routed.png)
+![Floorplan of run r33 (release 2.1; release 2.2 was not drawn): cells, the macro row on the south edge, M8 and M9 straps and the pins by bus](doc/images/vieste_vp_routed.png)
 
-Four releases are kept, each rebuilt from its own commit
-(doc/release.rst, section 5.3). **Release 2.1 is not signed off.** It
-repairs three faults of release 2.0 (Vieste-VP block specification,
-section 11): a repeat now shifts in its predecessor's predicted value
-whenever the predecessor won its L2 bank and hit, and a chain is
-complete again after four usable instances; a new L1 entry ages the way
-that it keeps, so addresses that stopped give their ways to running
-ones; and the SRAM setup and hold checks carry the 10% derate of the
-loop budget in both modes. It is built from its RTL through sign-off in
-release 1.1's outline, with its pins, pin order, macro placement and
-port budgets, and its LEF is byte-equal to 1.1's. Run r32, one `make gds
-views THREADS=10` from a clean checkout of 5d8a84b, built it, and run
-r33 redid its ECO stage onward with the macro clock tap step of
-f40e0d4. With its views committed, `signoff run --record` on that build
-gave SIGNOFF OPEN: every check passed except the grouped confident
-share, 0.0079 against the goal of 0.014, which stands in
-signoff/pending. Every own check passed (runs/r33_release21.rst).
+Five releases are kept, each rebuilt from its own commit
+(doc/release.rst, section 5.3). **Release 2.2 is signed off**: on run r39, with its views committed, `signoff run --record` gave SIGNOFF PASS with 29 checks (runs/r39_signoff.txt), and every own check passed. Release 2.2 changes how
+training raises an L2 confidence (Vieste-VP block specification,
+section 12): training keeps the two L2 entries of each bank that it
+wrote last, and an increment of a kept entry with the same tag and value
+counts from the kept confidence, so instances that read an entry before
+training wrote it each raise it by one step. The grouped confident share
+is 0.0155 against the goal of 0.014, which release 2.1 missed with
+0.0079. It is built from its RTL through sign-off in release 1.1's
+outline, with its pins, pin order, macro placement and port budgets, and
+its LEF is byte-equal to 1.1's. Run r38, one `make gds views
+THREADS=10` from a clean checkout of c3ada51 up to the detailed route
+and with the flow of 7e9cfb5 from the ECO stage on, built it; run r39
+redid its finish stage onward with the flow of f18201a
+(runs/r39_release22.rst).
 
-Release 2.0 (run r31, c03acd8) is signed off with SIGNOFF PASS under
+Release 2.1 (runs r32 and r33, 846ba8c) is not signed off: its grouped
+confident share was 0.0079. Release 2.0 (run r31, c03acd8) is signed off with SIGNOFF PASS under
 `--release` (runs/r31_signoff.txt), but carries the three faults that
 2.1 repairs. Release 1.1 (run r24, 1ca70cc) is signed off. Release 1.2,
 an engineering change on 1.1's database (run r28, 08fa994), is not. Its
@@ -37,39 +36,39 @@ ECO scripts, patch and sign-off configuration stay in eco/, outside the
 build and CI, and run at commit 08fa994, where the configuration sits in
 signoff/.
 
-The table below gives each target against run r33 (release 2.1), from its sign-off run and the own checks on its final database.
+The table below gives each target against run r39 (release 2.2), from its sign-off run and the own checks on its final database.
 
-| Target | Specification | Measured (run r33, release 2.1) |
+| Target | Specification | Measured (run r39, release 2.2) |
 | --- | --- | --- |
 | Rate | 4 requests and 2 updates per cycle | 4.0 responses per cycle (sign-off bench) |
 | Latency | at most 6 cycles | 5 cycles |
-| Setup at SS, 1.250 ns | slack at least 0 | +7.6 ps extracted |
-| Hold at SS, TT and FF, both modes | slack at least 0 | +11.0 ps |
+| Setup at SS, 1.250 ns | slack at least 0 | +10.7 ps extracted |
+| Hold at SS, TT and FF, both modes | slack at least 0 | +3.7 ps |
 | SRAM setup and hold checks | derated by 10% | 55 ps in both modes (`make check-sdc-derate`) |
-| Slew and capacitance | at most 320 ps, Liberty limits | 0 pins over, worst 319.7 ps |
-| Placed cells | about 48,000 | 61,187 logic cells (59,684 at synthesis) |
+| Slew and capacitance | at most 320 ps, Liberty limits | 0 pins over (sign-off); worst 318.3 ps in the flow's final report |
+| Placed cells | about 48,000 | 60,994 logic cells (60,637 at synthesis), 9,753 um2 |
 | Macros | 16 | 16 |
 | Die area | at most 25,371 um2 | 25,370.6 um2 (206.064 x 123.12 um), frozen |
-| Starting utilization | 52% | **57.9%, open** (release 1.1's outline kept; signoff/pending) |
-| Final utilization | | 66.7% |
-| Routing | M1 to M7, no violation | sign-off: 0 violations, 0 shorts (820,660 um of wire) |
+| Starting utilization | 52% | **58.7%, open** (release 1.1's outline kept; signoff/pending) |
+| Final utilization | | 67.9% |
+| Routing | M1 to M7, no violation | sign-off: 0 violations (836,621 um of wire) |
 | DRC, LVS | pass | pass (DRC on 55 of 273 windows of the die) |
-| core_clk insertion | at most 350 ps | 332.4 ps latest (a macro clock pin) |
-| core_clk skew, flops and 24 macro pins | at most 80 ps | 58.5 ps |
-| axi_clk insertion | at most 420 ps | 385.4 ps |
+| core_clk insertion | at most 350 ps | 338.8 ps latest |
+| core_clk skew, flops and 24 macro pins | at most 80 ps | 60.8 ps |
+| axi_clk insertion | at most 420 ps | 404.6 ps |
 | Clock slew at TT (sign-off) | at most 60 ps | pass |
-| Hold buffers | under 10% of cell area | 7.58% |
-| SLVT cells | at most 35% | 5.76% |
-| Scan | eight chains | 8 chains, shift simulation passes on the final netlist (1,325 cycles) |
-| Static IR drop | at most 2% per rail | 1.187% at 105.7 mW |
-| Views | LEF, Liberty per corner, netlist, SPEF, SDC | LEF byte-equal to release 1.1's; models within 1.60 ps (SS) and 1.43 ps (FF) of the block |
-| Grouped confident share (goal) | at least 0.014 | **0.0079, open** (2.0: 0.0150) |
-| Workload confident share (goal) | at least 0.014 | 0.0470 (2.0: 0.0478) |
-| Grouped lost-bank share (goal) | at most 0.5706 | 0.3666 |
-| Workload lost-bank share (goal) | at most 0.7764 | 0.5856 |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF OPEN**, one open goal |
+| Hold buffers | under 10% of cell area | 7.19% |
+| SLVT cells | at most 35% | 6.95% |
+| Scan | eight chains | 8 chains, shift simulation passes on the final netlist (1,377 cycles) |
+| Static IR drop | at most 2% per rail | pass (sign-off ir) at 106.4 mW |
+| Views | LEF, Liberty per corner, netlist, SPEF, SDC | LEF byte-equal to release 1.1's; models within 1.85 ps (SS) and 1.53 ps (FF) of the block |
+| Grouped confident share (goal) | at least 0.014 | 0.0155 (2.1: 0.0079) |
+| Workload confident share (goal) | at least 0.014 | 0.0478 (2.1: 0.0470) |
+| Grouped lost-bank share (goal) | at most 0.5706 | 0.3646 |
+| Workload lost-bank share (goal) | at most 0.7764 | 0.5867 |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (`--record`, 29 checks) |
 
-The RTL of release 2.1 is that of d07c833. The outline is frozen since
+The RTL of release 2.2 is that of fba1864. The outline is frozen since
 release 1.0 and recorded in flow/outline.tcl.
 
 ## Documents
@@ -80,8 +79,8 @@ release 1.0 and recorded in flow/outline.tcl.
 | doc/interface.rst | Ports, registers and the behaviour seen at them, cycle by cycle |
 | doc/design_review.rst | Faults found in the plan and in releases, their fixes and the runs that cover them |
 | doc/integration.rst | Datasheet for chip integration: outline, pins, clocks, budgets, power, scan |
-| doc/release.rst | Release notes: releases 1.0, 1.1, 1.2, 2.0 and 2.1, their views, the command that rebuilds each, and what is open |
-| views/ | LEF abstract and derated SS and FF timing models of release 2.1 (`make views`); the LEF is that of release 1.1 |
+| doc/release.rst | Release notes: releases 1.0, 1.1, 1.2, 2.0, 2.1 and 2.2, their views, the command that rebuilds each, and what is open |
+| views/ | LEF abstract and derated SS and FF timing models of release 2.2 (`make views`); the LEF is that of release 1.1 |
 | doc/images/ | Floorplan, routed crops at the core_clk entry and slot 0, global-route congestion by direction, clock tree and placement by unit (runs r33, r31 and r24; `make picture`, `make pictures`) |
 | runs/ | Table of runs and a record of each run that decided something |
 | eco/ | Release 1.2's ECO, kept outside the build and CI; it runs at commit 08fa994 |
@@ -100,7 +99,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It takes about 12 minutes at 8 threads (740 s on a clean clone of c46fb97, with an empty HOME, beside other jobs). It runs the sign-off command's lock, design, bench, coverage
+It takes about 15 minutes (874 s at 4 threads on a clean clone of f18201a, with an empty HOME, beside a layout run). It runs the sign-off command's lock, design, bench, coverage
 and mutants checks on the RTL, builds the flow through global and
 detailed placement, holds the placed design to the floorplan and scan
 targets (`scripts/check_floorplan.tcl`, which is also shown failing on a
@@ -121,7 +120,7 @@ and the views check, each with a `-bad` target that shows it failing on
 a bad input. It fails while the sign-off run finds views or figures
 other than the committed ones. Run r31 was one such run from a clean checkout at 10 threads (about 125 minutes). Single stages are `make
 synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`,
-`gds` and `views`; `make picture` draws the routed block and `make
+`final`, `gds` and `views`; `make picture` draws the routed block and `make
 pictures` the clock tree, the placement by unit and the congestion maps.
 `scripts/report_ports.tcl` gives the worst setup slack of each group of
 ports for the integration notes. A stage is redone when the content of
@@ -131,23 +130,18 @@ the checkout, for example under /var/cache.
 
 ## Open items
 
-The grouped confident share of release 2.1 is 0.0079 against the goal
-of 0.014, which release 2.0 met with 0.0150 under the faulty
-completeness rule. Shifting a predecessor's value in whether or not it
-was complete spreads the grouped instances over more L2 entries, and L2
-hits fall from 0.233 to 0.141 of the grouped responses. The goal stays
-as set, and the miss stands in signoff/pending (Vieste-VP block
-specification, section 11.1).
-
-Releases 2.0 and 2.1 keep release 1.1's outline, so that they drop into
-1.1's place. Release 2.1 starts at 57.9% utilization (62.0% after
+Releases 2.0 to 2.2 keep release 1.1's outline, so that they drop into
+1.1's place. Release 2.2 starts at 58.7% utilization (62.2% after
 placement) against the 52% of the requirements and the floorplan
 check's 60%. The item stands in signoff/pending.
 
-Release 2.0's finish stage left one router marker of its own on the net
-of its slew buffer, which sign-off's routing check did not find (runs/r31_release20.rst).
-Release 2.1's ECO inserted no slew buffer, so its finish stage routed
-nothing.
+Release 2.2 was not built by one clean `make signoff`: run r38 built it
+from a clean checkout of c3ada51 to the detailed route and took the ECO
+stage onward from the flow of 7e9cfb5, and run r39 redid the finish
+stage onward with the flow of f18201a, each on a copy of the build
+folder (runs/r39_release22.rst). The flow inputs up
+to the route are equal in c3ada51 and f18201a. The integration notes
+and the pictures in doc/images still give release 2.1's run r33.
 
 The trunk rule's nets run on M4 and M5, as in release 1.1: the global
 router gives every clock net that drives no register clock pin the clock
