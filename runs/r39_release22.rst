@@ -2,9 +2,9 @@
 ..  r39_release22.rst  Release 2.2 built and signed off
 ..  ------------------------------------------------------------------
 
-===========================================================
+============================================================
 r38 and r39 Release 2.2: final stage and route, SIGNOFF PASS
-===========================================================
+============================================================
 
 Run r38 is one ``make gds views THREADS=10 CORES=10`` of c3ada51 from a
 clean checkout into an empty build folder, up to the detailed route, and
