@@ -538,7 +538,8 @@ the detailed route and took the ECO stage onward with the flow of
 f18201a, each on a copy of the build folder (runs/r39_release22.rst).
 Release 2.2 is **signed off**: on run r39, with its views committed,
 ``signoff run --record`` gave SIGNOFF PASS with 29 checks
-(runs/r39_signoff.txt), and every own check passed.
+(runs/r39_signoff.txt), ``--release`` gave SIGNOFF PASS with 30
+(runs/r39_release_signoff.txt), and every own check passed.
 
 6.1 Changes from release 2.1
 ----------------------------

@@ -67,4 +67,6 @@ cells 7.19% of the logic cell area, 4,238 of 60,994 logic cells SLVT,
 cases. Sign-off's figures: setup +10.7 ps, hold +3.7 ps, 106.4 mW,
 836,621 um of wire, 9,753 um2 of cell area, and the bench goals 0.0155
 and 0.3646 (fetch group, confident and lost a bank) and 0.0478 and
-0.5867 (workload).
+0.5867 (workload). With those views and figures committed (0b20789),
+``signoff run --release`` gave SIGNOFF PASS with 30 checks, the record
+check among them (runs/r39_release_signoff.txt).

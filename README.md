@@ -12,7 +12,7 @@ is one flat level, `vieste_vp`, in ASAP7 at 800 MHz at the slow corner.
 ![Floorplan of run r33 (release 2.1; release 2.2 was not drawn): cells, the macro row on the south edge, M8 and M9 straps and the pins by bus](doc/images/vieste_vp_routed.png)
 
 Five releases are kept, each rebuilt from its own commit
-(doc/release.rst, section 5.3). **Release 2.2 is signed off**: on run r39, with its views committed, `signoff run --record` gave SIGNOFF PASS with 29 checks (runs/r39_signoff.txt), and every own check passed. Release 2.2 changes how
+(doc/release.rst, section 5.3). **Release 2.2 is signed off**: on run r39, with its views committed, `signoff run --record` gave SIGNOFF PASS with 29 checks (runs/r39_signoff.txt), `--release` gave SIGNOFF PASS with 30 (runs/r39_release_signoff.txt), and every own check passed. Release 2.2 changes how
 training raises an L2 confidence (Vieste-VP block specification,
 section 12): training keeps the two L2 entries of each bank that it
 wrote last, and an increment of a kept entry with the same tag and value
@@ -66,7 +66,7 @@ The table below gives each target against run r39 (release 2.2), from its sign-o
 | Workload confident share (goal) | at least 0.014 | 0.0478 (2.1: 0.0470) |
 | Grouped lost-bank share (goal) | at most 0.5706 | 0.3646 |
 | Workload lost-bank share (goal) | at most 0.7764 | 0.5867 |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (`--record`, 29 checks) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (`--release`, 30 checks) |
 
 The RTL of release 2.2 is that of fba1864. The outline is frozen since
 release 1.0 and recorded in flow/outline.tcl.
